@@ -1,0 +1,532 @@
+module bcd_decide (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              slot_start,
+  input  bcd_pkg::cfg_t     cfg,
+  input  logic [15:0]       noise,
+  input  logic [15:0]       active,
+  input  logic [7:0]        keep,
+  input  logic [2:0]        rs,
+  input  logic [15:0][4:0]  qexp,
+  input  logic [15:0][15:0] gval,
+  input  logic [15:0]       cur_set,
+  input  logic              round_start,
+  input  logic              upd_valid,
+  input  logic [3:0]        upd_code,
+  input  logic [31:0]       upd_d,
+  input  logic              round_end,
+  output logic              decided,
+  output logic [15:0]       next_set,
+  input  logic              finish,
+  input  logic [1:0]        rounds,
+  input  logic [1:0]        tag,
+  input  logic              realign,
+  output logic              frame_done,
+  output logic [31:0]       frame_word [17]
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    CLEAR,
+    WAIT,
+    ENERGY,
+    GROUP,
+    SCAN,
+    RATIO
+  } state_t;
+
+  function automatic logic [3:0] lowest(input logic [15:0] mask);
+    logic [3:0] index;
+    index = '0;
+    for (int i = 15; i >= 0; i--) begin
+      if (mask[i]) begin
+        index = 4'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  state_t             state_q;
+  logic [6:0]         count_q;
+  logic [2:0]         shift_q;
+  logic [1:0]         phase;
+  logic [4:0]         slot;
+
+  // per-code statistics, S4 holding ENERGY once the round is decided
+  logic [24:0]        s2_q [16];
+  logic [43:0]        s4_q [16];
+  logic [15:0]        stale_q;
+  logic [3:0]         read_code;
+  logic [24:0]        s2_read;
+  logic [43:0]        s4_read;
+  logic               write_en;
+  logic               write_s2;
+  logic [3:0]         write_code;
+  logic [24:0]        write_s2_data;
+  logic [43:0]        write_s4_data;
+
+  // statistics pipeline
+  logic               valid_q [5];
+  logic [3:0]         code_q  [5];
+  logic [31:0]        update_q;
+  logic [31:0]        real_sum;
+  logic [31:0]        real_carry;
+  logic [31:0]        imag_sum;
+  logic [31:0]        imag_carry;
+  logic [31:0]        real_sum_q;
+  logic [31:0]        real_carry_q;
+  logic [31:0]        imag_sum_q;
+  logic [31:0]        imag_carry_q;
+  logic [31:0]        power_sum;
+  logic [31:0]        power_carry;
+  logic [31:0]        power;
+  logic [19:0]        scaled_q;
+  logic [19:0]        scaled_d_q;
+  logic [19:0]        scaled_e_q;
+  logic [19:0]        square_in;
+  logic [39:0]        square_sum;
+  logic [39:0]        square_carry;
+  logic [39:0]        square_sum_q;
+  logic [39:0]        square_carry_q;
+  logic [39:0]        square_q;
+  logic [24:0]        old_s2_q;
+  logic [43:0]        old_s4_q;
+  logic [24:0]        new_s2;
+  logic [43:0]        new_s4;
+  logic               forward;
+
+  // decision datapath
+  logic               mul_step;
+  logic               mul_high;
+  logic [31:0]        mul_a;
+  logic [15:0]        mul_b;
+  logic [47:0]        product;
+  logic [31:0]        threshold_q;
+  logic [24:0]        sel_s2_q;
+  logic [25:0]        sel_s4_q;
+  logic [15:0]        sel_g_q;
+  logic [5:0]         sel_amount_q;
+  logic [3:0]         sel_code_q;
+  logic               sel_member_q;
+  logic [35:0]        moment_q;
+  logic [3:0]         back_code_q;
+  logic               back_member_q;
+  logic [61:0]        coarse;
+  logic [39:0]        coarse_q;
+  logic               coarse_high_q;
+  logic [2:0]         fine_q;
+  logic               round_q;
+  logic [39:0]        fine;
+  logic [33:0]        rounded;
+  logic [31:0]        energy_q;
+  logic [15:0]        pass_q;
+  logic [15:0]        kurt_q;
+  logic [15:0]        remaining_q;
+  logic [3:0]         scan_code_q;
+  logic               scan_valid_q;
+  logic [31:0]        low_q;
+  logic [31:0]        high_q;
+  logic               group_ok_q;
+  logic               group_any_q;
+  logic [15:0]        group;
+  logic [7:0]         flags_q;
+  logic [15:0]        next_set_q;
+  logic               decided_q;
+
+  // result frame
+  logic               frame_done_q;
+  logic [15:0]        mask_q;
+  logic [1:0]         rounds_q;
+  logic [1:0]         tag_q;
+  logic               realign_q;
+
+  // update path: squares of both parts
+  always_ff @(posedge clk) begin
+    update_q <= upd_d;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 5; i++) begin
+        valid_q[i] <= 1'b0;
+      end
+    end else begin
+      valid_q[0] <= upd_valid;
+      for (int i = 1; i < 5; i++) begin
+        valid_q[i] <= valid_q[i-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    code_q[0] <= upd_code;
+    for (int i = 1; i < 5; i++) begin
+      code_q[i] <= code_q[i-1];
+    end
+  end
+
+  bcd_square #(.WIDTH(16), .SIGNED(1'b1)) u_square_real (
+    .value (update_q[15:0]),
+    .sum   (real_sum),
+    .carry (real_carry)
+  );
+
+  bcd_square #(.WIDTH(16), .SIGNED(1'b1)) u_square_imag (
+    .value (update_q[31:16]),
+    .sum   (imag_sum),
+    .carry (imag_carry)
+  );
+
+  always_ff @(posedge clk) begin
+    real_sum_q <= real_sum;
+    real_carry_q <= real_carry;
+    imag_sum_q <= imag_sum;
+    imag_carry_q <= imag_carry;
+  end
+
+  // P = I^2 + Q^2 reaches 2^31 only for -32768 in both parts, so 32 bits hold it
+  bcd_csa_tree #(.ROWS(4), .WIDTH(32)) u_power (
+    .rows  ({imag_carry_q, imag_sum_q, real_carry_q, real_sum_q}),
+    .sum   (power_sum),
+    .carry (power_carry)
+  );
+
+  assign power = power_sum + power_carry;
+
+  always_ff @(posedge clk) begin
+    scaled_q <= power[31:12];
+    scaled_d_q <= scaled_q;
+    scaled_e_q <= scaled_d_q;
+  end
+
+  // (P >> 12)^2 in updates, (S2 >> 9)^2 in the decision
+  assign square_in = (state_q == ENERGY) ? 20'(sel_s2_q[24:9]) : scaled_q;
+
+  bcd_square #(.WIDTH(20), .SIGNED(1'b0)) u_square_scaled (
+    .value (square_in),
+    .sum   (square_sum),
+    .carry (square_carry)
+  );
+
+  always_ff @(posedge clk) begin
+    square_sum_q <= square_sum;
+    square_carry_q <= square_carry;
+    square_q <= square_sum_q + square_carry_q;
+  end
+
+  // read, add and write back. An update right behind one of the same code takes the new sums.
+  assign read_code = (state_q == ENERGY) ? slot[3:0] : (state_q == SCAN) ? scan_code_q : code_q[3];
+  assign s2_read = s2_q[read_code] & {25{~stale_q[read_code]}};
+  assign s4_read = s4_q[read_code] & {44{~stale_q[read_code]}};
+  assign forward = valid_q[4] && code_q[4] == code_q[3];
+  assign new_s2 = old_s2_q + 25'(scaled_e_q);
+  assign new_s4 = old_s4_q + 44'(square_q);
+
+  always_ff @(posedge clk) begin
+    old_s2_q <= forward ? new_s2 : s2_read;
+    old_s4_q <= forward ? new_s4 : s4_read;
+  end
+
+  // one write port: updates, the energy of each code, and the clear at slot start
+  always_comb begin
+    write_en = 1'b0;
+    write_s2 = 1'b0;
+    write_code = code_q[4];
+    write_s2_data = new_s2;
+    write_s4_data = new_s4;
+    if (state_q == CLEAR) begin
+      write_en = 1'b1;
+      write_code = count_q[3:0];
+      write_s4_data = '0;
+    end else if (state_q == ENERGY) begin
+      write_en = (phase == 2'd2) && (slot != 5'd0);
+      write_code = back_code_q;
+      write_s4_data = 44'(energy_q);
+    end else if (valid_q[4]) begin
+      write_en = 1'b1;
+      write_s2 = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 16; k++) begin
+      if (write_en && write_code == 4'(k)) begin
+        s4_q[k] <= write_s4_data;
+        if (write_s2) begin
+          s2_q[k] <= write_s2_data;
+        end
+      end
+    end
+  end
+
+  // S2 and S4 read as zero until written in the round
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stale_q <= '1;
+    end else if (slot_start || round_start) begin
+      stale_q <= '1;
+    end else if (write_en && state_q != CLEAR) begin
+      stale_q[write_code] <= 1'b0;
+    end
+  end
+
+  // decision sequence
+  assign phase = count_q[1:0];
+  assign slot = count_q[6:2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_q <= IDLE;
+      count_q <= '0;
+      shift_q <= '0;
+    end else if (slot_start) begin
+      state_q <= CLEAR;
+      count_q <= '0;
+    end else begin
+      count_q <= count_q + 7'd1;
+      case (state_q)
+        CLEAR: begin
+          if (count_q == 7'd15) begin
+            state_q <= IDLE;
+          end
+        end
+        WAIT: begin
+          if (count_q == 7'd7) begin
+            state_q <= ENERGY;
+            count_q <= '0;
+          end
+        end
+        ENERGY: begin
+          if (count_q == 7'd66) begin
+            state_q <= GROUP;
+            shift_q <= '0;
+          end
+        end
+        GROUP: begin
+          state_q <= SCAN;
+        end
+        SCAN: begin
+          count_q <= '0;
+          if (remaining_q == '0 && !scan_valid_q) begin
+            if (group_any_q && group_ok_q) begin
+              state_q <= RATIO;
+            end else begin
+              state_q <= (shift_q == 3'd7) ? IDLE : GROUP;
+              shift_q <= shift_q + 3'd1;
+            end
+          end
+        end
+        RATIO: begin
+          if (count_q == 7'd3) begin
+            state_q <= (shift_q == 3'd7) ? IDLE : GROUP;
+            shift_q <= shift_q + 3'd1;
+          end
+        end
+        default: begin
+          if (round_end) begin
+            state_q <= WAIT;
+            count_q <= '0;
+          end
+        end
+      endcase
+    end
+  end
+
+  // multiplier slots: energy low and high, then the fourth-moment product low and high
+  always_comb begin
+    mul_step = 1'b0;
+    mul_high = 1'b0;
+    mul_a = 32'(noise);
+    mul_b = cfg.code_thr;
+    case (state_q)
+      WAIT: begin
+        mul_step = (count_q < 7'd2);
+        mul_high = count_q[0];
+      end
+      ENERGY: begin
+        mul_high = ~phase[0];
+        if (phase == 2'd1 || phase == 2'd2) begin
+          mul_step = (slot < 5'd16);
+          mul_a = 32'(sel_s2_q);
+          mul_b = sel_g_q;
+        end else begin
+          mul_step = (phase == 2'd3) ? (slot < 5'd16) : (slot != 5'd0 && slot < 5'd17);
+          mul_a = square_q[31:0];
+          mul_b = cfg.sf1_kurt;
+        end
+      end
+      RATIO: begin
+        mul_step = (count_q < 7'd2);
+        mul_high = count_q[0];
+        mul_a = low_q;
+        mul_b = cfg.sf1_ratio;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  bcd_multiplier u_multiplier (
+    .clk     (clk),
+    .step    (mul_step),
+    .high    (mul_high),
+    .a       (mul_a),
+    .b       (mul_b),
+    .product (product)
+  );
+
+  always_ff @(posedge clk) begin
+    if (state_q == WAIT && count_q == 7'd3) begin
+      threshold_q <= product[31:0];
+    end
+  end
+
+  // per code, every four cycles: select, then shift, round and clamp the energy
+  always_ff @(posedge clk) begin
+    if (state_q == ENERGY && phase == 2'd0) begin
+      sel_s2_q <= s2_read;
+      sel_s4_q <= s4_read[43:18];
+      sel_g_q <= (cur_set[slot[3:0]] && !gval[slot[3:0]][15]) ? gval[slot[3:0]] : 16'd0;
+      sel_amount_q <= 6'd45 - 6'(qexp[slot[3:0]]) - 6'({rs, 1'b0});
+      sel_code_q <= slot[3:0];
+      sel_member_q <= cur_set[slot[3:0]];
+      moment_q <= (36'(sel_s4_q) << 9) + (36'(sel_s4_q) << 7) + (36'(sel_s4_q) << 5);
+      back_code_q <= sel_code_q;
+      back_member_q <= sel_member_q;
+      coarse_q <= coarse[39:0];
+      coarse_high_q <= |coarse[61:40];
+      fine_q <= sel_amount_q[2:0];
+      round_q <= (sel_amount_q > 6'd21);
+    end
+    if (state_q == ENERGY && phase == 2'd1) begin
+      if (coarse_high_q || fine[39:33] != '0 || rounded[33]) begin
+        energy_q <= 32'hffff_ffff;
+      end else begin
+        energy_q <= rounded[32:1];
+      end
+    end
+  end
+
+  // rshr by 24 - Q - 2 RS is taken as a right shift of the product times 2^22 by 45 - Q - 2 RS,
+  // which leaves one bit below the result for rounding and covers left shifts too.
+  assign coarse = {product[39:0], 22'd0} >> {sel_amount_q[5:3], 3'd0};
+  assign fine = coarse_q >> fine_q;
+  assign rounded = {1'b0, fine[32:0]} + 34'(round_q);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_q <= '0;
+      kurt_q <= '0;
+    end else if (state_q == ENERGY && phase == 2'd2 && slot != 5'd0) begin
+      pass_q[back_code_q] <= back_member_q && (energy_q > threshold_q);
+      kurt_q[back_code_q] <= (product <= 48'(moment_q));
+    end
+  end
+
+  // SF1 per shift: every candidate passes, and the energies and moments agree
+  always_comb begin
+    for (int k = 0; k < 16; k++) begin
+      group[k] = active[k] && (cfg.code_map[k][2:0] == shift_q);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      remaining_q <= '0;
+      scan_valid_q <= 1'b0;
+      group_ok_q <= 1'b0;
+      group_any_q <= 1'b0;
+      flags_q <= '0;
+    end else if (slot_start) begin
+      flags_q <= '0;
+      scan_valid_q <= 1'b0;
+    end else begin
+      if (state_q == GROUP) begin
+        remaining_q <= group;
+        group_ok_q <= 1'b1;
+        group_any_q <= (group != '0);
+        flags_q[shift_q] <= 1'b0;
+      end
+      if (state_q == SCAN) begin
+        scan_valid_q <= (remaining_q != '0);
+        if (remaining_q != '0) begin
+          remaining_q[lowest(remaining_q)] <= 1'b0;
+        end
+        if (scan_valid_q) begin
+          group_ok_q <= group_ok_q & pass_q[scan_code_q] & kurt_q[scan_code_q];
+        end
+      end
+      if (state_q == RATIO && count_q == 7'd3) begin
+        flags_q[shift_q] <= keep[shift_q] && (product >= {12'd0, high_q, 4'd0});
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state_q == GROUP) begin
+      low_q <= '1;
+      high_q <= '0;
+    end
+    if (state_q == SCAN) begin
+      scan_code_q <= lowest(remaining_q);
+      if (scan_valid_q) begin
+        if (s4_read[31:0] < low_q) begin
+          low_q <= s4_read[31:0];
+        end
+        if (s4_read[31:0] > high_q) begin
+          high_q <= s4_read[31:0];
+        end
+      end
+    end
+  end
+
+  // decision out
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decided_q <= 1'b0;
+      next_set_q <= '0;
+    end else if (slot_start) begin
+      decided_q <= 1'b0;
+      next_set_q <= '0;
+    end else begin
+      decided_q <= 1'b0;
+      if ((state_q == SCAN && remaining_q == '0 && !scan_valid_q && !(group_any_q && group_ok_q)) ||
+          (state_q == RATIO && count_q == 7'd3)) begin
+        if (shift_q == 3'd7) begin
+          decided_q <= 1'b1;
+          next_set_q <= pass_q & cur_set;
+        end
+      end
+    end
+  end
+
+  assign decided = decided_q;
+  assign next_set = next_set_q;
+
+  // result frame
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_done_q <= 1'b0;
+      mask_q <= '0;
+      rounds_q <= '0;
+      tag_q <= '0;
+      realign_q <= 1'b0;
+    end else if (slot_start) begin
+      frame_done_q <= 1'b0;
+    end else if (finish) begin
+      frame_done_q <= 1'b1;
+      mask_q <= next_set_q;
+      rounds_q <= rounds;
+      tag_q <= tag;
+      realign_q <= realign;
+    end
+  end
+
+  assign frame_done = frame_done_q;
+  assign frame_word[0] = {3'd0, realign_q, rounds_q, tag_q, flags_q, mask_q};
+
+  for (genvar k = 0; k < 16; k++) begin : g_energy_word
+    assign frame_word[k+1] = s4_q[k][31:0];
+  end
+
+endmodule
