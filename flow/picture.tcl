@@ -1,0 +1,16 @@
+source flow/settings.tcl
+
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+read_def $results_dir/3_place.def
+
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Blockages/*" visible true
+
+# the whole die; without an area the image is not written
+set die [[ord::get_db_block] getDieArea]
+set micron [[ord::get_db_block] getDbUnitsPerMicron]
+save_image -area [list 0 0 [expr {[$die xMax] / $micron}] [expr {[$die yMax] / $micron}]] -width 1600 $results_dir/place.png

@@ -1,0 +1,111 @@
+source flow/settings.tcl
+source flow/common.tcl
+
+read_stage 3_2_scan_stitch
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set row_dbu [dbu $row_height]
+set site_dbu [dbu $site_width]
+
+# row orientation by height
+set row_orientation [dict create]
+foreach row [$block getRows] {
+  dict set row_orientation [lindex [$row getOrigin] 1] [$row getOrient]
+}
+
+# read registers in the first free row beside their data pin
+set read_flops [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(u_[a-z]+[0-9])[./]rdata([01])_q\\?\[([0-9]+)\\?\]} [$inst getName] -> wrapper port bit]} {
+    dict set read_flops $wrapper $port $bit $inst
+  }
+}
+set placed 0
+foreach row $macro_rows {
+  foreach wrapper [lrange $row 0 1] {
+    set macro [find_macro $wrapper]
+    set macro_box [$macro getBBox]
+    dict for {port bits} [dict get $read_flops $wrapper] {
+      dict for {bit flop} $bits {
+        set pin [[$macro findITerm "dout$port\[$bit\]"] getBBox]
+        if {[$pin yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin yMax]} {
+          set y [expr {[$core yMin] + (([$macro_box yMin] - [dbu $macro_halo] - [$core yMin]) / $row_dbu - 1) * $row_dbu}]
+        } else {
+          set y [expr {[$core yMin] + (([$macro_box yMax] + [dbu $macro_halo] - [$core yMin] + $row_dbu - 1) / $row_dbu) * $row_dbu}]
+        }
+        set x [expr {([$pin xMin] + [$pin xMax] - [[$flop getMaster] getWidth]) / 2}]
+        set x [expr {[$core xMin] + round(double($x - [$core xMin]) / $site_dbu) * $site_dbu}]
+        $flop setOrient [dict get $row_orientation $y]
+        $flop setLocation $x $y
+        $flop setPlacementStatus PLACED
+        incr placed
+      }
+    }
+  }
+}
+puts "place: $placed read registers beside their macro pins"
+foreach net [read_nets] {
+  $net setDoNotTouch 0
+}
+
+# port buffers and electrical repair, then legal places
+buffer_ports
+estimate_parasitics -placement
+repair_design
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement
+report_design_area
+
+write_stage 3_place
+write_verilog $results_dir/3_place.v
+
+# timing at the slow corner, on estimated wires
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns -max
+puts "place: ten worst paths"
+foreach path [lrange [find_timing_paths -path_delay max -group_path_count 10 -sort_by_slack] 0 9] {
+  puts [format "  %8.3f  %s -> %s" [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} > $results_dir/3_place_timing.rpt
+
+# static drop with every memory at its stated power, fed at the met5 pins on the west and east edges
+set sources [open $results_dir/power_sources.csv w]
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "met5"} {
+        set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        puts $sources [format "%s,met5,%.3f,%.3f" $net_name [microns [expr {[$core xMin] + [dbu 1.0]}]] $y]
+        puts $sources [format "%s,met5,%.3f,%.3f" $net_name [microns [expr {[$core xMax] - [dbu 1.0]}]] $y]
+      }
+    }
+  }
+}
+close $sources
+foreach row $macro_rows {
+  foreach wrapper [lrange $row 0 1] {
+    set_pdnsim_inst_power -inst [[find_macro $wrapper] getName] -power [expr {$sram_power_mw / 1000.0}]
+  }
+}
+foreach net_name {VDD VSS} {
+  set vsrc [open $results_dir/$net_name.vsrc w]
+  set supply [expr {$net_name eq "VDD" ? 1.6 : 0.0}]
+  foreach line [split [string trim [exec cat $results_dir/power_sources.csv]] \n] {
+    lassign [split $line ,] net layer x y
+    if {$net eq $net_name} {
+      puts $vsrc "$x, $y, $strap5_width, $supply"
+    }
+  }
+  close $vsrc
+  analyze_power_grid -net $net_name -vsrc $results_dir/$net_name.vsrc
+}
+
+# congestion from a global route that may overflow
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion -verbose -congestion_report_file $results_dir/3_place_congestion.rpt
