@@ -1,0 +1,74 @@
+PNR_DIR ?= build/pnr
+PNR_THREADS ?= 4
+PNR_PLACE_THREADS ?= 8
+NETLIST ?= build/syn/bcd.v
+SDC_FILE ?= constraints/bcd.sdc
+export NETLIST SDC_FILE
+export RESULTS_DIR = $(PNR_DIR)
+
+PNR_COMMON = flow/settings.tcl flow/common.tcl
+
+# laypnr on the first prerequisite, timed, with its log beside the results
+define pnr_stage
+	@mkdir -p $(PNR_DIR)/logs
+	@start=$$(date +%s); \
+	laypnr -threads $(1) -no_splash -exit -log $(PNR_DIR)/logs/$(notdir $(basename $@)).log $< > /dev/null || \
+	  { tail -20 $(PNR_DIR)/logs/$(notdir $(basename $@)).log; exit 1; }; \
+	echo "$(notdir $@): $$(( $$(date +%s) - start )) s"
+endef
+
+.PHONY: floorplan place check-floorplan-faults
+
+floorplan: $(PNR_DIR)/2_6_scan.odb
+
+place: $(PNR_DIR)/3_place.odb $(PNR_DIR)/place.png
+
+$(PNR_DIR)/2_1_floorplan.odb: flow/floorplan.tcl $(NETLIST) $(SDC_FILE) $(PNR_COMMON)
+	$(call pnr_stage,$(PNR_THREADS))
+
+$(PNR_DIR)/2_2_macros.odb: flow/macros.tcl $(PNR_DIR)/2_1_floorplan.odb $(PNR_COMMON)
+	$(call pnr_stage,$(PNR_THREADS))
+
+$(PNR_DIR)/2_3_keepout.odb: flow/keepout.tcl $(PNR_DIR)/2_2_macros.odb $(PNR_COMMON)
+	$(call pnr_stage,$(PNR_THREADS))
+
+$(PNR_DIR)/2_4_pins.odb: flow/pins.tcl $(PNR_DIR)/2_3_keepout.odb $(PNR_COMMON)
+	$(call pnr_stage,$(PNR_THREADS))
+
+$(PNR_DIR)/2_5_pdn.odb: flow/pdn.tcl $(PNR_DIR)/2_4_pins.odb $(PNR_COMMON)
+	$(call pnr_stage,$(PNR_THREADS))
+
+$(PNR_DIR)/2_6_scan.odb: flow/scan_swap.tcl $(PNR_DIR)/2_5_pdn.odb $(PNR_COMMON)
+	$(call pnr_stage,$(PNR_THREADS))
+
+$(PNR_DIR)/3_1_global_place.odb: flow/global_place.tcl $(PNR_DIR)/2_6_scan.odb $(PNR_COMMON)
+	$(call pnr_stage,$(PNR_PLACE_THREADS))
+
+$(PNR_DIR)/3_2_scan_stitch.odb: flow/scan_stitch.tcl $(PNR_DIR)/3_1_global_place.odb $(PNR_COMMON)
+	$(call pnr_stage,$(PNR_THREADS))
+
+$(PNR_DIR)/3_place.odb: flow/place.tcl $(PNR_DIR)/3_2_scan_stitch.odb $(PNR_COMMON)
+	$(call pnr_stage,$(PNR_PLACE_THREADS))
+
+$(PNR_DIR)/3_place.def $(PNR_DIR)/3_place.v: $(PNR_DIR)/3_place.odb ;
+
+# picture and checks use the open tools
+$(PNR_DIR)/place.png: flow/picture.tcl $(PNR_DIR)/3_place.odb
+	QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit $< > $(PNR_DIR)/logs/picture.log 2>&1
+	@test -s $@
+
+CHECK_FLOORPLAN = openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# each fault must make the check fail
+check-floorplan-faults: $(PNR_DIR)/3_place.odb
+	@mkdir -p $(PNR_DIR)/faults
+	sed -f tests/faults/macro_r90.sed $(PNR_DIR)/3_place.def > $(PNR_DIR)/faults/macro_r90.def
+	DEF_FILE=$(PNR_DIR)/3_place.def FAULT_DEF=$(PNR_DIR)/faults/cell_in_keepout.def \
+	  openroad -no_splash -exit tests/faults/cell_in_keepout.tcl > $(PNR_DIR)/faults/cell_in_keepout.log 2>&1
+	@for fault in macro_r90 cell_in_keepout; do \
+	  if DEF_FILE=$(PNR_DIR)/faults/$$fault.def openroad -no_splash -exit scripts/check_floorplan.tcl \
+	       > $(PNR_DIR)/faults/$$fault.check.log 2>&1; then \
+	    echo "fault $$fault passed the floorplan check"; exit 1; \
+	  fi; \
+	  grep FAIL $(PNR_DIR)/faults/$$fault.check.log | head -3; \
+	done
