@@ -1,0 +1,69 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := synth
+
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
+
+# build/ may be a link made by hand; where it is missing, a plain folder is made
+$(shell mkdir -p "$$(readlink -m build)")
+
+# stages follow the content of their inputs, not their dates: each stage depends on a stamp of the
+# sha256 sums of its inputs and settings, which is rewritten only when they change
+STAMPS := build/stamps
+
+$(STAMPS)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(HASHED) && echo '$(SETTINGS)'; } > $@.new || { rm -f $@.new; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $* changed"; fi
+
+FORCE:
+
+# run-time views of the SRAM
+SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_LIB := build/views/$(SRAM)_TT_1p8V_25C.lib
+SRAM_LEF := build/views/$(SRAM).lef
+SRAM_VIEWS := $(SRAM_LIB) $(SRAM_LEF)
+
+$(STAMPS)/views.sha: HASHED = scripts/views.tcl $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib $(SRAM_KIT)/lef/$(SRAM).lef
+
+$(SRAM_VIEWS) &: $(STAMPS)/views.sha
+	tclsh scripts/views.tcl build/views
+
+views: $(SRAM_VIEWS)
+
+# layout results that the sign-off runs read
+PLACED_DEF ?= build/pnr/3_place.def
+PLACED_NETLIST ?= build/pnr/3_place.v
+FINAL_DEF ?= build/pnr/final.def
+FINAL_GDS ?= build/pnr/final.gds
+
+# synthesis, equivalence and sign-off runs
+include tools/synth.mk
+
+synth: build/syn/bcd.v
+
+# floorplan, placement and routing
+-include tools/pnr.mk
+PNR_DIR ?= build/pnr
+
+# each layout stage writes its DEF and netlist beside its database
+$(PNR_DIR)/%.def $(PNR_DIR)/%.v: $(PNR_DIR)/%.odb ;
+
+# testbench
+-include tb/bench.mk
+
+# floorplan and scan targets held against the placed design
+CHECK_FLOORPLAN ?= openroad -no_splash -exit scripts/check_floorplan.tcl
+
+check-floorplan: $(PLACED_DEF)
+	$(CHECK_FLOORPLAN)
+
+ci:
+	bash .ci/run
+
+.PHONY: views synth check-floorplan ci FORCE
+
+print-%:
+	@echo '$($*)'
