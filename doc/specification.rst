@@ -66,8 +66,13 @@ for at most three rounds. One result frame a slot leaves on the result stream.
      - pclk front end, handshake into the clk domain, register file and the slot's configuration copy
      - 3,100
 
-The planned total is 38,800 cells at 8 lanes, 32,200 at 6 and 45,400 at 10.
-``LANES`` is a parameter of the engine, planned at 8 and allowed from 6 to 10.
+The first plan estimated 38,800 cells at 8 lanes. The first synthesis (run r001) gave 71,258
+cells at 8 lanes and 66,274 at 6, because the estimate left out the estimate window (12,300
+cells at 6 lanes), the per-code sums of the decision unit, the builder's tap line and the frame
+store. ``LANES`` is a parameter of the engine, allowed from 6 to 10 and set to 6, the count that
+comes nearest the estimate while a worst-case slot still fits its 48,600 cycles. The planned size
+is about 66,000 cells. Lanes 9 and 10 take no work, because the banks feed at most eight reads a
+cycle and the pass count does not fall below two.
 
 Slot phases
 -----------
