@@ -67,3 +67,11 @@ ci:
 
 print-%:
 	@echo '$($*)'
+
+# the grid's feed points for sign-off follow the core outline; rewrite them after an outline change
+signoff/power_sources.toml: build/pnr/power_sources.csv scripts/power_sources.py
+	python3 scripts/power_sources.py $< $@
+
+power-sources: signoff/power_sources.toml
+
+.PHONY: power-sources

@@ -11,6 +11,33 @@ proc read_stage {name} {
   set_dont_use $::dont_use
 }
 
+# both corners, for the clock tree and the stages behind it: the memory has a typical view only, used at both
+proc read_timed_stage {name {tree_built 1}} {
+  define_corners slow fast
+  read_liberty -corner slow $::cell_lib
+  read_liberty -corner slow $::sram_lib
+  read_liberty -corner fast $::cell_lib_fast
+  read_liberty -corner fast $::sram_lib
+  read_db $::results_dir/$name.odb
+  set ::clock_tree_built $tree_built
+  read_sdc $::sdc_file
+  source $::platform_dir/setRC.tcl
+  set_dont_use $::dont_use
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+proc report_corners {label} {
+  foreach corner {slow fast} {
+    foreach {delay name} {max setup min hold} {
+      set path [lindex [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 -sort_by_slack] 0]
+      set slack [expr {$path eq "" ? "none" : [format %.3f [get_property $path slack]]}]
+      puts "$label: $corner $name worst slack $slack"
+    }
+  }
+  report_tns -max
+  report_tns -min
+}
+
 proc write_stage {name} {
   write_db $::results_dir/$name.odb
   write_def $::results_dir/$name.def

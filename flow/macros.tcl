@@ -11,24 +11,65 @@ set sram [[ord::get_db] findMaster $sram_master]
 set macro_width [microns [$sram getWidth]]
 set macro_height [microns [$sram getHeight]]
 
-# signal pins that a face of the macro carries in an orientation
-proc face_pins {face orientation} {
-  set master [[ord::get_db] findMaster $::sram_master]
+# The input stage stands south of the columns and reaches the receive buffers' port 0 through the
+# west channel and the column gap, so pins on its nets run along no channel and are not counted.
+proc to_input_stage {net} {
+  foreach iterm [$net getITerms] {
+    if {[string match "$::input_stage.*" [[$iterm getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# nets on a face of a macro as it will stand
+proc face_nets {wrapper face orientation} {
+  set inst [find_macro $wrapper]
+  set master [$inst getMaster]
   if {$orientation eq "MX"} {
     set face [string map {N S S N} $face]
   }
-  set count 0
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] ne "SIGNAL"} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getSigType] ne "SIGNAL" || $net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2
+        || [to_input_stage $net]} {
       continue
     }
-    set box [$mterm getBBox]
+    set box [[$iterm getMTerm] getBBox]
     set side [expr {[$box yMin] == 0 ? "S" : [$box yMax] == [$master getHeight] ? "N" : [$box xMin] == 0 ? "W" : "E"}]
     if {$side eq $face} {
-      incr count
+      lappend nets [$net getName]
     }
   }
-  return $count
+  return $nets
+}
+
+proc face_pins {wrapper face orientation} {
+  return [llength [face_nets $wrapper $face $orientation]]
+}
+
+# Nets that a horizontal channel carries east: those on the faces of both columns that face it, each
+# once (the receive buffers share their address nets and all mask pins one tie), and half of the
+# column gap's address and control nets of each row beside it.
+proc channel_pins {row_below row_above} {
+  set nets {}
+  set count 0
+  if {$row_below ne "" && $row_above ne ""} {
+    foreach row [list $row_below $row_above] {
+      lassign $row west bank orientation
+      incr count [expr {([face_pins $west E $orientation] + [face_pins $bank W $orientation]) / 2}]
+    }
+  }
+  if {$row_below ne ""} {
+    lassign $row_below west bank orientation
+    lappend nets {*}[face_nets $west N $orientation] {*}[face_nets $bank N $orientation]
+  }
+  if {$row_above ne ""} {
+    lassign $row_above west bank orientation
+    lappend nets {*}[face_nets $west S $orientation] {*}[face_nets $bank S $orientation]
+  }
+  return [expr {$count + [llength [lsort -unique $nets]]}]
 }
 
 proc channel_width {signals {least ""}} {
@@ -43,38 +84,50 @@ proc channel_width {signals {least ""}} {
 set gap_signals 0
 foreach row $macro_rows {
   lassign $row west bank orientation
-  incr gap_signals [expr {[face_pins E $orientation] + [face_pins W $orientation]}]
+  incr gap_signals [expr {[face_pins $west E $orientation] + [face_pins $bank W $orientation]}]
 }
 set column_gap [channel_width $gap_signals]
 set west_x [expr {$core_llx + ceil($edge_channel / $site_width) * $site_width}]
 set bank_x [expr {$west_x + ceil(($macro_width + $column_gap) / $site_width) * $site_width}]
 puts [format "macros: column gap %.1f um for %d signals, columns at x %.2f and %.2f" $column_gap $gap_signals $west_x $bank_x]
 
-# rows from the north edge down, each top edge a set offset above a global routing cell boundary
-set signals [expr {2 * [face_pins N [lindex $macro_rows end 2]]}]
-set wanted [channel_width $signals $edge_channel]
-set top [expr {floor(($core_ury - $wanted - $macro_top_offset) / $gcell_pitch) * $gcell_pitch + $macro_top_offset}]
-if {$core_ury - $top > $channel_max} {
-  set top [expr {$top + $gcell_pitch}]
+# Rows from the north edge down, each top edge a set offset above a global routing cell boundary.
+# The wanted widths fill the core with less than a cell to spare, so each channel takes the nearest
+# step of the grid rather than the next one up.
+proc row_top {limit wanted} {
+  set step [expr {round(($limit - $wanted - $::macro_top_offset) / $::gcell_pitch)}]
+  return [expr {$step * $::gcell_pitch + $::macro_top_offset}]
 }
-set row_tops [list $top]
-puts [format "macros: north channel %.2f um, wanted %.1f um for %d signals" [expr {$core_ury - $top}] $wanted $signals]
+set signals [channel_pins [lindex $macro_rows end] ""]
+set wanted [channel_width $signals $edge_channel]
+set row_tops [list [row_top $core_ury $wanted]]
+puts [format "macros: north channel %.2f um, wanted %.1f um for %d signals" [expr {$core_ury - [lindex $row_tops 0]}] $wanted $signals]
 for {set r [expr {[llength $macro_rows] - 2}]} {$r >= 0} {incr r -1} {
-  set signals [expr {2 * ([face_pins N [lindex $macro_rows $r 2]] + [face_pins S [lindex $macro_rows $r+1 2]])}]
+  set signals [channel_pins [lindex $macro_rows $r] [lindex $macro_rows $r+1]]
   set wanted [channel_width $signals]
   set upper_bottom [expr {[lindex $row_tops 0] - $macro_height}]
-  set best ""
-  set k [expr {floor(($upper_bottom - $wanted - $macro_top_offset) / $gcell_pitch)}]
-  foreach candidate [list $k [expr {$k + 1}] [expr {$k - 1}]] {
-    set top [expr {$candidate * $gcell_pitch + $macro_top_offset}]
-    set channel [expr {$upper_bottom - $top}]
-    if {$channel >= $channel_min && $channel <= $channel_max \
-        && ($best eq "" || abs($channel - $wanted) < abs($upper_bottom - $best - $wanted))} {
-      set best $top
+  set top [row_top $upper_bottom $wanted]
+  puts [format "macros: channel above row %d: %.2f um, wanted %.1f um for %d signals" $r [expr {$upper_bottom - $top}] $wanted $signals]
+  set row_tops [linsert $row_tops 0 $top]
+}
+
+# the south channel also carries the west edge's ports and the input stage's writes into the receive buffers
+set writes {}
+foreach row $macro_rows {
+  foreach wrapper [lrange $row 0 1] {
+    foreach iterm [[find_macro $wrapper] getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm getSigType] eq "SIGNAL" && $net ne "NULL" && [to_input_stage $net]} {
+        lappend writes [$net getName]
+      }
     }
   }
-  puts [format "macros: channel above row %d: %.2f um, wanted %.1f um for %d signals" $r [expr {$upper_bottom - $best}] $wanted $signals]
-  set row_tops [linsert $row_tops 0 $best]
+}
+set signals [expr {[channel_pins "" [lindex $macro_rows 0]] + [llength [get_ports $west_ports]] + [llength [lsort -unique $writes]]}]
+set south [expr {[lindex $row_tops 0] - $macro_height - $core_lly}]
+puts [format "macros: south channel %.2f um, wanted %.1f um for %d signals" $south [channel_width $signals $edge_channel] $signals]
+if {$south < $edge_channel} {
+  error "macros: the columns do not fit the core"
 }
 
 # place both columns
@@ -110,5 +163,10 @@ for {set r 0} {$r < [llength $row_tops] - 1} {incr r} {
 soft_blockage $core_llx [expr {$top + $band}] $east_x $core_ury
 soft_blockage $core_llx $bottom [expr {$west_x - $macro_halo}] $top
 soft_blockage [expr {$west_x + $macro_width + $macro_halo}] $bottom [expr {$bank_x - $macro_halo}] $top
+
+# The banks' east faces carry port 1 address pins, and every channel turns there toward the lanes.
+# With 30 um kept free, met2 overflowed beside bank 2 by 158 tracks where the read data of four ports
+# turn north and south toward every lane; 60 um left 21.
+soft_blockage $east_x $bottom [expr {$bank_x + $macro_width + 2 * $edge_channel}] $top
 
 write_stage 2_2_macros

@@ -45,9 +45,128 @@ foreach row $macro_rows {
   }
 }
 puts "place: $placed read registers beside their macro pins"
+
+# a strong buffer beside each address and mask pin, in the second row off a data face or beside a side face
+proc row_at {y} {
+  return [expr {[$::core yMin] + ([dbu $y] - [$::core yMin]) / $::row_dbu * $::row_dbu}]
+}
+set buffer_master [[ord::get_db] findMaster $pin_buffer]
+
+# The mask pins of all memories share one tie net across the die; each memory gets a tie cell of
+# its own beside its pins instead.
+proc tie_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[$iterm getInst] getMaster] eq [[ord::get_db] findMaster $::scan_tie_cell]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+proc macro_tie {wrapper tie x y} {
+  set block [ord::get_db_block]
+  set name ${wrapper}_mask_tie
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    return $net
+  }
+  set cell [odb::dbInst_create $block [[$tie getInst] getMaster] $name]
+  set net [odb::dbNet_create $block $name]
+  [$cell findITerm [[$tie getMTerm] getName]] connect $net
+  $cell setOrient [dict get $::row_orientation $y]
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  return $net
+}
+set buffered 0
+set shared_ties {}
+foreach row $macro_rows {
+  foreach wrapper [lrange $row 0 1] {
+    set macro [find_macro $wrapper]
+    set macro_box [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+      set pin_name [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {![regexp {^(addr[01]|wmask0)\[([0-9]+)\]$} $pin_name -> bus bit] || $net eq "NULL"} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      set width [$buffer_master getWidth]
+      if {$pin_y - [$macro_box yMin] < [dbu 2.0]} {
+        set y [expr {[row_at [microns [expr {[$macro_box yMin] - [dbu $macro_halo]}]]] - 2 * $row_dbu}]
+        set x [expr {$pin_x - $width / 2}]
+      } elseif {[$macro_box yMax] - $pin_y < [dbu 2.0]} {
+        set y [expr {[row_at [microns [expr {[$macro_box yMax] + [dbu $macro_halo]}]]] + 2 * $row_dbu}]
+        set x [expr {$pin_x - $width / 2}]
+      } elseif {$pin_x - [$macro_box xMin] < [dbu 2.0]} {
+        set y [row_at [microns $pin_y]]
+        set x [expr {[$macro_box xMin] - [dbu $macro_halo] - $width}]
+      } else {
+        set y [row_at [microns $pin_y]]
+        set x [expr {[$macro_box xMax] + [dbu $macro_halo]}]
+      }
+      set x [expr {[$core xMin] + round(double($x - [$core xMin]) / $site_dbu) * $site_dbu}]
+      set tie [tie_driver $net]
+      if {$tie ne ""} {
+        set net [macro_tie $wrapper $tie $x $y]
+        lappend shared_ties $tie
+      }
+      set buffer [odb::dbInst_create $block $buffer_master ${wrapper}_drive_${bus}_$bit]
+      set driven [odb::dbNet_create $block ${wrapper}_drive_${bus}_$bit]
+      $iterm disconnect
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $driven
+      $iterm connect $driven
+      $buffer setOrient [dict get $row_orientation $y]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      $buffer setDoNotTouch 1
+      $driven setDoNotTouch 1
+      incr buffered
+    }
+  }
+}
+foreach tie [lsort -unique $shared_ties] {
+  set net [$tie getNet]
+  if {[llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy [$tie getInst]
+    odb::dbNet_destroy $net
+  }
+}
+global_connect
+puts "place: $buffered address and mask pins driven by $pin_buffer"
 foreach net [read_nets] {
   $net setDoNotTouch 0
 }
+
+# The rows along each data face are fenced for the read registers and the pin buffers alone, so that
+# repair buffers and logic stand outside the channels and each signal runs along a channel once.
+set fenced 0
+foreach row $macro_rows {
+  foreach wrapper [lrange $row 0 1] {
+    set macro_box [[find_macro $wrapper] getBBox]
+    set below [expr {[$core yMin] + ([$macro_box yMin] - [dbu $macro_halo] - [$core yMin]) / $row_dbu * $row_dbu}]
+    set above [expr {[$core yMin] + ([$macro_box yMax] + [dbu $macro_halo] - [$core yMin] + $row_dbu - 1) / $row_dbu * $row_dbu}]
+    foreach {face y1 y2} [list south [expr {$below - $face_rows * $row_dbu}] $below north $above [expr {$above + $face_rows * $row_dbu}]] {
+      set region [odb::dbRegion_create $block ${wrapper}_${face}_face]
+      $region setRegionType EXCLUSIVE
+      odb::dbBox_create $region [$macro_box xMin] $y1 [$macro_box xMax] $y2
+      set group [odb::dbGroup_create $region ${wrapper}_${face}_face]
+      foreach inst [$block getInsts] {
+        if {![regexp "^$wrapper\(\[./\]rdata\[01\]_q|_drive_|_mask_tie\)" [$inst getName]]} {
+          continue
+        }
+        lassign [$inst getLocation] x y
+        if {$y >= $y1 && $y < $y2 && $x >= [$macro_box xMin] && $x < [$macro_box xMax]} {
+          $group addInst $inst
+          incr fenced
+        }
+      }
+    }
+  }
+}
+puts "place: $fenced cells fenced along the data faces"
 
 # port buffers and electrical repair, then legal places
 buffer_ports

@@ -4,6 +4,7 @@ set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
 set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
 set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 set cell_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set cell_lib_fast $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set site unithd
 set dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
 
@@ -52,12 +53,24 @@ set macro_rows {
 }
 set edge_channel 30.0
 set channel_min 60.0
-set channel_max 100.0
-set channel_signals_per_um 1.5
+set channel_max 200.0
+
+# A channel's signals run east along it on met3, the one horizontal layer that is free there: 0.68 um
+# pitch, so 1.47 tracks per um, and 0.8 of them are taken for these signals (0.1 goes to the global-route
+# adjustment and the rest to the face rows' own wiring). met1 is left to the rails and the face rows'
+# cells. met2 and met4 (0.46 and 0.92 um pitch) only carry pins off the faces, 72 on 683 um at most, so
+# they bind nowhere. That gives 1.18 signals per um. Counted as nets, the two port 0 faces of each column
+# carry 209 and the column gap adds 14 address and control nets from the rows on either side, so that
+# channel wants 190 um; four port 1 faces, 136 + 14 nets, want 128 um; the north channel, 68 nets, wants
+# 58 um. The receive buffers' port 0 is written by the input stage from the south, so the channel between
+# them carries 139 + 14 nets along it and wants 130 um.
+set input_stage u_input
+set channel_signals_per_um [expr {0.8 / 0.68}]
 set gcell_pitch 6.9
 set macro_top_offset 1.0
 set macro_halo 5.0
 set face_rows 3
+set pin_buffer sky130_fd_sc_hd__buf_12
 
 # keep-out for the eFuse bank
 set keepout_size 200.0
@@ -92,7 +105,21 @@ set scan_out_buffer sky130_fd_sc_hd__buf_2
 set sync_first_stages {sync1_q stage1_q}
 
 # placement
-set place_density 0.5
+# At 0.5 the logic packed against the macro column left single tracks short in a few dense spots while
+# the south east of the core stayed empty; 0.45 spreads it into that room.
+set place_density 0.45
 set signal_layers met1-met4
 set clock_layers met3-met4
 set route_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+
+# clock tree and timing repair
+set clock_max_skew 0.25
+set hold_margin 0.12
+set setup_margin 0.05
+
+# routing
+set diode_cell sky130_fd_sc_hd__diode_2
+set antenna_ratio_margin 30
+set decap_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
+set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+set rcx_rules $platform_dir/rcx_patterns.rules

@@ -17,6 +17,26 @@ proc microns {dbu} {
   return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
+# layer and place of each point and via along a routed wire
+set wire_decoder [odb::dbWireDecoder]
+proc wire_points {wire} {
+  set points {}
+  set decoder $::wire_decoder
+  $decoder begin $wire
+  set x 0
+  set y 0
+  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $::odb::dbWireDecoder_POINT || $opcode == $::odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint] x y
+      lappend points [list [$decoder getLayer] $x $y]
+    } elseif {$opcode == $::odb::dbWireDecoder_TECH_VIA} {
+      set via [$decoder getTechVia]
+      lappend points [list [$via getBottomLayer] $x $y] [list [$via getTopLayer] $x $y]
+    }
+  }
+  return $points
+}
+
 proc overlaps {box x1 y1 x2 y2} {
   return [expr {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1}]
 }
@@ -201,9 +221,10 @@ if {[catch {
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-      foreach shape [$wire getShapes] {
-        if {[$shape getTechLayer] ne "NULL" && [overlaps $shape $x1 $y1 $x2 $y2]} {
-          dict incr shapes [[$shape getTechLayer] getName]
+      foreach point [wire_points $wire] {
+        lassign $point layer x y
+        if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+          dict incr shapes [$layer getName]
         }
       }
     }
@@ -255,8 +276,8 @@ if {[catch {
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-      foreach shape [$wire getShapes] {
-        if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getRoutingLevel] > 4} {
+      foreach point [wire_points $wire] {
+        if {[[lindex $point 0] getRoutingLevel] > [[$tech findLayer met4] getRoutingLevel]} {
           incr high
         }
       }

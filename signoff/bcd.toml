@@ -1,4 +1,4 @@
-include = "signoff/bcd.limits.toml"
+include = ["signoff/bcd.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]

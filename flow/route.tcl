@@ -1,0 +1,63 @@
+source flow/settings.tcl
+source flow/common.tcl
+
+read_timed_stage 4_cts
+set_placement_padding -masters $scan_tie_cell -left 1 -right 1
+
+# global route, with the guides' room per layer set here and not for the placer
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion -verbose -congestion_report_file $results_dir/5_route_congestion.rpt
+estimate_parasitics -global_routing
+report_corners route
+
+# Timing on the global routes. The electrical repair is left to the clock tree stage, because here
+# it buffered reset nets against crosstalk that no limit asks for and cost the reset paths 1.6 ns.
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_corners route
+
+# antennas on the global routes, with the new cells kept off the tie cells
+global_route -start_incremental
+repair_antennas $diode_cell -ratio_margin $antenna_ratio_margin
+detailed_placement
+global_route -end_incremental
+check_antennas
+
+# The padding keeps a free site on either side of each tie cell. A plain fill cell goes there, since
+# a decoupling cell beside a tie cell can break npc spacing like the logic cells that the padding keeps off.
+set block [ord::get_db_block]
+set fill_one [[ord::get_db] findMaster [lindex $fill_cells end]]
+set site_dbu [$fill_one getWidth]
+set ties 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $scan_tie_cell} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  foreach side [list [expr {$x - $site_dbu}] [expr {$x + [[$inst getMaster] getWidth]}]] {
+    set fill [odb::dbInst_create $block $fill_one TIE_FILL_$ties]
+    $fill setOrient [$inst getOrient]
+    $fill setLocation $side $y
+    $fill setPlacementStatus PLACED
+    incr ties
+  }
+}
+puts "route: $ties fill cells beside tie cells"
+
+# Decoupling cells take the free sites before detailed routing, which then routes around them, and
+# fill cells close the gaps that are too narrow for them.
+filler_placement [concat $decap_cells $fill_cells]
+global_connect
+set_placement_padding -masters $scan_tie_cell -left 0 -right 0
+check_placement
+
+detailed_route -output_drc $results_dir/5_route_drc.rpt -verbose 1
+check_antennas -report_file $results_dir/5_route_antennas.rpt
+
+write_stage 5_route

@@ -1,0 +1,1 @@
+0,/ROUTED met2 /s//ROUTED met5 /
