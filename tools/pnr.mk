@@ -17,11 +17,17 @@ define pnr_stage
 	echo "$(notdir $@): $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: floorplan place check-floorplan-faults
+.PHONY: floorplan place cts route finish check-floorplan-faults check-route-faults
 
 floorplan: $(PNR_DIR)/2_6_scan.odb
 
 place: $(PNR_DIR)/3_place.odb $(PNR_DIR)/place.png
+
+cts: $(PNR_DIR)/4_cts.odb
+
+route: $(PNR_DIR)/5_route.odb
+
+finish: $(PNR_DIR)/final.gds $(PNR_DIR)/final.png
 
 $(PNR_DIR)/2_1_floorplan.odb: flow/floorplan.tcl $(NETLIST) $(SDC_FILE) $(PNR_COMMON)
 	$(call pnr_stage,$(PNR_THREADS))
@@ -52,6 +58,27 @@ $(PNR_DIR)/3_place.odb: flow/place.tcl $(PNR_DIR)/3_2_scan_stitch.odb $(PNR_COMM
 
 $(PNR_DIR)/3_place.def $(PNR_DIR)/3_place.v: $(PNR_DIR)/3_place.odb ;
 
+$(PNR_DIR)/4_cts.odb: flow/cts.tcl $(PNR_DIR)/3_place.odb $(PNR_COMMON)
+	$(call pnr_stage,$(PNR_PLACE_THREADS))
+
+$(PNR_DIR)/5_route.odb: flow/route.tcl $(PNR_DIR)/4_cts.odb $(PNR_COMMON)
+	$(call pnr_stage,$(PNR_PLACE_THREADS))
+
+$(PNR_DIR)/final.odb: flow/finish.tcl $(PNR_DIR)/5_route.odb $(PNR_COMMON)
+	$(call pnr_stage,$(PNR_PLACE_THREADS))
+
+$(PNR_DIR)/final.def $(PNR_DIR)/final.v: $(PNR_DIR)/final.odb ;
+
+# the layout is merged with the cells' and memories' GDS by KLayout
+$(PNR_DIR)/final.gds: flow/gds.py $(PNR_DIR)/final.def
+	klayout -zz -rd def_file=$(PNR_DIR)/final.def -rd gds_file=$@ -r flow/gds.py > $(PNR_DIR)/logs/gds.log 2>&1 || \
+	  { tail -20 $(PNR_DIR)/logs/gds.log; exit 1; }
+	@test -s $@
+
+$(PNR_DIR)/final.png: flow/picture.tcl $(PNR_DIR)/final.def
+	PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit flow/picture.tcl > $(PNR_DIR)/logs/final_picture.log 2>&1
+	@test -s $@
+
 # picture and checks use the open tools
 $(PNR_DIR)/place.png: flow/picture.tcl $(PNR_DIR)/3_place.odb
 	QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit $< > $(PNR_DIR)/logs/picture.log 2>&1
@@ -72,3 +99,12 @@ check-floorplan-faults: $(PNR_DIR)/3_place.odb
 	  fi; \
 	  grep FAIL $(PNR_DIR)/faults/$$fault.check.log | head -3; \
 	done
+
+# a signal wire moved to met5 must fail the check on the routed layout
+check-route-faults: $(PNR_DIR)/final.def
+	@mkdir -p $(PNR_DIR)/faults
+	sed -f tests/faults/route_met5.sed $(PNR_DIR)/final.def > $(PNR_DIR)/faults/route_met5.def
+	@if DEF_FILE=$(PNR_DIR)/faults/route_met5.def $(CHECK_FLOORPLAN) > $(PNR_DIR)/faults/route_met5.check.log 2>&1; then \
+	  echo "fault route_met5 passed the floorplan check"; exit 1; \
+	fi
+	@grep FAIL $(PNR_DIR)/faults/route_met5.check.log | head -3
