@@ -65,12 +65,12 @@ proc tie_driver {net} {
 proc macro_tie {wrapper tie x y} {
   set block [ord::get_db_block]
   set name ${wrapper}_mask_tie
-  set net [$block findNet $name]
+  set net [$block findNet ${name}_net]
   if {$net ne "NULL"} {
     return $net
   }
   set cell [odb::dbInst_create $block [[$tie getInst] getMaster] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   [$cell findITerm [[$tie getMTerm] getName]] connect $net
   $cell setOrient [dict get $::row_orientation $y]
   $cell setLocation $x $y
@@ -113,7 +113,7 @@ foreach row $macro_rows {
         lappend shared_ties $tie
       }
       set buffer [odb::dbInst_create $block $buffer_master ${wrapper}_drive_${bus}_$bit]
-      set driven [odb::dbNet_create $block ${wrapper}_drive_${bus}_$bit]
+      set driven [odb::dbNet_create $block ${wrapper}_drive_${bus}_${bit}_net]
       $iterm disconnect
       [$buffer findITerm A] connect $net
       [$buffer findITerm X] connect $driven
