@@ -157,7 +157,7 @@ module bcd_regs (
       end
       for (int k = 0; k < CODES; k++) begin
         if (select_map_q[k]) begin
-          live_q.code_map[k] <= reg_wdata[4:0];
+          live_q.code_map[k] <= {reg_wdata[4], 1'b0, reg_wdata[2:0]};
         end
         if (select_chips_q[k]) begin
           live_q.code_chips[k] <= reg_wdata;
