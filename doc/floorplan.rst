@@ -1,167 +1,380 @@
 Dalton-BCD floorplan
 ====================
 
-The floorplan follows the data flow from west to east. The chip and channel streams enter at the
-west edge into the input stage, which writes the receive buffers in a column of macros along the
-west edge. The banks form a second column east of it, the lanes stand in pairs at the banks'
-channel mouths, and the decision unit sits east of the middle of the lane column. The result
-stream and APB leave at the north edge. Every figure here is planned and will be replaced by the
-measured one once a run has placed the design.
+The floorplan follows the data flow from west to east. The chip and channel streams enter on the
+west edge below the macros, where the input stage writes the receive buffers. The eight SRAMs stand
+in two columns along the west edge, the receive buffers and estimate memories in the outer column
+and the banks in the inner one, and the logic fills the core east of them. The result stream and
+APB leave on the north edge, and the scan ports are on the south edge. A 200 um square on the
+middle of the east edge is kept free for the SoC's eFuse bank.
+
+Figures are those of run r003 (commit d4c0b7f, the 66,274-cell netlist at ``LANES`` = 6) unless
+another run is named. Coordinates are in um from the lower left corner of the die.
 
 Outline
 -------
 
-The core is 2,832.22 um wide and 2,178.72 um tall (6,157 sites by 801 rows), as derived in the
-specification's section on sizes and margins. The die adds a ring of 10 um on every side, for
-2,852.22 um by 2,198.72 um, with the core's lower left corner at (10, 10). Coordinates below are
-die coordinates in um.
+The core is sized so that the standard cells and the macros fill 45% of it, at a width to height
+ratio of 1.3. The cells are counted from the synthesized netlist with each flop at the area of its
+scan twin, because the scan flops are swapped in after the floorplan.
 
-The keep-out for the SoC's eFuse bank is a 200 um square against the middle of the east edge, from
-x = 2,652.22 to 2,852.22 and y = 999.36 to 1,199.36. It holds no cells, no rows and no met1 to met4
-shapes. Routes that would cross it go around it, and met5 straps pass over it.
+.. list-table:: Core size
+   :header-rows: 1
+   :widths: 55 45
+
+   * - quantity
+     - value
+   * - standard cells, flops as scan flops
+     - 885,171 um2
+   * - macros, 8 x 683.10 um x 416.54 um
+     - 2,276,308 um2
+   * - core area at 45%
+     - 7,025,509 um2
+   * - width and height at 1.3
+     - 3,022.11 um x 2,324.70 um
+   * - on the grid of 0.46 um sites and 2.72 um rows
+     - 6,570 sites x 855 rows, 3,022.20 um x 2,325.60 um
+   * - die, with 13.80 um west and east of the core and 13.60 um south and north
+     - 3,049.80 um x 2,352.80 um
+   * - lower left corner of the core
+     - (13.80, 13.60)
+
+Utilization, taken as cells, taps and macros over the core, is 45.0% at the floorplan, 46.5% after
+placement and 47.1% in the routed layout.
 
 Macros
 ------
 
-Every macro stands in R0 or MX. Turned by 90 degrees, its met4 supply stripes would run parallel
-to the met5 straps and could not be joined, and its read pins would lie far up a channel. In R0 a
-macro has its port 0 data pins (``din0``, ``dout0``, ``wmask0``, ``addr0[1:0]``) on the south face,
-the port 0 address and control (``addr0[8:2]``, ``csb0``, ``web0``, ``clk0``) on the west face, the
-port 1 data pins and ``clk1`` on the north face, and most of ``addr1`` with ``csb1`` on the east
-face. MX exchanges the north and south faces.
+The macros stand in R0 or MX only. Turned by 90 degrees, a macro's met4 supply stripes would run
+parallel to the met5 straps and could not be joined, and its read pins would lie far up a channel. The
+faces of a macro in R0 carry the pins below, and MX exchanges the north and south faces.
 
-The eight macros stand in two columns of four rows, hung from the north edge so that the south
-part of the west edge stays free for the input stage. The rows alternate R0 and MX in both columns,
-so that every channel between two rows holds two facing data ports of each column and opens east
-onto the lanes.
+.. list-table:: Macro pin faces in R0
+   :header-rows: 1
+   :widths: 12 68 20
 
-.. list-table:: Macro placement (lower left corner)
+   * - face
+     - pins
+     - layer
+   * - south
+     - ``din0``, ``dout0``, ``wmask0``, ``addr0[1:0]``, ``addr1[8:7]``
+     - met4
+   * - west
+     - ``addr0[8:2]``, ``csb0``, ``web0``, ``clk0``
+     - met3
+   * - north
+     - ``dout1``, ``clk1``, ``addr1[1:0]``
+     - met4
+   * - east
+     - ``addr1[6:2]``, ``csb1``
+     - met3
+
+The macros stand in two columns of four rows, the west column at x = 44.16 (30.36 um from the core
+edge) and the bank column at x = 787.52 (60.26 um east of it). The rows alternate MX and R0 from
+the south. The port 0 faces of rows 0 and 1 therefore meet in one channel, those of rows 2 and 3 in
+another, and the port 1 faces of rows 1 and 2 share the channel between them. Each channel opens
+east onto the logic. The rows are placed from the north edge down, and each top edge lies 1.0 um
+above a multiple of 6.9 um, the size of a global routing cell. The floorplan check holds each
+macro to its orientation, its offset and its channels.
+
+.. list-table:: Macro placement
    :header-rows: 1
 
    * - row
      - west column
      - bank column
-     - x, west and bank column
-     - y
+     - lower edge y
+     - top edge y
      - orientation
-   * - 1 (north)
+   * - 3 (north)
      - ``u_est1``
      - ``u_bank3``
-     - 50.02, 833.40
-     - 1,731.76
+     - 1,861.46
+     - 2,278.00 (330 x 6.9 + 1.0)
      - R0
    * - 2
      - ``u_est0``
      - ``u_bank2``
-     - 50.02, 833.40
-     - 1,214.96
+     - 1,254.26
+     - 1,670.80 (242 x 6.9 + 1.0)
      - MX
-   * - 3
+   * - 1
      - ``u_rx1``
      - ``u_bank1``
-     - 50.02, 833.40
-     - 717.20
+     - 709.16
+     - 1,125.70 (163 x 6.9 + 1.0)
      - R0
-   * - 4 (south)
+   * - 0 (south)
      - ``u_rx0``
      - ``u_bank0``
-     - 50.02, 833.40
-     - 200.40
+     - 164.06
+     - 580.60 (84 x 6.9 + 1.0)
      - MX
 
 Channels
 --------
 
-Every macro keeps a channel of at least 30 um on every side, toward the core edge too, because
-every face carries pins. The channels between macros are 80 to 100 um wide, sized from the nets
-that run along them. Macro edges lie on the row grid, so every channel holds whole rows.
+A channel between two rows carries its signals east to the logic on met3, the one horizontal layer
+that is free there. The met3 pitch is 0.68 um, or 1.47 tracks per um, and 0.8 of these tracks are
+given to the signals along the channel. The global-route adjustment takes 0.1, and the rest is
+left to the wiring of the face rows. That gives 1.18 nets per um of channel. met1 is left to the
+rails and to the cells of the face rows. met2 and met4 only carry the pins off the faces, at most
+72 on a face of 683 um, and bind nowhere.
 
-.. list-table::
+The nets of a channel are those on the faces of both columns that face it, each counted once, and
+half of the address and control nets of each row beside it that run down the column gap. Nets
+between the receive buffers' port 0 and the input stage are left out, because they reach the input
+stage from the south through the west channel and the column gap. The south channel also carries
+the west edge's ports and the input stage's writes.
+
+.. list-table:: Channel widths
    :header-rows: 1
-   :widths: 24 12 64
+   :widths: 20 38 12 15 15
 
    * - channel
-     - width
-     - pins facing it
-   * - north, above row 1
-     - 40.42
-     - port 1 data of EST1 and B3
-   * - rows 1 and 2
-     - 100.26
-     - port 0 data of EST1, EST0, B3 and B2
+     - faces
+     - nets
+     - wanted (um)
+     - width (um)
+   * - north of row 3
+     - port 1 of EST1 and B3
+     - 68
+     - 57.8
+     - 61.20
    * - rows 2 and 3
-     - 81.22
-     - port 1 data of EST0, RX1, B2 and B1
-   * - rows 3 and 4
-     - 100.26
-     - port 0 data of RX1, RX0, B1 and B0 (stream writes and bank results)
-   * - south, below row 4
-     - 190.40
-     - port 1 data of RX0 and B0, the input stage
-   * - west, beside the west column
-     - 40.02
+     - port 0 of EST0, EST1, B2 and B3
+     - 209 + 14
+     - 189.5
+     - 190.66
+   * - rows 1 and 2
+     - port 1 of RX1, EST0, B1 and B2
+     - 136 + 14
+     - 127.5
+     - 128.56
+   * - rows 0 and 1
+     - port 0 of RX0, RX1, B0 and B1
+     - 139 + 14
+     - 130.0
+     - 128.56
+   * - south of row 0
+     - port 1 of RX0 and B0, the west ports, the input stage's writes
+     - 185
+     - 157.2
+     - 150.46
+   * - west edge
      - port 0 address and control of the west column
-   * - between the columns
-     - 100.28
+     -
+     - 30 least
+     - 30.36
+   * - column gap
      - port 1 address of the west column, port 0 address and control of the banks
-   * - east of the bank column
-     - 1,325.72 to the core edge
-     - port 1 address of the banks, the logic
+     - 60
+     - 51.0, 60 least
+     - 60.26
 
-The channels carry soft placement blockages, except for the rows along each data face. There the
-read flops (``rdata0_q``, ``rdata1_q``) and the strong buffers that drive the address and mask pins
-are placed by script, next to their pins, so that each ``dout`` net stays short.
+Channels between rows are 60 um to 200 um wide, and the macros keep at least 30 um to the core
+edge. Four macro heights and the five channels make up the core height of 2,325.60 um, with less
+than one 6.9 um step to spare. Each channel therefore takes the nearest step of the grid rather
+than the next one up. The channel of rows 0 and 1 comes 1.4 um short of its wanted width and the
+south channel 6.7 um short.
+
+The channels and the column gap carry soft placement blockages, except for a band along the north
+and south face of each macro, made of a 5 um halo and three rows (13.16 um from the macro edge).
+In these bands exclusive fences hold only the cells below, 472 of them.
+
+* The read registers ``rdata0_q`` and ``rdata1_q`` of each port that is read (384), each in the
+  first free row beside its ``dout`` pin, so that the ``dout`` net stays within the macro's
+  27.56 fF output limit.
+* A ``sky130_fd_sc_hd__buf_12`` at each address and mask pin, 22 a macro and 176 in all, in the
+  second row off a data face or beside a side face in the pin's row. The macro's view limits
+  these pins to a transition of 0.04 ns, which no cell meets at the slow corner. A strong
+  buffer beside the pin comes nearest, and repair leaves these buffers alone.
+* One tie cell for the mask pins of each macro, in place of one tie net across the die.
+
+Repair buffers and logic stay outside the bands, so each signal runs along a channel once.
+
+A soft blockage also runs 60 um wide along the banks' east faces for the height of the column.
+All channels turn there toward the logic, and the banks' port 1 address pins face it. With 30 um
+kept free, met2 overflowed beside bank 2 by 158 tracks where the read data of four ports turn north
+and south, and with 60 um, 21 tracks remained.
+
+Keep-out
+--------
+
+The keep-out for the eFuse bank is a 200 um square against the east edge of the die, centred on
+its height, from x = 2,849.80 to 3,049.80 and y = 1,076.40 to 1,276.40. It holds no cells, no rows
+and no met1 to met4 shapes, the last by obstructions on those layers. The placement blockage and
+the row ends stand one global routing cell (6.9 um) further out on its west, north and south sides,
+because the routing cells along its edge have no tracks toward it and a pin there could be reached
+from one side only. The met5 straps pass over it.
 
 Logic
 -----
 
-The lanes stand in pairs east of the bank column. At 8 lanes, lane l reads bank l div 2 through
-port l mod 2, so lanes 2b and 2b + 1 stand beside bank b, each near the channel that its port
-faces. The decision unit, with the reduction and the loop controller, stands east of the middle of
-the lane column and west of the keep-out, so the partial sums and the estimate broadcast have the
-shortest spread. The response builder stands south of it near lanes 0 and 1. The APB bridge, the
-register file and the result stage stand near the north edge east of the bank column. The input
-stage fills the south channel below the west column.
+No region is set for the logic. The timing-driven placer spreads it east of the banks at a target
+density of 0.45. At 0.5 it packed the logic against the bank column, leaving single tracks short
+in dense spots while the south east of the core stayed empty. The plan's lane pairs at the channel
+mouths are not enforced. In r003 the units came to stand as below, each given by the mean place of
+its cells.
+
+.. list-table:: Unit centres after placement
+   :header-rows: 1
+
+   * - unit
+     - x
+     - y
+   * - lanes 0, 1, 2, 3
+     - 2,008, 2,496, 2,286, 1,796
+     - 742, 714, 729, 735
+   * - lanes 4, 5
+     - 1,753, 2,027
+     - 460, 356
+   * - reduction
+     - 2,405
+     - 909
+   * - estimate window
+     - 1,997
+     - 1,262
+   * - reciprocal
+     - 2,531
+     - 1,412
+   * - loop controller
+     - 1,866
+     - 1,565
+   * - decision unit
+     - 2,468
+     - 1,847
+   * - response builder
+     - 1,841
+     - 1,854
+   * - register file
+     - 2,072
+     - 2,079
+   * - result stage
+     - 2,475
+     - 2,149
+   * - APB bridge
+     - 1,933
+     - 2,298
+   * - input stage
+     - 251
+     - 166
 
 Pins
 ----
 
-.. list-table::
+Pins are placed by interface within a span of each edge, at least 20 um from the corners. The
+east edge has no signal pin. The DEF gives the place of each pin.
+
+.. list-table:: Signal pins
    :header-rows: 1
-   :widths: 12 48 40
+   :widths: 10 40 8 10 32
 
    * - edge
      - ports
+     - pins
+     - layer
      - span
    * - west
-     - ``chip_*``, ``chan_*``, ``clk``, ``rst_n`` (76 pins)
-     - south of row 4, y = 10 to 200
+     - ``chip_*``, ``chan_*``, ``clk``, ``rst_n``
+     - 76
+     - met3
+     - y = 20.74 to 158.10, below the macro columns
    * - north
-     - ``res_*``, ``apb_*``, ``pclk``, ``presetn`` (118 pins)
-     - east of the bank column, x = 1,600 to 2,600
+     - ``res_*``, ``apb_*``, ``pclk``, ``presetn``
+     - 118
+     - met2
+     - x = 1,500.75 to 3,026.11, from 30 um east of the bank column
    * - south
-     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out`` (42 pins)
-     - east of the bank column, x = 1,600 to 2,600
-   * - east
-     - supply only
-     -
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - 42
+     - met2
+     - x = 88.55 to 2,961.25
 
-Signal pins on the west edge are on met3 and those on the north and south edges on met2.
+The scan pins stand in pairs. Pair i is centred at x = 13.80 + (i + 0.5) x 151.11 um, below the
+stripe of the core whose flops chain i holds, with ``scan_in[i]`` 0.92 um west of the centre and
+``scan_out[i]`` 0.92 um east of it.
 
 Power grid
 ----------
 
-Signals route on met1 to met4, and the grid uses met1, met4 and met5.
+Signals route on met1 to met4 and clocks on met3 and met4. The grid uses met1, met4 and met5.
 
-* met1 rails, 0.48 um wide, follow every standard-cell row. Rows stop at the macros and at the
-  keep-out, so no rail enters the keep-out.
-* met4 straps run north to south, 1.6 um wide, with one strap of each rail every 54.4 um. They
-  stop at the macros and at the keep-out.
-* met5 straps run west to east across the whole die, 1.6 um wide, with one strap of each rail
-  every 54.4 um (40 a rail). They pass over the macros and the keep-out.
-* Each SRAM's ``vccd1`` and ``vssd1`` stripes (met4, at its west and east edges) are crossed by
-  the met5 straps and joined to them by vias, about seven crossings a stripe.
-* The grid is fed at the met5 straps' pins on the west and east die edges.
+.. list-table:: Grid
+   :header-rows: 1
+   :widths: 10 50 12 28
 
-The static drop must stay within 3% of the supply on each rail, with 4 mW in each SRAM. The
-specification gives the budget and a first-order estimate.
+   * - layer
+     - shapes
+     - width (um)
+     - pitch per rail (um)
+   * - met1
+     - rails along the rows
+     - 0.48
+     - 2.72 (the row)
+   * - met4
+     - straps north to south, stopped at the macros' 5 um halo and outside the keep-out
+     - 1.6
+     - 27.14, offset 13.57
+   * - met5
+     - straps west to east across the core and over the macros and the keep-out, 85 of VDD and 86
+       of VSS
+     - 1.6
+     - 27.2, VSS from y = 27.2 and VDD from y = 40.8
+
+The SRAMs' ``vccd1`` and ``vssd1`` stripes (met4, on their west and east edges) are joined to the
+met5 straps that cross them. Tap cells (``sky130_fd_sc_hd__tapvpwrvgnd_1``) stand about 14 um apart
+in each row, 61,916 in all. Rows end at the macros' halo and at the keep-out's blockage, and no rail
+enters the keep-out.
+
+The met5 straps end in pins on the west and east core edges, and the grid is fed there, at
+x = 14.8 and x = 3,035.0 on each strap. The static drop must stay within 3% per rail with 4 mW in
+each SRAM. The placement stage's analysis in r003 used these feed points, 4 mW in each SRAM
+and the cells at the timer's default activity, 122 mW in all at the slow corner. It gives
+8.1 mV (0.51%) on VDD and 8.0 mV (0.50%) on VSS. Sign-off's figure, at the workload's activity and
+the typical corner, is not yet recorded.
+
+Clock tree
+----------
+
+The two clocks have separate trees, built after placement with a skew bound of 0.25 ns. The SRAM
+clock pins are taken off before the tree is built, because the tree builder would put the memories
+on a tree of their own, timed apart from the registers that read them. Afterwards each pin joins
+the leaf net of the read registers of its port, the nearest leaf that the root feeds through
+buffers and an even number of inverters alone. Port 0 of the receive buffers and estimate memories
+is only written, and its clock pin joins the nearest such leaf of ``clk``.
+
+.. list-table:: Clock trees, slow corner, estimated wires (r003)
+   :header-rows: 1
+
+   * - figure
+     - ``clk``
+     - ``pclk``
+   * - sinks
+     - 15,230
+     - 88
+   * - buffers
+     - 2,465
+     - 9
+   * - levels
+     - 15 to 19
+     - 3
+   * - latency
+     - 4.13 ns to 4.22 ns
+     - 0.67 ns to 0.68 ns
+   * - skew
+     - 96 ps
+     - 4 ps
+   * - largest slew at a register
+     - 162 ps
+     - 103 ps
+
+Routing
+-------
+
+Global routing leaves 45%, 35%, 10% and 10% of the tracks of met1 to met4 to pin access and vias.
+These adjustments are set for global routing alone and not before placement, because the placer
+reads them too. Timing is repaired on the global routes, antennas are repaired with
+``sky130_fd_sc_hd__diode_2`` at a ratio margin of 30%, and decoupling and fill cells take the free
+sites before detailed routing. A plain fill cell stands on either side of each tie
+cell, because a decoupling cell there can break the npc spacing rule.

@@ -2,3 +2,7 @@ run,commit,stage reached,clk period ns,WNS ns,TNS ns,hold ns,overflow,DRC,cells,
 r001-lanes8,7ba72a6,synthesis,13.888,-3.31,,,,,71258,3118856,LANES 8; slack by ideal clocks and fan-out wires before repair
 r001-lanes7,7ba72a6,synthesis,13.888,-7.56,-18784,,,,72608,3118288,LANES 7; the uneven term schedule adds crossbar muxes
 r001-lanes6,7ba72a6,synthesis,13.888,-3.70,-2151,,,,66274,3065630,LANES 6; chosen
+r002-place,87c880e,placement,13.888,0.52,0.00,,6461,,74438,3498997,LANES 8; inner channels 94.06 um; peak 122% where two port 0 faces meet; design slew limit 0.5 ns; area counts cells and taps and macros; slack by ideal clocks and estimated wires
+r003-sized-old-netlist,,placement,13.888,,,,999,,74438,,channels sized from their nets on the r002 netlist; scripts not committed; log not kept
+r003-sized,,placement,13.888,,,,305,,66274,,LANES 6 netlist with sized channels before the east strip and face fences and keep-out halo; scripts not committed; log not kept
+r003-route,d4c0b7f,GDS,13.888,0.506,0.00,0.113,83,0,66274,3313282,overflow at placement (412 at the route stage); slack by the flow's nominal extraction with typical-only SRAM views; hold is the fast corner's; area counts cells and taps and macros; sign-off not yet recorded

@@ -1,0 +1,308 @@
+Dalton-BCD integration
+======================
+
+The block ``bcd`` is delivered as one hard macro in sky130hd on a single supply. It holds eight
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, routes its signals on met1 to met4 and its grid on
+met4 and met5, and leaves a 200 um square on its east edge for the SoC's eFuse bank. Its clocks
+are ``clk`` (72 MHz in the base stepping) and ``pclk`` (25 MHz), asynchronous to each other.
+
+Figures are those of run r003 (commit d4c0b7f) unless another run is named, and no sign-off
+result for that layout is recorded yet. Coordinates are in um from the lower left corner of the
+block.
+
+Outline and pins
+----------------
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 3,049.80 um x 2,352.80 um (7.176 mm2)
+   * - core
+     - 3,022.20 um x 2,325.60 um from (13.80, 13.60)
+   * - rows
+     - 855 rows of 2.72 um, ``unithd`` sites of 0.46 um
+   * - signal layers
+     - met1 to met4, no signal shape above met4
+   * - supply layers
+     - met1, met4 and met5, supply pins on met5
+
+.. list-table:: Pins
+   :header-rows: 1
+   :widths: 10 42 8 10 30
+
+   * - edge
+     - ports
+     - pins
+     - layer
+     - span
+   * - west
+     - ``chip_*``, ``chan_*``, ``clk``, ``rst_n``
+     - 76
+     - met3
+     - y = 20.74 to 158.10
+   * - north
+     - ``res_*``, ``apb_*``, ``pclk``, ``presetn``
+     - 118
+     - met2
+     - x = 1,500.75 to 3,026.11
+   * - south
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - 42
+     - met2
+     - x = 88.55 to 2,961.25
+   * - east
+     - ``VDD`` and ``VSS`` only
+     -
+     - met5
+     - the met5 straps
+
+The DEF gives the place of each pin. The ECO revision keeps these places, because the pin
+placement is frozen with the netlist.
+
+Keep-out
+--------
+
+The eFuse bank's square runs from x = 2,849.80 to 3,049.80 and y = 1,076.40 to 1,276.40, against
+the east edge. The block puts no cell, row or met1 to met4 shape inside it, and keeps its cells a
+further 6.9 um away on the west, north and south sides. Fourteen of the block's met5 straps (seven
+of each rail) cross the square to the east edge of the core, so the eFuse bank and its wiring must
+stay on met4 and below there.
+
+Supplies
+--------
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 1.8 V nominal (1.60 V at the slow corner,
+1.95 V at the fast one). The SRAMs' ``vccd1`` and ``vssd1`` are joined to them inside the block.
+The supply pins are the met5 straps themselves, 1.6 um wide, running across the core from
+x = 13.80 to 3,036.00.
+
+.. list-table:: Supply pins
+   :header-rows: 1
+
+   * - net
+     - straps
+     - y of the strap centres
+   * - ``VDD``
+     - 85
+     - 40.8 to 2,325.6, every 27.2 um
+   * - ``VSS``
+     - 86
+     - 27.2 to 2,339.2, every 27.2 um
+
+The SoC must feed each strap at both ends, at the west and east core edges (x = 14.8 and
+x = 3,035.0). The block's drop analysis, in the flow and at sign-off, takes its sources at these
+points. The block is held to a static drop of 3% per rail with 4 mW in each SRAM, counted
+from those points. The SoC's drop up to them adds to it, and the chip's budget must cover the
+sum. The placement stage's estimate in r003 is 0.51% on ``VDD`` and 0.50% on ``VSS``, at the
+timer's default activity. The figure at the workload's activity is not yet recorded.
+
+Clocks and resets
+-----------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 12 10 20 58
+
+   * - port
+     - edge
+     - period
+     - use
+   * - ``clk``
+     - west
+     - 13.888 ns in ``func``, 13.333 ns after the ECO, 50 ns in ``shift``
+     - the SRAMs and all registers outside the ``pclk`` side of the APB bridge
+   * - ``pclk``
+     - north
+     - 40 ns in ``func``, 50 ns in ``shift``
+     - the ``pclk`` side of the APB bridge, 88 flops
+
+The two clocks have no phase relation. Each crossing between them ends in a two-flop
+synchronizer or in a register that a synchronized handshake enables, and the constraints bound
+each crossing to one ``clk`` period with no hold check. The SoC needs no relation between them.
+
+The tree builder's estimate at the slow corner puts the ``clk`` registers 4.13 ns to 4.22 ns after
+the ``clk`` pin and the ``pclk`` registers 0.67 ns to 0.68 ns after the ``pclk`` pin (r003, before
+routing). The port budgets below count from this mean arrival at the registers, not from the pin,
+so the SoC's registers that talk to the block must be clocked at about the same arrival.
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the bridge. Both are active low, may be
+asserted at any time, and are released through a two-flop synchronizer in their own domain.
+``rst_n`` also reaches the ``pclk`` domain through a synchronizer that it clears asynchronously.
+The SoC needs no order between the two resets, and either may be asserted alone, as the interface
+specification describes. The constraints bound each reset pin to one ``clk`` period (13.888 ns) to
+its first flops, with no hold check. A reset may come from any clock or from none.
+
+Port timing
+-----------
+
+Each budget is the share of the period that is spent outside the block, between the clock at the
+block's registers and the pin. The minimum delay is 0 ns on all ports. The block is timed with
+each input driven by ``sky130_fd_sc_hd__buf_2`` and each output loaded with 20 fF.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 30 10 18 21 21
+
+   * - ports
+     - clock
+     - share in ``func``
+     - at 72 MHz
+     - in ``shift``
+   * - ``chip_*``, ``chan_*``
+     - clk
+     - 40%
+     - 5.556 ns
+     - 20.0 ns
+   * - ``res_*``
+     - clk
+     - 45%
+     - 6.250 ns
+     - 20.0 ns
+   * - ``apb_*``
+     - pclk
+     - 50%
+     - 20.000 ns
+     - 20.0 ns
+   * - ``scan_en``, ``test_mode``, ``scan_in[18:0]``, ``scan_out[18:0]``
+     - clk
+     - 40%
+     - 5.556 ns
+     - 20.0 ns
+   * - ``scan_in[19]``, ``scan_out[19]``
+     - pclk
+     - 40%
+     - 16.000 ns
+     - 20.0 ns
+
+The budgets of an interface apply in both directions, its return signal included (``chip_ready``,
+``chan_ready``, ``res_ready``). After the ECO the same shares apply to the 13.333 ns period.
+
+Layout timing
+-------------
+
+The flow times the routed r003 layout at the ``func`` periods with the test pins left free, on its
+extraction with the platform's nominal rules and on the SRAM's typical view. Its figures are
+estimates until sign-off has timed the layout with its extraction.
+
+.. list-table:: Worst slack of r003 by the flow
+   :header-rows: 1
+
+   * - corner
+     - setup
+     - hold
+   * - ss, 1.60 V, 100 C
+     - +0.506 ns
+     - +0.368 ns
+   * - ff, 1.95 V, -40 C
+     - +4.943 ns
+     - +0.113 ns
+
+Test
+----
+
+All flops are scan flops, and all clock gates take ``scan_en`` as its test enable. The chains
+are stitched by location after the first placement. Chains 0 to 18 each hold the ``clk`` flops of
+one stripe of the core, numbered from west to east, and chain 19 holds the ``pclk`` flops. The flow
+writes the order of each chain beside the layout.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each
+     - ports
+   * - 0 to 18
+     - clk
+     - 801 or 802
+     - ``scan_in[i]``, ``scan_out[i]``
+   * - 19
+     - pclk
+     - 88
+     - ``scan_in[19]``, ``scan_out[19]``
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - 13.888 ns and 40 ns
+   * - ``shift``
+     - 1
+     - 1
+     - 50 ns on both
+
+In ``shift`` the scan flops take their scan inputs and the clock gates are open. ``test_mode``
+passes ``rst_n`` and ``presetn`` straight to the flops past their synchronizers, so that the
+tester holds the resets. Only these two modes are constrained, and sign-off times these two.
+``test_mode`` is a constant of its mode there and must not change while ``clk`` runs in
+``func``. ``scan_en`` reaches its 15,459 pins through a tree of 866 buffers and inverters, with no net
+driving more than 64 pins. ``scan_out`` carries no function in ``func``.
+
+SRAM timing
+-----------
+
+The kit's SRAM has a typical view only (tt, 1.8 V, 25 C). The flow and sign-off use it at the slow
+and fast corners with a derate of 10% on its delays. Any figure that involves a memory path
+is therefore an estimate, among them the bank read, which leaves half a period after the macro's
+falling-edge read for wire and setup, and the hold of the memories' inputs. The view limits the
+address and mask pins to a transition of 0.04 ns, which no cell meets at the slow corner. The flow
+reads a run-time copy of the view without that limit, and its LEF adds a gate area to each input
+pin for antenna repair. ``make views`` writes both copies, and a chip-level timing run of the block
+must read the same copies.
+
+Hand-off views
+--------------
+
+``make synth`` writes the synthesized netlist and ``make finish`` runs the layout from the
+floorplan to the merged GDS. The layout views stand in ``build/pnr`` once ``make finish`` has run.
+
+.. list-table:: Views
+   :header-rows: 1
+   :widths: 14 32 54
+
+   * - view
+     - file
+     - state
+   * - GDS
+     - ``build/pnr/final.gds``
+     - written, with the cells' and the SRAMs' layouts merged in. Pin shapes are on the pin
+       datatype (16) with their labels on datatype 5, and the flow adds no copy on the drawing
+       datatype (20).
+   * - DEF
+     - ``build/pnr/final.def``
+     - written
+   * - netlist
+     - ``build/pnr/final.v``
+     - written, routed, without tap, fill and decoupling cells. The synthesized netlist before
+       scan is ``build/syn/bcd.v``.
+   * - SPEF
+     - ``build/pnr/final.spef``
+     - written, one extraction with the platform's nominal rules. Sign-off extracts each corner
+       afresh with the kit's minimum and maximum rules.
+   * - SDC
+     - ``constraints/bcd.sdc``
+     - the source file, by mode through ``SIGNOFF_MODE``. It sources the sign-off command's SDC
+       procedures for the clock arrival that the port budgets count from. A chip-level run
+       must source them too.
+   * - scan order
+     - ``build/pnr/scan_chains.txt``
+     - written
+   * - LEF
+     -
+     - not written yet
+   * - Liberty
+     -
+     - not written yet
+
+The layout database beside the DEF is read by the project's flow alone, and other tools take
+the DEF. The LEF and the Liberty views of the block are not written by any target yet. Until
+they are, a chip-level floorplan or timing run cannot read the block as a macro.
