@@ -109,6 +109,9 @@ foreach entry $sram_clock_pins {
     [$best getName] [microns $best_distance]]
 }
 
+# a memory clock pin can lie far from the leaf it joined, so long clock wires get buffers as the tree's own do
+repair_clock_nets
+
 # port budgets follow the tree's mean arrival, so the constraints are read again behind it
 set clock_tree_built 1
 read_sdc $sdc_file
