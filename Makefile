@@ -8,16 +8,7 @@ export PDK_ROOT FLOW_HOME
 # build/ may be a link made by hand; where it is missing, a plain folder is made
 $(shell mkdir -p "$$(readlink -m build)")
 
-# stages follow the content of their inputs, not their dates: each stage depends on a stamp of the
-# sha256 sums of its inputs and settings, which is rewritten only when they change
-STAMPS := build/stamps
-
-$(STAMPS)/%.sha: FORCE
-	@mkdir -p $(@D)
-	@{ sha256sum $(HASHED) && echo '$(SETTINGS)'; } > $@.new || { rm -f $@.new; exit 1; }
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $* changed"; fi
-
-FORCE:
+include stamps.mk
 
 # run-time views of the SRAM
 SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
