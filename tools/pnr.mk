@@ -8,11 +8,14 @@ export RESULTS_DIR = $(PNR_DIR)
 
 PNR_COMMON = flow/settings.tcl flow/common.tcl
 
-# laypnr on the first prerequisite, timed, with its log beside the results
+include stamps.mk
+PNR_STAMPS = $(STAMPS)/$(notdir $(PNR_DIR))
+
+# laypnr on a stage's script, timed, with its log beside the results
 define pnr_stage
 	@mkdir -p $(PNR_DIR)/logs
 	@start=$$(date +%s); \
-	laypnr -threads $(1) -no_splash -exit -log $(PNR_DIR)/logs/$(notdir $(basename $@)).log $< > /dev/null || \
+	laypnr -threads $(1) -no_splash -exit -log $(PNR_DIR)/logs/$(notdir $(basename $@)).log $(2) > /dev/null || \
 	  { tail -20 $(PNR_DIR)/logs/$(notdir $(basename $@)).log; exit 1; }; \
 	echo "$(notdir $@): $$(( $$(date +%s) - start )) s"
 endef
@@ -29,43 +32,55 @@ route: $(PNR_DIR)/5_route.odb
 
 finish: $(PNR_DIR)/final.gds $(PNR_DIR)/final.png
 
-$(PNR_DIR)/2_1_floorplan.odb: flow/floorplan.tcl $(NETLIST) $(SDC_FILE) $(PNR_COMMON)
-	$(call pnr_stage,$(PNR_THREADS))
+$(PNR_STAMPS)-2_1_floorplan.sha: HASHED = flow/floorplan.tcl $(PNR_COMMON) $(NETLIST) $(SDC_FILE) build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef build/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+$(PNR_DIR)/2_1_floorplan.odb: $(PNR_STAMPS)-2_1_floorplan.sha
+	$(call pnr_stage,$(PNR_THREADS),flow/floorplan.tcl)
 
-$(PNR_DIR)/2_2_macros.odb: flow/macros.tcl $(PNR_DIR)/2_1_floorplan.odb $(PNR_COMMON)
-	$(call pnr_stage,$(PNR_THREADS))
+$(PNR_STAMPS)-2_2_macros.sha: HASHED = flow/macros.tcl $(PNR_COMMON) $(PNR_STAMPS)-2_1_floorplan.sha
+$(PNR_DIR)/2_2_macros.odb: $(PNR_STAMPS)-2_2_macros.sha | $(PNR_DIR)/2_1_floorplan.odb
+	$(call pnr_stage,$(PNR_THREADS),flow/macros.tcl)
 
-$(PNR_DIR)/2_3_keepout.odb: flow/keepout.tcl $(PNR_DIR)/2_2_macros.odb $(PNR_COMMON)
-	$(call pnr_stage,$(PNR_THREADS))
+$(PNR_STAMPS)-2_3_keepout.sha: HASHED = flow/keepout.tcl $(PNR_COMMON) $(PNR_STAMPS)-2_2_macros.sha
+$(PNR_DIR)/2_3_keepout.odb: $(PNR_STAMPS)-2_3_keepout.sha | $(PNR_DIR)/2_2_macros.odb
+	$(call pnr_stage,$(PNR_THREADS),flow/keepout.tcl)
 
-$(PNR_DIR)/2_4_pins.odb: flow/pins.tcl $(PNR_DIR)/2_3_keepout.odb $(PNR_COMMON)
-	$(call pnr_stage,$(PNR_THREADS))
+$(PNR_STAMPS)-2_4_pins.sha: HASHED = flow/pins.tcl $(PNR_COMMON) $(PNR_STAMPS)-2_3_keepout.sha
+$(PNR_DIR)/2_4_pins.odb: $(PNR_STAMPS)-2_4_pins.sha | $(PNR_DIR)/2_3_keepout.odb
+	$(call pnr_stage,$(PNR_THREADS),flow/pins.tcl)
 
-$(PNR_DIR)/2_5_pdn.odb: flow/pdn.tcl $(PNR_DIR)/2_4_pins.odb $(PNR_COMMON)
-	$(call pnr_stage,$(PNR_THREADS))
+$(PNR_STAMPS)-2_5_pdn.sha: HASHED = flow/pdn.tcl $(PNR_COMMON) $(PNR_STAMPS)-2_4_pins.sha
+$(PNR_DIR)/2_5_pdn.odb: $(PNR_STAMPS)-2_5_pdn.sha | $(PNR_DIR)/2_4_pins.odb
+	$(call pnr_stage,$(PNR_THREADS),flow/pdn.tcl)
 
-$(PNR_DIR)/2_6_scan.odb: flow/scan_swap.tcl $(PNR_DIR)/2_5_pdn.odb $(PNR_COMMON)
-	$(call pnr_stage,$(PNR_THREADS))
+$(PNR_STAMPS)-2_6_scan.sha: HASHED = flow/scan_swap.tcl $(PNR_COMMON) $(PNR_STAMPS)-2_5_pdn.sha
+$(PNR_DIR)/2_6_scan.odb: $(PNR_STAMPS)-2_6_scan.sha | $(PNR_DIR)/2_5_pdn.odb
+	$(call pnr_stage,$(PNR_THREADS),flow/scan_swap.tcl)
 
-$(PNR_DIR)/3_1_global_place.odb: flow/global_place.tcl $(PNR_DIR)/2_6_scan.odb $(PNR_COMMON)
-	$(call pnr_stage,$(PNR_PLACE_THREADS))
+$(PNR_STAMPS)-3_1_global_place.sha: HASHED = flow/global_place.tcl $(PNR_COMMON) $(PNR_STAMPS)-2_6_scan.sha
+$(PNR_DIR)/3_1_global_place.odb: $(PNR_STAMPS)-3_1_global_place.sha | $(PNR_DIR)/2_6_scan.odb
+	$(call pnr_stage,$(PNR_PLACE_THREADS),flow/global_place.tcl)
 
-$(PNR_DIR)/3_2_scan_stitch.odb: flow/scan_stitch.tcl $(PNR_DIR)/3_1_global_place.odb $(PNR_COMMON)
-	$(call pnr_stage,$(PNR_THREADS))
+$(PNR_STAMPS)-3_2_scan_stitch.sha: HASHED = flow/scan_stitch.tcl $(PNR_COMMON) $(PNR_STAMPS)-3_1_global_place.sha
+$(PNR_DIR)/3_2_scan_stitch.odb: $(PNR_STAMPS)-3_2_scan_stitch.sha | $(PNR_DIR)/3_1_global_place.odb
+	$(call pnr_stage,$(PNR_THREADS),flow/scan_stitch.tcl)
 
-$(PNR_DIR)/3_place.odb: flow/place.tcl $(PNR_DIR)/3_2_scan_stitch.odb $(PNR_COMMON)
-	$(call pnr_stage,$(PNR_PLACE_THREADS))
+$(PNR_STAMPS)-3_place.sha: HASHED = flow/place.tcl $(PNR_COMMON) $(PNR_STAMPS)-3_2_scan_stitch.sha
+$(PNR_DIR)/3_place.odb: $(PNR_STAMPS)-3_place.sha | $(PNR_DIR)/3_2_scan_stitch.odb
+	$(call pnr_stage,$(PNR_PLACE_THREADS),flow/place.tcl)
 
 $(PNR_DIR)/3_place.def $(PNR_DIR)/3_place.v: $(PNR_DIR)/3_place.odb ;
 
-$(PNR_DIR)/4_cts.odb: flow/cts.tcl $(PNR_DIR)/3_place.odb $(PNR_COMMON)
-	$(call pnr_stage,$(PNR_PLACE_THREADS))
+$(PNR_STAMPS)-4_cts.sha: HASHED = flow/cts.tcl $(PNR_COMMON) $(PNR_STAMPS)-3_place.sha
+$(PNR_DIR)/4_cts.odb: $(PNR_STAMPS)-4_cts.sha | $(PNR_DIR)/3_place.odb
+	$(call pnr_stage,$(PNR_PLACE_THREADS),flow/cts.tcl)
 
-$(PNR_DIR)/5_route.odb: flow/route.tcl $(PNR_DIR)/4_cts.odb $(PNR_COMMON)
-	$(call pnr_stage,$(PNR_PLACE_THREADS))
+$(PNR_STAMPS)-5_route.sha: HASHED = flow/route.tcl $(PNR_COMMON) $(PNR_STAMPS)-4_cts.sha
+$(PNR_DIR)/5_route.odb: $(PNR_STAMPS)-5_route.sha | $(PNR_DIR)/4_cts.odb
+	$(call pnr_stage,$(PNR_PLACE_THREADS),flow/route.tcl)
 
-$(PNR_DIR)/final.odb: flow/finish.tcl $(PNR_DIR)/5_route.odb $(PNR_COMMON)
-	$(call pnr_stage,$(PNR_PLACE_THREADS))
+$(PNR_STAMPS)-final.sha: HASHED = flow/finish.tcl $(PNR_COMMON) $(PNR_STAMPS)-5_route.sha
+$(PNR_DIR)/final.odb: $(PNR_STAMPS)-final.sha | $(PNR_DIR)/5_route.odb
+	$(call pnr_stage,$(PNR_PLACE_THREADS),flow/finish.tcl)
 
 $(PNR_DIR)/final.def $(PNR_DIR)/final.v: $(PNR_DIR)/final.odb ;
 
