@@ -113,16 +113,20 @@ set_output_delay {*}$pclk_outside -min 0.0 [get_ports scan_out[19]]
 # rst_n and presetn are asserted at any time and released through synchronizers, so their ports
 # get a bound of one clk period in place of an input delay
 set_max_delay -ignore_clock_latency -from [get_ports {rst_n presetn}] $clk_period
+
 # a reset has no hold relation to either clock, since the synchronizers retime its release
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # crossings between clk and pclk
-# the clocks are asynchronous, and every crossing ends in a two-flop synchronizer or in a register
-# that a synchronized handshake enables, so its delay is bounded by one clk period
+# the clocks are asynchronous, and every crossing from clk ends in a two-flop synchronizer or in a
+# register that a synchronized handshake enables, so its delay is bounded by one clk period
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] $clk_period
-# pclk into clk, bounded as above
+
+# every crossing from pclk ends in the same way, and gets the same bound of one clk period
 set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] $clk_period
-# held data is steady while the synchronized handshake samples it, so hold is not checked
+
+# data crossing into pclk is held steady while the synchronized handshake samples it, so hold is not checked
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-# pclk into clk, as above
+
+# data crossing into clk is held steady in the same way, so hold is not checked either
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
