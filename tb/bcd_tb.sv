@@ -1,0 +1,1439 @@
+`timescale 1ns/1ps
+
+module bcd_tb
+`ifdef BENCH_LANES
+  #(parameter int LANES = 8)
+`endif
+  ;
+
+  import bcd_model::*;
+  import bcd_slots::*;
+
+  localparam logic [11:0] ID_ADDR         = 12'h000;
+  localparam logic [11:0] CTRL_ADDR       = 12'h004;
+  localparam logic [11:0] STATUS_ADDR     = 12'h008;
+  localparam logic [11:0] SHIFT_THR_ADDR  = 12'h00c;
+  localparam logic [11:0] CODE_THR_ADDR   = 12'h010;
+  localparam logic [11:0] SF1_RATIO_ADDR  = 12'h014;
+  localparam logic [11:0] SF1_KURT_ADDR   = 12'h018;
+  localparam logic [11:0] SLOT_COUNT_ADDR = 12'h01c;
+  localparam logic [11:0] MAP_ADDR        = 12'h040;
+  localparam logic [11:0] CHIPS_ADDR      = 12'h080;
+  localparam logic [31:0] ID_VALUE        = 32'h0bcd_0100;
+
+  // ports
+  logic        clk;
+  logic        rst_n;
+  logic        pclk;
+  logic        presetn;
+  logic        chip_valid;
+  logic        chip_ready;
+  logic        chip_last;
+  logic [1:0]  chip_slot;
+  logic [31:0] chip_data;
+  logic        chan_valid;
+  logic        chan_ready;
+  logic        chan_last;
+  logic [1:0]  chan_slot;
+  logic [31:0] chan_data;
+  logic        res_valid;
+  logic        res_ready;
+  logic        res_last;
+  logic [31:0] res_data;
+  logic        apb_psel;
+  logic        apb_penable;
+  logic        apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic        scan_en;
+  logic        test_mode;
+  logic [19:0] scan_in;
+  logic [19:0] scan_out;
+
+`ifdef BENCH_LANES
+  bcd #(.LANES(LANES)) dut (.*);
+`else
+  bcd dut (.*);
+`endif
+
+  // clocks
+  real    clk_period;
+  longint cycle;
+
+  initial begin
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      clk_period = 13.888;
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  // pclk phase chosen so that its edges drift against clk
+  initial begin
+    pclk = 1'b0;
+    #7.3;
+    forever #20.0 pclk = ~pclk;
+  end
+
+  initial cycle = 0;
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // Inputs change a little after the clock edge that samples them, so that no simulator and no netlist
+  // with buffered clocks can see the new value at that edge.
+  localparam real drive_delay = 1.0;
+
+  // failures
+  int    errors;
+  string test;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL %s (at %0.1f ns, clk cycle %0d)", message, $realtime, cycle);
+    $error("%s", message);
+  endfunction
+
+  bcd_slot_gen   gen;
+  bcd_slot_model model;
+  bcd_random     jitter;
+
+  // stream drivers
+  typedef struct {
+    logic [31:0] data;
+    logic        last;
+    logic [1:0]  tag;
+    int          slot;
+    logic        closes;
+  } beat_t;
+
+  beat_t   chip_beats [$];
+  beat_t   chan_beats [$];
+  bcd_slot slots [$];
+  real     chip_stall;
+  real     chan_stall;
+  logic    chip_hold;
+  logic    chan_hold;
+  longint  chip_accepted;
+  longint  chan_accepted;
+  longint  chip_hold_at;
+  longint  chan_hold_at;
+
+  always @(posedge clk) begin : chip_driver
+    beat_t beat;
+    if (chip_valid && chip_ready) begin
+      beat = chip_beats.pop_front();
+      chip_accepted++;
+      if (beat.closes)
+        slots[beat.slot].chip_done = cycle;
+      if (chip_accepted == chip_hold_at)
+        chip_hold = 1'b1;
+    end
+    if (!(chip_valid && !chip_ready)) begin
+      #(drive_delay);
+      if (chip_beats.size() > 0 && !chip_hold && !jitter.chance(chip_stall)) begin
+        chip_valid = 1'b1;
+        chip_data = chip_beats[0].data;
+        chip_last = chip_beats[0].last;
+        chip_slot = chip_beats[0].tag;
+      end else begin
+        chip_valid = 1'b0;
+        chip_last = 1'b0;
+      end
+    end
+  end
+
+  always @(posedge clk) begin : chan_driver
+    beat_t beat;
+    if (chan_valid && chan_ready) begin
+      beat = chan_beats.pop_front();
+      chan_accepted++;
+      if (beat.closes)
+        slots[beat.slot].chan_done = cycle;
+      if (chan_accepted == chan_hold_at)
+        chan_hold = 1'b1;
+    end
+    if (!(chan_valid && !chan_ready)) begin
+      #(drive_delay);
+      if (chan_beats.size() > 0 && !chan_hold && !jitter.chance(chan_stall)) begin
+        chan_valid = 1'b1;
+        chan_data = chan_beats[0].data;
+        chan_last = chan_beats[0].last;
+        chan_slot = chan_beats[0].tag;
+      end else begin
+        chan_valid = 1'b0;
+        chan_last = 1'b0;
+      end
+    end
+  end
+
+  // result sink and scoreboard
+  bcd_expect expected_q [$];
+  logic [31:0] frame_words [17];
+  int        frame_fill;
+  real       sink_stall;
+  logic      sink_hold;
+  longint    last_frame_cycle;
+  longint    enable_cycle;
+  int        frames_received;
+  int        frames_since_reset;
+  longint    max_slot_cycles;
+
+  function automatic void check_frame();
+    bcd_expect e;
+    int        differ;
+    frames_received++;
+    frames_since_reset++;
+    last_frame_cycle = cycle;
+    if (expected_q.size() == 0) begin
+      fail($sformatf("unexpected frame, word 0 %08h", frame_words[0]));
+      return;
+    end
+    e = expected_q.pop_front();
+    if (!e.started) begin
+      fail($sformatf("frame (word 0 %08h) arrived before slot %0d (%s) could start", frame_words[0], e.slot.id,
+                     e.slot.name));
+      return;
+    end
+    differ = 0;
+    for (int w = 0; w < 17; w++)
+      if (frame_words[w] !== e.frame[w]) begin
+        if (differ == 0)
+          $display("frame of slot %0d (%s, tag %0d), started at cycle %0d:", e.slot.id, e.slot.name, e.slot.tag,
+                   e.start_cycle);
+        $display("  word %0d: expected %08h, got %08h", w, e.frame[w], frame_words[w]);
+        differ++;
+      end
+    if (differ != 0) begin
+      $display("model: %s", e.summary);
+      fail($sformatf("frame of slot %0d (%s): %0d of 17 words differ", e.slot.id, e.slot.name, differ));
+      return;
+    end
+    if (cycle - e.start_cycle > max_slot_cycles)
+      max_slot_cycles = cycle - e.start_cycle;
+    $display("frame of slot %0d (%s) matches: mask %04h flags %02h rounds %0d realign %0d, %0d cycles", e.slot.id,
+             e.slot.name, e.frame[0][15:0], e.frame[0][23:16], e.frame[0][27:26], e.frame[0][28],
+             cycle - e.start_cycle);
+  endfunction
+
+  always @(posedge clk) begin : result_sink
+    if (res_valid && res_ready) begin
+      if (frame_fill < 17)
+        frame_words[frame_fill] = res_data;
+      frame_fill++;
+      if (res_last && frame_fill != 17)
+        fail($sformatf("res_last on word %0d of a frame", frame_fill - 1));
+      if (!res_last && frame_fill == 17)
+        fail("no res_last on word 16 of a frame");
+      if (res_last || frame_fill >= 17) begin
+        if (res_last && frame_fill == 17)
+          check_frame();
+        frame_fill = 0;
+      end
+    end
+    #(drive_delay);
+    res_ready = !sink_hold && !jitter.chance(sink_stall);
+  end
+
+  // Processing of a slot starts, as seen from the ports, in the cycle after the later of two events:
+  // its last input beat accepted (on both streams), and the last word of the previous frame accepted.
+  // CTRL.ENABLE must be set too. The configuration the frame is checked against is the register copy
+  // in that cycle, and slot_cycles runs from that cycle to the acceptance of the frame's last word.
+  always @(posedge clk) begin : start_monitor
+    bcd_expect e;
+    longint    ready_at;
+    e = null;
+    if (expected_q.size() > 0)
+      e = expected_q[0];
+    if (rst_n && e != null && reg_ctrl[0]) begin
+      if (!e.started && e.slot.chip_done >= 0 && e.slot.chan_done >= 0) begin
+        ready_at = e.slot.chip_done;
+        if (e.slot.chan_done > ready_at)
+          ready_at = e.slot.chan_done;
+        if (last_frame_cycle > ready_at)
+          ready_at = last_frame_cycle;
+        ready_at++;
+        if (enable_cycle > ready_at)
+          ready_at = enable_cycle;
+        if (cycle >= ready_at) begin
+          e.started = 1'b1;
+          e.start_cycle = ready_at;
+          e.cfg = shadow_config();
+          model.run(e.slot.chips, e.slot.chan, e.cfg, e.slot.tag, e.realign, e.frame);
+          e.summary = model.summary();
+        end
+      end
+    end
+  end
+
+  // register copy, as far as the bench has written it
+  logic [31:0] reg_ctrl;
+  logic [31:0] reg_shift_thr;
+  logic [31:0] reg_code_thr;
+  logic [31:0] reg_sf1_ratio;
+  logic [31:0] reg_sf1_kurt;
+  logic [31:0] reg_map [16];
+  logic [31:0] reg_chips [16];
+
+  function automatic void shadow_reset();
+    reg_ctrl = '0;
+    reg_shift_thr = '0;
+    reg_code_thr = '0;
+    reg_sf1_ratio = '0;
+    reg_sf1_kurt = '0;
+    for (int k = 0; k < 16; k++) begin
+      reg_map[k] = '0;
+      reg_chips[k] = '0;
+    end
+  endfunction
+
+  function automatic void shadow_write(logic [11:0] address, logic [31:0] data);
+    int word;
+    word = int'(address[11:2]);
+    case (word)
+      1: begin
+        if (data[0] && !reg_ctrl[0])
+          enable_cycle = cycle;
+        reg_ctrl = {31'd0, data[0]};
+      end
+      3: reg_shift_thr = {16'd0, data[15:0]};
+      4: reg_code_thr = {16'd0, data[15:0]};
+      5: reg_sf1_ratio = {16'd0, data[15:0]};
+      6: reg_sf1_kurt = {16'd0, data[15:0]};
+      default: begin
+        if (word >= 16 && word < 32)
+          reg_map[word - 16] = data & 32'h17;
+        if (word >= 32 && word < 48)
+          reg_chips[word - 32] = data;
+      end
+    endcase
+  endfunction
+
+  // value a read of a mapped register returns, from the copy
+  function automatic logic [31:0] shadow_read(logic [11:0] address);
+    int word;
+    word = int'(address[11:2]);
+    case (word)
+      0: return ID_VALUE;
+      1: return reg_ctrl;
+      3: return reg_shift_thr;
+      4: return reg_code_thr;
+      5: return reg_sf1_ratio;
+      6: return reg_sf1_kurt;
+      default: begin
+        if (word >= 16 && word < 32)
+          return reg_map[word - 16];
+        if (word >= 32 && word < 48)
+          return reg_chips[word - 32];
+      end
+    endcase
+    return '0;
+  endfunction
+
+  function automatic logic mapped(logic [11:0] address);
+    int word;
+    word = int'(address[11:2]);
+    return word < 8 || (word >= 16 && word < 48);
+  endfunction
+
+  function automatic logic access_error(logic write, logic [11:0] address);
+    if (!mapped(address))
+      return 1'b1;
+    return write && (address[11:2] == ID_ADDR[11:2] || address[11:2] == SLOT_COUNT_ADDR[11:2]);
+  endfunction
+
+  function automatic config_t shadow_config();
+    config_t c;
+    c.shift_thr = reg_shift_thr[15:0];
+    c.code_thr = reg_code_thr[15:0];
+    c.sf1_ratio = reg_sf1_ratio[15:0];
+    c.sf1_kurt = reg_sf1_kurt[15:0];
+    for (int k = 0; k < 16; k++) begin
+      c.code_map[k] = reg_map[k][4:0];
+      c.code_chips[k] = reg_chips[k];
+    end
+    return c;
+  endfunction
+
+  // APB master
+  task automatic apb_access(input logic write, input logic [11:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output logic error, output logic aborted);
+    int waited;
+    aborted = 1'b0;
+    error = 1'b0;
+    rdata = '0;
+    @(posedge pclk);
+    #(drive_delay);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = wdata;
+    @(posedge pclk);
+    #(drive_delay);
+    apb_penable = 1'b1;
+    waited = 0;
+    while (1) begin
+      @(posedge pclk or negedge presetn);
+      if (!presetn) begin
+        aborted = 1'b1;
+        break;
+      end
+      if (apb_pready) begin
+        rdata = apb_prdata;
+        error = apb_pslverr;
+        break;
+      end
+      waited++;
+      if (waited > 200) begin
+        fail($sformatf("APB %s of %03h hangs", write ? "write" : "read", address));
+        break;
+      end
+    end
+    if (!aborted)
+      #(drive_delay);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    if (write && !error && !aborted)
+      shadow_write(address, wdata);
+  endtask
+
+  task automatic apb_write(logic [11:0] address, logic [31:0] data);
+    logic [31:0] unused;
+    logic        error;
+    logic        aborted;
+    apb_access(1'b1, address, data, unused, error, aborted);
+    if (error !== access_error(1'b1, address) || aborted)
+      fail($sformatf("APB write of %08h to %03h: pslverr %b, expected %b", data, address, error,
+                     access_error(1'b1, address)));
+  endtask
+
+  task automatic apb_read(logic [11:0] address, output logic [31:0] data);
+    logic error;
+    logic aborted;
+    apb_access(1'b0, address, '0, data, error, aborted);
+    if (error !== access_error(1'b0, address) || aborted)
+      fail($sformatf("APB read of %03h: pslverr %b, expected %b", address, error, access_error(1'b0, address)));
+  endtask
+
+  task automatic apb_expect(logic [11:0] address, logic [31:0] value, logic [31:0] mask = '1);
+    logic [31:0] data;
+    apb_read(address, data);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("register %03h reads %08h, expected %08h (mask %08h)", address, data, value, mask));
+  endtask
+
+  // every register against the copy
+  task automatic check_registers();
+    apb_expect(ID_ADDR, ID_VALUE);
+    apb_expect(CTRL_ADDR, reg_ctrl);
+    apb_expect(SHIFT_THR_ADDR, reg_shift_thr);
+    apb_expect(CODE_THR_ADDR, reg_code_thr);
+    apb_expect(SF1_RATIO_ADDR, reg_sf1_ratio);
+    apb_expect(SF1_KURT_ADDR, reg_sf1_kurt);
+    for (int k = 0; k < 16; k++) begin
+      apb_expect(MAP_ADDR + 12'(4 * k), reg_map[k]);
+      apb_expect(CHIPS_ADDR + 12'(4 * k), reg_chips[k]);
+    end
+  endtask
+
+  task automatic load_config(config_t cfg);
+    if (reg_shift_thr[15:0] != cfg.shift_thr)
+      apb_write(SHIFT_THR_ADDR, {16'd0, cfg.shift_thr});
+    if (reg_code_thr[15:0] != cfg.code_thr)
+      apb_write(CODE_THR_ADDR, {16'd0, cfg.code_thr});
+    if (reg_sf1_ratio[15:0] != cfg.sf1_ratio)
+      apb_write(SF1_RATIO_ADDR, {16'd0, cfg.sf1_ratio});
+    if (reg_sf1_kurt[15:0] != cfg.sf1_kurt)
+      apb_write(SF1_KURT_ADDR, {16'd0, cfg.sf1_kurt});
+    for (int k = 0; k < 16; k++) begin
+      if (reg_map[k][4:0] != cfg.code_map[k])
+        apb_write(MAP_ADDR + 12'(4 * k), {27'd0, cfg.code_map[k]});
+      if (reg_chips[k] != cfg.code_chips[k])
+        apb_write(CHIPS_ADDR + 12'(4 * k), cfg.code_chips[k]);
+    end
+  endtask
+
+  // port checks
+  logic   rst_seen;
+  logic   res_pending;
+  logic   res_pending_last;
+  logic [31:0] res_pending_data;
+  int     clk_since_reset;
+  int     pclk_since_reset;
+  logic   pready_before;
+
+  always @(negedge rst_n) begin
+    rst_seen = 1'b1;
+    res_pending = 1'b0;
+    if (expected_q.size() > 0)
+      $display("rst_n drops %0d expected frames", expected_q.size());
+    expected_q.delete();
+    frame_fill = 0;
+    frames_since_reset = 0;
+    shadow_reset();
+  end
+
+  always @(posedge clk) begin : port_checks
+    if (!rst_n || rst_seen) begin
+      if (chip_ready !== 1'b0 || chan_ready !== 1'b0)
+        fail("a_ready_in_reset: a stream is ready while rst_n is asserted or one cycle after");
+      if (res_valid !== 1'b0)
+        fail("a_valid_in_reset: res_valid while rst_n is asserted or one cycle after");
+      res_pending = 1'b0;
+      clk_since_reset = 0;
+    end else begin
+      if (res_pending && (res_valid !== 1'b1 || res_data !== res_pending_data || res_last !== res_pending_last))
+        fail("a_res_hold: a result word changed or was withdrawn before it was accepted");
+      res_pending = res_valid && !res_ready;
+      res_pending_data = res_data;
+      res_pending_last = res_last;
+      clk_since_reset++;
+      if (clk_since_reset > 4 && $isunknown({chip_ready, chan_ready, res_valid, res_last}))
+        fail($sformatf("a_known_outputs: chip_ready %b chan_ready %b res_valid %b res_last %b", chip_ready,
+                       chan_ready, res_valid, res_last));
+      if (clk_since_reset > 4 && res_valid === 1'b1 && $isunknown(res_data))
+        fail("a_known_outputs: res_data unknown while res_valid");
+    end
+    if (rst_n)
+      rst_seen = 1'b0;
+  end
+
+  always @(posedge pclk) begin : apb_checks
+    if (!presetn) begin
+      pclk_since_reset = 0;
+      if (apb_pready !== 1'b0)
+        fail("a_pready_in_reset: apb_pready while presetn is asserted");
+    end else begin
+      pclk_since_reset++;
+      if (pclk_since_reset > 4 && $isunknown({apb_pready, apb_pslverr}))
+        fail($sformatf("a_known_outputs: apb_pready %b apb_pslverr %b", apb_pready, apb_pslverr));
+      if (apb_pready === 1'b1) begin
+        if (!(apb_psel && apb_penable))
+          fail("a_pready_in_access: apb_pready outside the access phase");
+        if (pready_before)
+          fail("a_pready_pulse: apb_pready high for two cycles");
+        if (!apb_pwrite && !apb_pslverr && $isunknown(apb_prdata))
+          fail("a_known_outputs: apb_prdata unknown when a read completes");
+      end
+    end
+    pready_before = apb_pready === 1'b1;
+  end
+
+  // watchdog
+  longint watchdog_cycles;
+
+  always @(posedge clk)
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: the run passed %0d clk cycles, %0d frames outstanding", watchdog_cycles,
+                     expected_q.size()));
+      $finish(0);
+    end
+
+  // slots
+  logic [1:0] next_tag;
+
+  function automatic bcd_slot register_slot(bcd_slot slot, string name);
+    slot.id = slots.size();
+    slot.name = name;
+    slots.push_back(slot);
+    return slot;
+  endfunction
+
+  function automatic bcd_slot new_slot(bcd_plan plan, config_t cfg, string name);
+    bcd_slot slot;
+    slot = gen.make_slot(plan, cfg, next_tag);
+    next_tag++;
+    return register_slot(slot, name);
+  endfunction
+
+  function automatic bcd_slot junk(string name);
+    bcd_slot slot;
+    slot = gen.junk_slot(next_tag);
+    next_tag++;
+    return register_slot(slot, name);
+  endfunction
+
+  // count beats of a slot, with last on beat last_at (none when outside the count)
+  function automatic void queue_chips(bcd_slot slot, int count = 352, int last_at = 351);
+    beat_t beat;
+    for (int b = 0; b < count; b++) begin
+      beat.data = slot.chips[b % 352];
+      beat.last = b == last_at;
+      beat.tag = slot.tag;
+      beat.slot = slot.id;
+      beat.closes = b == count - 1;
+      chip_beats.push_back(beat);
+    end
+  endfunction
+
+  function automatic void queue_chan(bcd_slot slot, int count = 129, int last_at = 128);
+    beat_t beat;
+    for (int b = 0; b < count; b++) begin
+      beat.data = slot.chan[b % 129];
+      beat.last = b == last_at;
+      beat.tag = slot.tag;
+      beat.slot = slot.id;
+      beat.closes = b == count - 1;
+      chan_beats.push_back(beat);
+    end
+  endfunction
+
+  function automatic void send(bcd_slot slot);
+    queue_chips(slot);
+    queue_chan(slot);
+  endfunction
+
+  function automatic void expect_frame(bcd_slot slot, logic realign = 1'b0);
+    bcd_expect e;
+    e = new(slot, realign);
+    expected_q.push_back(e);
+  endfunction
+
+  function automatic void send_checked(bcd_slot slot, logic realign = 1'b0);
+    send(slot);
+    expect_frame(slot, realign);
+  endfunction
+
+  // code tables: -1 leaves a code disabled
+  typedef int table_t [16];
+
+  function automatic table_t spread_table(int first_shift, int shifts, int codes);
+    table_t map;
+    int shift_list [4];
+    shift_list = '{1, 3, 4, 6};
+    for (int k = 0; k < 16; k++)
+      map[k] = -1;
+    for (int k = 0; k < codes; k++)
+      map[k] = (first_shift + shift_list[k % shifts]) % 8;
+    return map;
+  endfunction
+
+  // codes sent at amplitude one, faint ones lower, the rest silent
+  function automatic bcd_plan make_plan(table_t map, logic [15:0] sent, logic [15:0] faint = '0,
+                                        real faint_amplitude = 0.45);
+    bcd_plan plan;
+    plan = new();
+    for (int k = 0; k < 16; k++)
+      if (map[k] >= 0) begin
+        plan.shift_gain[map[k]] = 0.85 + 0.3 * gen.rng.uniform();
+        plan.data_shift[k] = map[k];
+        if (faint[k])
+          plan.amplitude[k] = faint_amplitude;
+        else if (sent[k])
+          plan.amplitude[k] = 1.0;
+      end
+    return plan;
+  endfunction
+
+  function automatic logic [15:0] enabled(table_t map);
+    logic [15:0] codes;
+    for (int k = 0; k < 16; k++)
+      codes[k] = map[k] >= 0;
+    return codes;
+  endfunction
+
+  function automatic logic [15:0] random_codes(logic [15:0] pool, int count);
+    logic [15:0] picked;
+    int          k;
+    picked = '0;
+    for (int n = 0; n < count && picked != pool; n++) begin
+      do k = gen.rng.below(16); while (!pool[k] || picked[k]);
+      picked[k] = 1'b1;
+    end
+    return picked;
+  endfunction
+
+  // slot whose model run gives the most updates, preferring three rounds with a set that changes each round
+  function automatic bcd_slot search_slot(table_t map, config_t cfg, int silent, int faint, int tries, string name,
+                                          logic want_last_change = 1'b0);
+    bcd_plan     plan;
+    bcd_slot     slot;
+    bcd_slot     best;
+    frame_t      frame;
+    logic [15:0] pool;
+    logic [15:0] quiet;
+    logic [15:0] low;
+    int          score;
+    int          best_score;
+    pool = enabled(map);
+    best_score = -1;
+    best = null;
+    for (int attempt = 0; attempt < tries; attempt++) begin
+      quiet = random_codes(pool, silent);
+      low = random_codes(pool & ~quiet, faint);
+      plan = make_plan(map, pool & ~quiet, low, 0.3 + 0.25 * gen.rng.uniform());
+      slot = gen.make_slot(plan, cfg, next_tag);
+      model.run(slot.chips, slot.chan, cfg, slot.tag, 1'b0, frame);
+      score = model.updates;
+      if (model.rounds == 3)
+        score += 100000;
+      if (want_last_change && model.rounds == 3 && model.final_set != model.round_set[2])
+        score += 100000;
+      if (score > best_score) begin
+        best_score = score;
+        best = slot;
+      end
+      if (best_score >= (want_last_change ? 200000 : 100000) && attempt >= tries / 4)
+        break;
+    end
+    next_tag++;
+    return register_slot(best, name);
+  endfunction
+
+  function automatic frame_t model_frame(bcd_slot slot, config_t cfg);
+    frame_t frame;
+    model.run(slot.chips, slot.chan, cfg, slot.tag, 1'b0, frame);
+    return frame;
+  endfunction
+
+  // waiting
+  task automatic clocks(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_frames(int limit = 200000);
+    longint deadline;
+    deadline = cycle + limit;
+    while ((expected_q.size() > 0 || chip_beats.size() > 0 || chan_beats.size() > 0) && cycle < deadline)
+      @(posedge clk);
+    if (expected_q.size() > 0 || chip_beats.size() > 0 || chan_beats.size() > 0)
+      fail($sformatf("%0d frames and %0d/%0d beats still outstanding after %0d cycles", expected_q.size(),
+                     chip_beats.size(), chan_beats.size(), limit));
+  endtask
+
+  function automatic logic head_started();
+    if (expected_q.size() == 0)
+      return 1'b0;
+    return expected_q[0].started;
+  endfunction
+
+  task automatic wait_started(int limit = 100000);
+    longint deadline;
+    deadline = cycle + limit;
+    while (!head_started() && cycle < deadline)
+      @(posedge clk);
+    if (!head_started())
+      fail("the next slot did not start");
+  endtask
+
+  task automatic wait_accepted(int chip_count, int chan_count, int limit = 50000);
+    longint deadline;
+    deadline = cycle + limit;
+    while ((chip_accepted < chip_count || chan_accepted < chan_count) && cycle < deadline)
+      @(posedge clk);
+    if (chip_accepted < chip_count || chan_accepted < chan_count)
+      fail($sformatf("streams stuck at %0d/%0d beats, waiting for %0d/%0d", chip_accepted, chan_accepted,
+                     chip_count, chan_count));
+  endtask
+
+  task automatic release_holds();
+    chip_hold = 1'b0;
+    chan_hold = 1'b0;
+    chip_hold_at = -1;
+    chan_hold_at = -1;
+  endtask
+
+  // resets
+  task automatic startup();
+    clocks(4);
+    #(clk_period * 0.37) rst_n = 1'b1;
+    @(posedge pclk);
+    #11.0 presetn = 1'b1;
+    repeat (4) @(posedge pclk);
+    flush_streams();
+  endtask
+
+  // after rst_n both streams discard through their next last, which takes a whole slot when they were idle
+  function automatic void flush_streams();
+    send(junk("discarded after rst_n"));
+  endfunction
+
+  // rst_n asserted away from both clock edges, for a number of clk cycles
+  task automatic pulse_rst(int length);
+    @(posedge clk);
+    #(clk_period * 0.3) rst_n = 1'b0;
+    clocks(length);
+    #(clk_period * 0.4) rst_n = 1'b1;
+  endtask
+
+  // after rst_n: wait for the bridge, load the configuration and enable
+  task automatic recover(config_t cfg);
+    repeat (6) @(posedge pclk);
+    load_config(cfg);
+    apb_write(CTRL_ADDR, 32'd1);
+  endtask
+
+  task automatic apb_settle();
+    repeat (6) @(posedge pclk);
+  endtask
+
+  // tests
+  task automatic test_workload();
+    table_t  map;
+    config_t cfg;
+    int      count;
+    if (!$value$plusargs("slots=%d", count))
+      count = 3;
+    map = spread_table(0, 4, 16);
+    cfg = gen.default_config(map);
+    load_config(cfg);
+    apb_write(CTRL_ADDR, 32'd1);
+    sink_stall = 0.1;
+    for (int i = 0; i < count; i++)
+      send_checked(search_slot(map, cfg, 1, 2, 24, $sformatf("workload %0d", i)));
+    // each slot may take the 48,600 cycles of a slot period, and the first is received before it starts
+    wait_frames(48600 * (count + 1));
+    $display("FIGURE slot_cycles %0d", max_slot_cycles);
+  endtask
+
+  task automatic test_reset_rst_mid();
+    table_t  map;
+    config_t cfg;
+    bcd_slot slot;
+    longint  chip_base;
+    longint  chan_base;
+    map = spread_table(2, 2, 5);
+    cfg = gen.default_config(map);
+    load_config(cfg);
+    apb_write(CTRL_ADDR, 32'd1);
+    chip_stall = 0.1;
+    chan_stall = 0.1;
+    sink_stall = 0.2;
+    send_checked(search_slot(map, cfg, 1, 0, 4, "before reset 0"));
+    send_checked(search_slot(map, cfg, 1, 0, 4, "before reset 1"));
+    while (frames_received == 0 && cycle < watchdog_cycles)
+      @(posedge clk);
+
+    // rst_n at chip beat 200 and channel beat 60 of a slot
+    chip_base = chip_accepted + chip_beats.size();
+    chan_base = chan_accepted + chan_beats.size();
+    slot = search_slot(map, cfg, 1, 0, 2, "cut at 200/60");
+    send(slot);
+    chip_hold_at = chip_base + 200;
+    chan_hold_at = chan_base + 60;
+    wait_accepted(chip_base + 200, chan_base + 60);
+    clocks(3);
+    pulse_rst(5);
+    release_holds();
+    recover(cfg);
+    send_checked(search_slot(map, cfg, 1, 0, 4, "after reset 0"));
+    send_checked(search_slot(map, cfg, 1, 0, 4, "after reset 1"));
+    wait_frames();
+    apb_expect(STATUS_ADDR, 32'h0, 32'h7);
+    apb_expect(SLOT_COUNT_ADDR, frames_since_reset);
+
+    // all channel beats of a slot accepted and only 200 chip beats: the channel stream then discards the
+    // next slot's beats too, and the tags realign on the slot after it
+    chip_base = chip_accepted + chip_beats.size();
+    chan_base = chan_accepted + chan_beats.size();
+    slot = search_slot(map, cfg, 1, 0, 2, "cut at 200/129");
+    send(slot);
+    chip_hold_at = chip_base + 200;
+    wait_accepted(chip_base + 200, chan_base + 129);
+    clocks(3);
+    pulse_rst(3);
+    release_holds();
+    recover(cfg);
+    send(search_slot(map, cfg, 1, 0, 2, "discarded by the tags"));
+    send_checked(search_slot(map, cfg, 1, 0, 4, "realigned"), 1'b1);
+    send_checked(search_slot(map, cfg, 1, 0, 4, "after realign"));
+    wait_frames();
+    apb_expect(STATUS_ADDR, 32'h4, 32'h7);
+    apb_expect(SLOT_COUNT_ADDR, frames_since_reset);
+  endtask
+
+  // the access starts, and a reset hits it after delay_ns
+  task automatic access_under_reset(logic write, logic [11:0] address, logic [31:0] data, logic use_presetn,
+                                    real delay_ns, real length_ns, output logic error, output logic aborted);
+    logic [31:0] rdata;
+    fork
+      apb_access(write, address, data, rdata, error, aborted);
+      begin
+        @(posedge pclk);
+        #(delay_ns);
+        if (use_presetn)
+          presetn = 1'b0;
+        else
+          rst_n = 1'b0;
+        #(length_ns);
+        if (use_presetn)
+          presetn = 1'b1;
+        else
+          rst_n = 1'b1;
+      end
+    join
+  endtask
+
+  task automatic test_reset_apb();
+    table_t      map;
+    config_t     cfg;
+    logic        error;
+    logic        aborted;
+    logic [31:0] data;
+    logic [31:0] previous;
+    map = spread_table(1, 2, 6);
+    cfg = gen.default_config(map);
+    load_config(cfg);
+    apb_write(CTRL_ADDR, 32'd1);
+
+    // presetn alone, while a slot is processed: the clk side keeps its registers and its slot
+    send_checked(search_slot(map, cfg, 1, 0, 4, "across presetn"));
+    wait_started();
+    clocks(200);
+    previous = reg_code_thr;
+    access_under_reset(1'b1, CODE_THR_ADDR, previous + 32'd77, 1'b1, 45.0, 100.0, error, aborted);
+    if (!aborted)
+      fail("presetn during a write: the access was not cut");
+    apb_settle();
+    apb_read(CODE_THR_ADDR, data);
+    if (data != previous && data != previous + 32'd77)
+      fail($sformatf("presetn during a write: CODE_THR reads %08h, neither old nor new value", data));
+    reg_code_thr = data;
+    access_under_reset(1'b0, ID_ADDR, '0, 1'b1, 45.0, 130.0, error, aborted);
+    if (!aborted)
+      fail("presetn during a read: the access was not cut");
+    apb_settle();
+    check_registers();
+    if (data != previous) begin
+      apb_write(CODE_THR_ADDR, previous);
+    end
+    wait_frames();
+
+    // rst_n alone during a write: pslverr, and the write must not land after the reset
+    access_under_reset(1'b1, SHIFT_THR_ADDR, 32'h1234, 1'b0, 8.0, 5 * clk_period, error, aborted);
+    if (error !== 1'b1 || aborted)
+      fail($sformatf("rst_n during a write: pslverr %b aborted %b", error, aborted));
+    apb_settle();
+    apb_expect(SHIFT_THR_ADDR, 32'h0);
+    apb_expect(CTRL_ADDR, 32'h0);
+
+    // rst_n alone during a read
+    access_under_reset(1'b0, ID_ADDR, '0, 1'b0, 48.0, 4 * clk_period, error, aborted);
+    if (error !== 1'b1 || aborted)
+      fail($sformatf("rst_n during a read: pslverr %b aborted %b", error, aborted));
+    apb_settle();
+    apb_expect(ID_ADDR, ID_VALUE);
+
+    // a pulse of two clk cycles between two pclk edges, in the setup and in the access phase
+    access_under_reset(1'b1, CODE_THR_ADDR, 32'h55, 1'b0, 3.0, 2 * clk_period, error, aborted);
+    if (error !== 1'b1 || aborted)
+      fail($sformatf("short rst_n pulse in the setup phase: pslverr %b aborted %b", error, aborted));
+    apb_settle();
+    apb_expect(CODE_THR_ADDR, 32'h0);
+    access_under_reset(1'b0, CODE_THR_ADDR, '0, 1'b0, 43.0, 2 * clk_period, error, aborted);
+    if (error !== 1'b1 || aborted)
+      fail($sformatf("short rst_n pulse in the access phase: pslverr %b aborted %b", error, aborted));
+    apb_settle();
+    check_registers();
+
+    // the streams discard up to the next last after rst_n, so the first slot is lost
+    recover(cfg);
+    flush_streams();
+    send_checked(search_slot(map, cfg, 1, 0, 4, "after rst_n"));
+    wait_frames();
+    apb_expect(SLOT_COUNT_ADDR, 32'd1);
+  endtask
+
+  task automatic test_reset_first_access();
+    table_t      map;
+    config_t     cfg;
+    logic        error;
+    logic        aborted;
+    logic [31:0] data;
+    map = spread_table(3, 2, 4);
+    cfg = gen.default_config(map);
+
+    // an access whose setup phase is the first pclk cycle after presetn is released
+    presetn = 1'b0;
+    repeat (3) @(posedge pclk);
+    #(35.0) presetn = 1'b1;
+    apb_access(1'b0, ID_ADDR, '0, data, error, aborted);
+    if (error !== 1'b0 || aborted || data !== ID_VALUE)
+      fail($sformatf("first read after presetn: data %08h pslverr %b", data, error));
+    presetn = 1'b0;
+    repeat (2) @(posedge pclk);
+    #(35.0) presetn = 1'b1;
+    apb_access(1'b1, SF1_RATIO_ADDR, 32'h0000_0031, data, error, aborted);
+    if (error !== 1'b0 || aborted)
+      fail($sformatf("first write after presetn: pslverr %b", error));
+    apb_expect(SF1_RATIO_ADDR, 32'h31);
+
+    // a slot is presented through rst_n: nothing is accepted in reset, and the slot is discarded after it
+    wait_accepted(chip_accepted + chip_beats.size(), chan_accepted + chan_beats.size());
+    send(junk("presented through rst_n"));
+    clocks(20);
+    @(posedge clk);
+    #(clk_period * 0.2) rst_n = 1'b0;
+    clocks(6);
+    #(clk_period * 0.9) rst_n = 1'b1;
+    clocks(30);
+    load_config(cfg);
+    apb_write(CTRL_ADDR, 32'd1);
+    send_checked(search_slot(map, cfg, 1, 0, 4, "after the discard"));
+    wait_frames();
+
+    // an access that starts in the first pclk cycle after rst_n is released: pslverr and no effect, or done
+    for (int variant = 0; variant < 2; variant++) begin
+      @(posedge pclk);
+      #(10.0) rst_n = 1'b0;
+      repeat (2) @(posedge pclk);
+      #(35.0) rst_n = 1'b1;
+      if (variant == 0) begin
+        apb_access(1'b1, CODE_THR_ADDR, 32'h0000_0123, data, error, aborted);
+        apb_settle();
+        apb_expect(CODE_THR_ADDR, error ? 32'h0 : 32'h123);
+      end else begin
+        apb_access(1'b0, ID_ADDR, '0, data, error, aborted);
+        if (!error && data !== ID_VALUE)
+          fail($sformatf("read in the first cycle after rst_n: data %08h without pslverr", data));
+      end
+      if (aborted)
+        fail("access after rst_n aborted");
+      $display("access in the first pclk cycle after rst_n: pslverr %b", error);
+    end
+
+    // and a beat in the first clk cycle after rst_n
+    send(junk("presented at the rst_n release"));
+    @(posedge clk);
+    #(clk_period * 0.5) rst_n = 1'b0;
+    clocks(3);
+    #(clk_period * 0.95) rst_n = 1'b1;
+    recover(cfg);
+    send_checked(search_slot(map, cfg, 1, 0, 4, "after the second discard"));
+    send_checked(search_slot(map, cfg, 1, 0, 4, "next"));
+    wait_frames();
+  endtask
+
+  task automatic test_cfg_during_slot();
+    table_t      map;
+    config_t     cfg;
+    config_t     changed;
+    bcd_slot     first;
+    bcd_slot     second;
+    bcd_slot     third;
+    frame_t      old_frame;
+    frame_t      new_frame;
+    map = spread_table(0, 2, 6);
+    cfg = gen.default_config(map);
+    load_config(cfg);
+    apb_write(CTRL_ADDR, 32'd1);
+
+    // both slots carry a faint code, which the raised threshold prunes
+    first = search_slot(map, cfg, 0, 1, 6, "during the writes");
+    second = search_slot(map, cfg, 0, 1, 6, "after the writes");
+    changed = cfg;
+    changed.code_thr = cfg.code_thr + 16'd600;
+    changed.shift_thr = cfg.shift_thr + 16'd2;
+    changed.code_map[1] = 5'h0;
+    changed.code_map[4] = {2'b10, 3'(map[1])};
+    changed.code_chips[2] = gen.code_chips(9);
+    old_frame = model_frame(first, cfg);
+    new_frame = model_frame(first, changed);
+    if (old_frame == new_frame)
+      fail("the new configuration does not change the first slot's frame");
+    old_frame = model_frame(second, cfg);
+    new_frame = model_frame(second, changed);
+    if (old_frame == new_frame)
+      fail("the new configuration does not change the second slot's frame");
+
+    send_checked(first);
+    send_checked(second);
+    wait_started();
+    clocks(150);
+    load_config(changed);
+    if (expected_q.size() != 2)
+      fail("the first slot ended previous the writes did, so the test proves nothing");
+    wait_frames();
+
+    // written while idle: applies to the next slot
+    changed.sf1_ratio = 16'd20;
+    changed.code_map[1] = {2'b10, 3'(map[1])};
+    load_config(changed);
+    third = search_slot(map, changed, 0, 1, 4, "after idle writes");
+    send_checked(third);
+    wait_frames();
+  endtask
+
+  task automatic test_edge_sets();
+    table_t  map;
+    table_t  none;
+    config_t cfg;
+    config_t empty_table;
+    config_t strict;
+    bcd_plan plan;
+    bcd_slot slot;
+    map = spread_table(0, 3, 9);
+    cfg = gen.default_config(map);
+    load_config(cfg);
+    apb_write(CTRL_ADDR, 32'd1);
+
+    // no shift passes its threshold
+    plan = new();
+    send_checked(new_slot(plan, cfg, "no shift kept"));
+
+    // shifts kept, but no code enabled in the table
+    for (int k = 0; k < 16; k++)
+      none[k] = -1;
+    empty_table = gen.default_config(none);
+    load_config(empty_table);
+    send_checked(new_slot(make_plan(map, enabled(map)), empty_table, "no code enabled"));
+    wait_frames();
+
+    // every candidate pruned in the first round
+    strict = cfg;
+    strict.code_thr = 16'hffff;
+    load_config(strict);
+    send_checked(search_slot(map, strict, 1, 0, 1, "all pruned"));
+    wait_frames();
+
+    // a code set that changes in every round
+    load_config(cfg);
+    slot = search_slot(map, cfg, 1, 3, 60, "set changes each round", 1'b1);
+    send_checked(slot);
+    send_checked(search_slot(spread_table(0, 3, 9), cfg, 0, 0, 1, "all sent"));
+    wait_frames();
+  endtask
+
+  task automatic test_sf1();
+    table_t  map;
+    config_t cfg;
+    bcd_plan plan;
+    bcd_slot slot;
+    frame_t  frame;
+    int      shift;
+
+    // sixteen codes on one shift: an SF1 burst, and equal-power QPSK codes that miss on the fourth moment
+    shift = 5;
+    for (int k = 0; k < 16; k++)
+      map[k] = shift;
+    cfg = gen.default_config(map);
+    load_config(cfg);
+    apb_write(CTRL_ADDR, 32'd1);
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      plan = make_plan(map, '0);
+      plan.sf1_shift = shift;
+      plan.sf1_amplitude = 4.0;
+      slot = gen.make_slot(plan, cfg, next_tag);
+      frame = model_frame(slot, cfg);
+      if (frame[0][16 + shift])
+        break;
+    end
+    next_tag++;
+    send_checked(register_slot(slot, "sf1 burst"));
+    if (!frame[0][16 + shift])
+      fail("no SF1 burst slot that the model flags");
+    slot = new_slot(make_plan(map, '1), cfg, "sf1 near miss, QPSK");
+    frame = model_frame(slot, cfg);
+    if (frame[0][15:0] != 16'hffff || frame[0][23:16] != 8'h00)
+      fail($sformatf("the QPSK slot is no near miss: word 0 %08h", frame[0]));
+    send_checked(slot);
+    wait_frames();
+
+    // A burst on shift 2 beside strong QPSK codes on shift 6, and a burst with one strong QPSK code added.
+    // Only six of the burst's sixteen code dimensions are mapped, and the rest reaches the QPSK codes as
+    // interference, so they are sent strong enough to keep their fourth moment low.
+    for (int k = 0; k < 16; k++)
+      map[k] = (k < 6) ? 2 : ((k < 10) ? 6 : -1);
+    cfg = gen.default_config(map);
+    load_config(cfg);
+    plan = make_plan(map, 16'h03c0);
+    for (int k = 6; k < 10; k++)
+      plan.amplitude[k] = 3.0;
+    plan.sf1_shift = 2;
+    plan.sf1_amplitude = 3.0;
+    slot = new_slot(plan, cfg, "sf1 burst beside QPSK");
+    frame = model_frame(slot, cfg);
+    if (frame[0][23:16] != 8'h04)
+      fail($sformatf("the burst beside QPSK codes gives flags %02h, not 04", frame[0][23:16]));
+    send_checked(slot);
+    plan = make_plan(map, 16'h03c0);
+    for (int k = 6; k < 10; k++)
+      plan.amplitude[k] = 3.0;
+    plan.sf1_shift = 2;
+    plan.sf1_amplitude = 3.0;
+    plan.amplitude[0] = 2.5;
+    slot = new_slot(plan, cfg, "sf1 near miss, unequal energy");
+    frame = model_frame(slot, cfg);
+    if (frame[0][9:0] != 10'h3ff || frame[0][23:16] != 8'h00)
+      fail($sformatf("the unequal slot is no near miss: word 0 %08h", frame[0]));
+    send_checked(slot);
+    wait_frames();
+  endtask
+
+  task automatic test_stalls();
+    table_t      map;
+    config_t     cfg;
+    bcd_slot     slot;
+    longint      chip_base;
+    longint      chan_base;
+    longint      blocked;
+    map = spread_table(4, 2, 4);
+    cfg = gen.default_config(map);
+    load_config(cfg);
+    apb_write(CTRL_ADDR, 32'd1);
+    chip_stall = 0.3;
+    chan_stall = 0.5;
+    sink_stall = 0.3;
+
+    // long stalls on both input streams in the middle of a slot
+    chip_base = chip_accepted + chip_beats.size();
+    chan_base = chan_accepted + chan_beats.size();
+    slot = search_slot(map, cfg, 1, 0, 2, "long input stalls");
+    send_checked(slot);
+    chip_hold_at = chip_base + 100;
+    chan_hold_at = chan_base + 50;
+    wait_accepted(chip_base + 100, chan_base + 50);
+    clocks(3000);
+    chip_hold = 1'b0;
+    clocks(2000);
+    chan_hold = 1'b0;
+    release_holds();
+    wait_frames();
+
+    // the result stream held for longer than a slot: the input streams must stop, and nothing is lost
+    sink_hold = 1'b1;
+    for (int i = 0; i < 5; i++)
+      send_checked(search_slot(map, cfg, 1, 0, 2, $sformatf("held result %0d", i)));
+    blocked = 0;
+    for (int c = 0; c < 20000; c++) begin
+      @(posedge clk);
+      if (chip_valid && !chip_ready)
+        blocked++;
+    end
+    if (blocked < 2000)
+      fail($sformatf("chip stream blocked for only %0d of 20000 cycles while results were held", blocked));
+    sink_hold = 1'b0;
+    wait_frames();
+    apb_expect(STATUS_ADDR, 32'h0, 32'h7);
+
+    // tags that disagree: the channel stream is behind, its slot is dropped
+    slot = search_slot(map, cfg, 1, 0, 1, "chip stream skipped");
+    queue_chan(slot);
+    slot = search_slot(map, cfg, 1, 0, 2, "realigned on tags");
+    send_checked(slot, 1'b1);
+    send_checked(search_slot(map, cfg, 1, 0, 2, "after tag realign"));
+    wait_frames();
+    apb_expect(STATUS_ADDR, 32'h4, 32'h7);
+    apb_write(STATUS_ADDR, 32'h4);
+    apb_expect(STATUS_ADDR, 32'h0, 32'h7);
+
+    // an early chip last: the slot is dropped and the next one is realigned
+    slot = search_slot(map, cfg, 1, 0, 1, "chip last at beat 100");
+    queue_chips(slot, 101, 100);
+    queue_chan(slot);
+    send_checked(search_slot(map, cfg, 1, 0, 2, "after early last"), 1'b1);
+    wait_frames();
+    apb_expect(STATUS_ADDR, 32'h1, 32'h3);
+    apb_write(STATUS_ADDR, 32'h7);
+    apb_expect(STATUS_ADDR, 32'h0, 32'h7);
+
+    // a missing channel last: the stream discards through the next slot's last
+    slot = search_slot(map, cfg, 1, 0, 1, "chan last missing");
+    queue_chips(slot);
+    queue_chan(slot, 129, -1);
+    send(search_slot(map, cfg, 1, 0, 1, "chan discarded"));
+    send_checked(search_slot(map, cfg, 1, 0, 2, "after missing last"), 1'b1);
+    wait_frames();
+    apb_expect(STATUS_ADDR, 32'h2, 32'h3);
+    apb_write(STATUS_ADDR, 32'h3);
+    apb_expect(STATUS_ADDR, 32'h0, 32'h3);
+  endtask
+
+  task automatic test_apb_regs();
+    table_t      map;
+    config_t     cfg;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic        error;
+    logic        aborted;
+    logic [11:0] holes [8];
+    int          busy_seen;
+
+    // reset values
+    apb_expect(ID_ADDR, ID_VALUE);
+    apb_expect(CTRL_ADDR, 32'h0);
+    apb_expect(STATUS_ADDR, 32'h0);
+    apb_expect(SLOT_COUNT_ADDR, 32'h0);
+    check_registers();
+
+    // read and write with every bit set, then random values
+    for (int pass = 0; pass < 3; pass++) begin
+      for (int word = 1; word < 48; word++)
+        if (mapped(12'(4 * word)) && word != 2 && word != 7) begin
+          value = (pass == 0) ? 32'hffff_ffff : ((pass == 1) ? 32'h0 : 32'(gen.rng.next()));
+          if (word == 1)
+            value[0] = 1'b0;
+          apb_write(12'(4 * word), value);
+        end
+      check_registers();
+    end
+
+    // the low address bits are ignored
+    apb_write(CODE_THR_ADDR | 12'h3, 32'h0000_0abc);
+    apb_expect(CODE_THR_ADDR | 12'h1, 32'h0000_0abc);
+    apb_expect(CODE_THR_ADDR, 32'h0000_0abc);
+
+    // unmapped offsets and read-only registers
+    holes = '{12'h020, 12'h024, 12'h03c, 12'h0c0, 12'h0fc, 12'h100, 12'h800, 12'hffc};
+    foreach (holes[i]) begin
+      apb_access(1'b0, holes[i], '0, data, error, aborted);
+      if (error !== 1'b1 || data !== 32'h0)
+        fail($sformatf("read of unmapped %03h: data %08h pslverr %b", holes[i], data, error));
+      apb_write(holes[i], 32'hffff_ffff);
+    end
+    apb_write(ID_ADDR, 32'h1234_5678);
+    apb_write(SLOT_COUNT_ADDR, 32'h0000_0077);
+    apb_expect(ID_ADDR, ID_VALUE);
+    apb_expect(SLOT_COUNT_ADDR, 32'h0);
+    apb_write(STATUS_ADDR, 32'hffff_ffff);
+    apb_expect(STATUS_ADDR, 32'h0);
+    check_registers();
+
+    // receive buffers fill while processing is disabled
+    map = spread_table(2, 2, 4);
+    cfg = gen.default_config(map);
+    load_config(cfg);
+    send_checked(search_slot(map, cfg, 1, 0, 2, "buffered 0"));
+    wait_accepted(chip_accepted + chip_beats.size(), chan_accepted + chan_beats.size());
+    clocks(20);
+    apb_read(STATUS_ADDR, data);
+    if (data[10:8] != 3'b010 && data[10:8] != 3'b100)
+      fail($sformatf("STATUS %08h with one slot buffered and processing disabled", data));
+    send_checked(search_slot(map, cfg, 1, 0, 2, "buffered 1"));
+    wait_accepted(chip_accepted + chip_beats.size(), chan_accepted + chan_beats.size());
+    clocks(20);
+    apb_expect(STATUS_ADDR, 32'h0000_0600, 32'h0000_07ff);
+    apb_write(CTRL_ADDR, 32'd1);
+    busy_seen = 0;
+    for (int poll = 0; poll < 400 && busy_seen == 0 && expected_q.size() > 0; poll++) begin
+      apb_read(STATUS_ADDR, data);
+      busy_seen += data[8];
+    end
+    if (busy_seen == 0)
+      fail("STATUS busy never seen while two slots were processed");
+    wait_frames();
+    clocks(20);
+    apb_expect(STATUS_ADDR, 32'h0, 32'h0000_07ff);
+    apb_expect(SLOT_COUNT_ADDR, 32'd2);
+
+    // sticky framing bits and W1C
+    queue_chips(junk("short chip slot"), 20, 19);
+    queue_chan(slots[slots.size() - 1]);
+    queue_chips(junk("short channel slot"));
+    queue_chan(slots[slots.size() - 1], 40, 39);
+    send_checked(search_slot(map, cfg, 1, 0, 2, "after short slots"), 1'b1);
+    wait_frames();
+    apb_read(STATUS_ADDR, data);
+    if (data[1:0] != 2'b11)
+      fail($sformatf("STATUS %08h after a short chip and a short channel slot", data));
+    apb_write(STATUS_ADDR, 32'h1);
+    apb_expect(STATUS_ADDR, {30'd0, 2'b10}, 32'h3);
+    apb_write(STATUS_ADDR, 32'h2);
+    apb_expect(STATUS_ADDR, 32'h0, 32'h3);
+    apb_write(STATUS_ADDR, 32'h4);
+    apb_expect(STATUS_ADDR, 32'h0, 32'hffff_f8ff);
+    apb_expect(SLOT_COUNT_ADDR, 32'd3);
+  endtask
+
+  task automatic test_xcheck();
+    table_t  map;
+    config_t cfg;
+    map = spread_table(1, 1, 2);
+    cfg = gen.default_config(map);
+    clocks(20);
+    apb_expect(ID_ADDR, ID_VALUE);
+    apb_expect(STATUS_ADDR, 32'h0);
+    load_config(cfg);
+    apb_write(CTRL_ADDR, 32'd1);
+    send_checked(search_slot(map, cfg, 1, 0, 1, "four-state"));
+    wait_frames();
+  endtask
+
+  initial begin
+    int seed;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    chip_valid = 1'b0;
+    chip_last = 1'b0;
+    chip_slot = 2'd0;
+    chip_data = '0;
+    chan_valid = 1'b0;
+    chan_last = 1'b0;
+    chan_slot = 2'd0;
+    chan_data = '0;
+    res_ready = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    errors = 0;
+    chip_stall = 0.0;
+    chan_stall = 0.0;
+    sink_stall = 0.0;
+    sink_hold = 1'b0;
+    chip_hold = 1'b0;
+    chan_hold = 1'b0;
+    chip_hold_at = -1;
+    chan_hold_at = -1;
+    chip_accepted = 0;
+    chan_accepted = 0;
+    frame_fill = 0;
+    frames_received = 0;
+    frames_since_reset = 0;
+    last_frame_cycle = 0;
+    enable_cycle = 0;
+    max_slot_cycles = 0;
+    next_tag = 2'd0;
+    rst_seen = 1'b1;
+    res_pending = 1'b0;
+    res_pending_data = '0;
+    res_pending_last = 1'b0;
+    clk_since_reset = 0;
+    pclk_since_reset = 0;
+    pready_before = 1'b0;
+    watchdog_cycles = 400000;
+    shadow_reset();
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    gen = new(64'(seed) * 64'd1000003 + 64'(test.len()));
+    jitter = new(64'(seed) + 64'd77);
+    model = new();
+    $display("test %s, seed %0d, clk period %0.3f ns", test, seed, clk_period);
+
+    startup();
+    case (test)
+      "workload": test_workload();
+      "reset_rst_mid": test_reset_rst_mid();
+      "reset_apb": test_reset_apb();
+      "reset_first_access": test_reset_first_access();
+      "cfg_during_slot": test_cfg_during_slot();
+      "edge_sets": test_edge_sets();
+      "sf1": test_sf1();
+      "stalls": test_stalls();
+      "apb_regs": test_apb_regs();
+      "xcheck": test_xcheck();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+
+    // nothing more may arrive
+    clocks(500);
+    if (frame_fill != 0)
+      fail($sformatf("a frame of %0d words was left unfinished", frame_fill));
+    $display("%0d frames checked, %0d clk cycles", frames_received, cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish(0);
+  end
+
+endmodule

@@ -1,0 +1,52 @@
+# testbench: every run at LANES 6 (bench), at 6, 8 and 10 (bench-lanes), and a four-state run (xcheck)
+include tools/sim.mk
+
+VERILATOR ?= verilator
+BENCH_BUILD ?= build/bench
+BENCH_PERIOD ?= 13.888
+BENCH_LANES ?= 6
+BENCH_RUNS ?= workload reset_rst_mid reset_apb reset_first_access cfg_during_slot edge_sets sf1 stalls apb_regs
+
+BENCH_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+               $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+BENCH_RTL := $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
+BENCH_TB := model/bcd_model.sv tb/bcd_slots.sv tb/sram_model.v tb/bcd_tb.sv
+BENCH_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
+               --top-module bcd_tb -j 4
+
+# the LANES override reaches the design through a bench parameter that only these builds define
+$(BENCH_BUILD)/lanes%/Vbcd_tb: $(BENCH_RTL) $(BENCH_TB)
+	@mkdir -p $(@D)
+	$(VERILATOR) $(BENCH_FLAGS) -DBENCH_LANES -GLANES=$* --Mdir $(@D) -o Vbcd_tb \
+	  $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_TB) > $(@D)/build.log 2>&1 || { tail -n 30 $(@D)/build.log; exit 1; }
+
+$(BENCH_BUILD)/model/Vbcd_model_test: model/bcd_model.sv tb/bcd_slots.sv model/bcd_model_test.sv
+	@mkdir -p $(@D)
+	$(VERILATOR) $(BENCH_FLAGS:bcd_tb=bcd_model_test) --Mdir $(@D) -o Vbcd_model_test $^ \
+	  > $(@D)/build.log 2>&1 || { tail -n 30 $(@D)/build.log; exit 1; }
+
+bench: $(BENCH_BUILD)/lanes$(BENCH_LANES)/Vbcd_tb
+	tb/run_bench.sh $(BENCH_PERIOD) "$(BENCH_RUNS)" $^
+
+bench-lanes: $(BENCH_BUILD)/lanes6/Vbcd_tb $(BENCH_BUILD)/lanes8/Vbcd_tb $(BENCH_BUILD)/lanes10/Vbcd_tb
+	tb/run_bench.sh $(BENCH_PERIOD) "$(BENCH_RUNS)" $^
+
+bench-model: $(BENCH_BUILD)/model/Vbcd_model_test
+	@$< > $(<D)/run.log 2>&1; code=$$?; grep -e 'FAIL' -e 'loaded:' -e 'sf1:' $(<D)/run.log; \
+	  tail_line=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(<D)/run.log); \
+	  echo "$${tail_line:-0 passed, 1 failed}"; [ $$code -eq 0 ] && [ -n "$$tail_line" ] && ! grep -q FAIL $(<D)/run.log
+
+# Four-state run: after reset no control output may be unknown. The bench checks that at every edge.
+xcheck:
+	@mkdir -p $(BENCH_BUILD)/xcheck
+	@$(FOUR_STATE_SIM) $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_TB) +test=xcheck +period_ns=$(BENCH_PERIOD) \
+	  > $(BENCH_BUILD)/xcheck/run.log 2>&1; code=$$?; \
+	last=$$(grep -v -e '^- ' -e '^[[:space:]]*$$' $(BENCH_BUILD)/xcheck/run.log | tail -n 1); \
+	if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e 'rror' $(BENCH_BUILD)/xcheck/run.log; then \
+	  echo "xcheck pass"; echo "1 passed, 0 failed"; \
+	else \
+	  grep -m 5 -e 'BENCH FAIL' -e 'rror' $(BENCH_BUILD)/xcheck/run.log; echo "xcheck FAIL (exit $$code)"; \
+	  echo "0 passed, 1 failed"; exit 1; \
+	fi
+
+.PHONY: bench bench-lanes bench-model xcheck
