@@ -37,48 +37,59 @@ $(PNR_DIR)/2_1_floorplan.odb: $(PNR_STAMPS)-2_1_floorplan.sha
 	$(call pnr_stage,$(PNR_THREADS),flow/floorplan.tcl)
 
 $(PNR_STAMPS)-2_2_macros.sha: HASHED = flow/macros.tcl $(PNR_COMMON) $(PNR_STAMPS)-2_1_floorplan.sha
+$(PNR_STAMPS)-2_2_macros.sha: $(PNR_STAMPS)-2_1_floorplan.sha
 $(PNR_DIR)/2_2_macros.odb: $(PNR_STAMPS)-2_2_macros.sha | $(PNR_DIR)/2_1_floorplan.odb
 	$(call pnr_stage,$(PNR_THREADS),flow/macros.tcl)
 
 $(PNR_STAMPS)-2_3_keepout.sha: HASHED = flow/keepout.tcl $(PNR_COMMON) $(PNR_STAMPS)-2_2_macros.sha
+$(PNR_STAMPS)-2_3_keepout.sha: $(PNR_STAMPS)-2_2_macros.sha
 $(PNR_DIR)/2_3_keepout.odb: $(PNR_STAMPS)-2_3_keepout.sha | $(PNR_DIR)/2_2_macros.odb
 	$(call pnr_stage,$(PNR_THREADS),flow/keepout.tcl)
 
 $(PNR_STAMPS)-2_4_pins.sha: HASHED = flow/pins.tcl $(PNR_COMMON) $(PNR_STAMPS)-2_3_keepout.sha
+$(PNR_STAMPS)-2_4_pins.sha: $(PNR_STAMPS)-2_3_keepout.sha
 $(PNR_DIR)/2_4_pins.odb: $(PNR_STAMPS)-2_4_pins.sha | $(PNR_DIR)/2_3_keepout.odb
 	$(call pnr_stage,$(PNR_THREADS),flow/pins.tcl)
 
 $(PNR_STAMPS)-2_5_pdn.sha: HASHED = flow/pdn.tcl $(PNR_COMMON) $(PNR_STAMPS)-2_4_pins.sha
+$(PNR_STAMPS)-2_5_pdn.sha: $(PNR_STAMPS)-2_4_pins.sha
 $(PNR_DIR)/2_5_pdn.odb: $(PNR_STAMPS)-2_5_pdn.sha | $(PNR_DIR)/2_4_pins.odb
 	$(call pnr_stage,$(PNR_THREADS),flow/pdn.tcl)
 
 $(PNR_STAMPS)-2_6_scan.sha: HASHED = flow/scan_swap.tcl $(PNR_COMMON) $(PNR_STAMPS)-2_5_pdn.sha
+$(PNR_STAMPS)-2_6_scan.sha: $(PNR_STAMPS)-2_5_pdn.sha
 $(PNR_DIR)/2_6_scan.odb: $(PNR_STAMPS)-2_6_scan.sha | $(PNR_DIR)/2_5_pdn.odb
 	$(call pnr_stage,$(PNR_THREADS),flow/scan_swap.tcl)
 
 $(PNR_STAMPS)-3_1_global_place.sha: HASHED = flow/global_place.tcl $(PNR_COMMON) $(PNR_STAMPS)-2_6_scan.sha
+$(PNR_STAMPS)-3_1_global_place.sha: $(PNR_STAMPS)-2_6_scan.sha
 $(PNR_DIR)/3_1_global_place.odb: $(PNR_STAMPS)-3_1_global_place.sha | $(PNR_DIR)/2_6_scan.odb
 	$(call pnr_stage,$(PNR_PLACE_THREADS),flow/global_place.tcl)
 
 $(PNR_STAMPS)-3_2_scan_stitch.sha: HASHED = flow/scan_stitch.tcl $(PNR_COMMON) $(PNR_STAMPS)-3_1_global_place.sha
+$(PNR_STAMPS)-3_2_scan_stitch.sha: $(PNR_STAMPS)-3_1_global_place.sha
 $(PNR_DIR)/3_2_scan_stitch.odb: $(PNR_STAMPS)-3_2_scan_stitch.sha | $(PNR_DIR)/3_1_global_place.odb
 	$(call pnr_stage,$(PNR_THREADS),flow/scan_stitch.tcl)
 
 $(PNR_STAMPS)-3_place.sha: HASHED = flow/place.tcl $(PNR_COMMON) $(PNR_STAMPS)-3_2_scan_stitch.sha
+$(PNR_STAMPS)-3_place.sha: $(PNR_STAMPS)-3_2_scan_stitch.sha
 $(PNR_DIR)/3_place.odb: $(PNR_STAMPS)-3_place.sha | $(PNR_DIR)/3_2_scan_stitch.odb
 	$(call pnr_stage,$(PNR_PLACE_THREADS),flow/place.tcl)
 
 $(PNR_DIR)/3_place.def $(PNR_DIR)/3_place.v: $(PNR_DIR)/3_place.odb ;
 
 $(PNR_STAMPS)-4_cts.sha: HASHED = flow/cts.tcl $(PNR_COMMON) $(PNR_STAMPS)-3_place.sha
+$(PNR_STAMPS)-4_cts.sha: $(PNR_STAMPS)-3_place.sha
 $(PNR_DIR)/4_cts.odb: $(PNR_STAMPS)-4_cts.sha | $(PNR_DIR)/3_place.odb
 	$(call pnr_stage,$(PNR_PLACE_THREADS),flow/cts.tcl)
 
 $(PNR_STAMPS)-5_route.sha: HASHED = flow/route.tcl $(PNR_COMMON) $(PNR_STAMPS)-4_cts.sha
+$(PNR_STAMPS)-5_route.sha: $(PNR_STAMPS)-4_cts.sha
 $(PNR_DIR)/5_route.odb: $(PNR_STAMPS)-5_route.sha | $(PNR_DIR)/4_cts.odb
 	$(call pnr_stage,$(PNR_PLACE_THREADS),flow/route.tcl)
 
 $(PNR_STAMPS)-final.sha: HASHED = flow/finish.tcl $(PNR_COMMON) $(PNR_STAMPS)-5_route.sha
+$(PNR_STAMPS)-final.sha: $(PNR_STAMPS)-5_route.sha
 $(PNR_DIR)/final.odb: $(PNR_STAMPS)-final.sha | $(PNR_DIR)/5_route.odb
 	$(call pnr_stage,$(PNR_PLACE_THREADS),flow/finish.tcl)
 
@@ -123,3 +134,34 @@ check-route-faults: $(PNR_DIR)/final.def
 	  echo "fault route_met5 passed the floorplan check"; exit 1; \
 	fi
 	@grep FAIL $(PNR_DIR)/faults/route_met5.check.log | head -3
+
+# timing ECO of the 75 MHz revision: a script on the frozen routed database of the base
+ECO_DIR ?= build/eco
+ECO_PERIOD ?= 13.333
+ECO_STAMPS = $(STAMPS)/eco
+
+$(ECO_STAMPS)-route.sha: HASHED = flow/eco.tcl $(PNR_COMMON) $(PNR_STAMPS)-final.sha
+$(ECO_STAMPS)-route.sha: SETTINGS = $(ECO_PERIOD)
+$(ECO_STAMPS)-route.sha: $(PNR_STAMPS)-final.sha
+$(ECO_DIR)/5_route.odb: $(ECO_STAMPS)-route.sha | $(PNR_DIR)/final.odb
+	@mkdir -p $(ECO_DIR)/logs
+	CLK_PERIOD=$(ECO_PERIOD) ECO_BASE_DIR=$(PNR_DIR) RESULTS_DIR=$(ECO_DIR) \
+	  laypnr -threads $(PNR_PLACE_THREADS) -no_splash -exit -log $(ECO_DIR)/logs/eco.log flow/eco.tcl > /dev/null || \
+	  { tail -20 $(ECO_DIR)/logs/eco.log; exit 1; }
+	@grep '^eco:' $(ECO_DIR)/logs/eco.log
+
+$(ECO_DIR)/final.odb: $(ECO_DIR)/5_route.odb
+	CLK_PERIOD=$(ECO_PERIOD) RESULTS_DIR=$(ECO_DIR) \
+	  laypnr -threads $(PNR_PLACE_THREADS) -no_splash -exit -log $(ECO_DIR)/logs/final.log flow/finish.tcl > /dev/null || \
+	  { tail -20 $(ECO_DIR)/logs/final.log; exit 1; }
+
+$(ECO_DIR)/final.def $(ECO_DIR)/final.v: $(ECO_DIR)/final.odb ;
+
+$(ECO_DIR)/final.gds: flow/gds.py $(ECO_DIR)/final.def
+	klayout -zz -rd def_file=$(ECO_DIR)/final.def -rd gds_file=$@ -r flow/gds.py > $(ECO_DIR)/logs/gds.log 2>&1 || \
+	  { tail -20 $(ECO_DIR)/logs/gds.log; exit 1; }
+	@test -s $@
+
+eco: $(ECO_DIR)/final.gds
+
+.PHONY: eco
