@@ -141,7 +141,7 @@ ECO_PERIOD ?= 13.333
 ECO_STAMPS = $(STAMPS)/eco
 
 $(ECO_STAMPS)-route.sha: HASHED = flow/eco.tcl $(PNR_COMMON) $(PNR_STAMPS)-final.sha
-$(ECO_STAMPS)-route.sha: SETTINGS = $(ECO_PERIOD)
+$(ECO_STAMPS)-route.sha: private SETTINGS = $(ECO_PERIOD)
 $(ECO_STAMPS)-route.sha: $(PNR_STAMPS)-final.sha
 $(ECO_DIR)/5_route.odb: $(ECO_STAMPS)-route.sha | $(PNR_DIR)/final.odb
 	@mkdir -p $(ECO_DIR)/logs
@@ -165,3 +165,45 @@ $(ECO_DIR)/final.gds: flow/gds.py $(ECO_DIR)/final.def
 eco: $(ECO_DIR)/final.gds
 
 .PHONY: eco
+
+# hand-off views of a routed stage, the base by default; the ECO revision's with
+# HANDOFF_FROM=build/eco HANDOFF_DIR=build/eco/handoff, which also takes the ECO period
+HANDOFF_FROM ?= $(PNR_DIR)
+HANDOFF_DIR ?= build/handoff
+HANDOFF_PERIOD ?= $(if $(filter $(ECO_DIR),$(HANDOFF_FROM)),$(ECO_PERIOD))
+HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_INPUTS = flow/handoff.tcl $(PNR_COMMON) $(SDC_FILE) $(HANDOFF_FROM)/final.odb
+
+# laypnr on the hand-off script, one session for each view or corner
+define handoff_session
+	@mkdir -p $(HANDOFF_DIR)/logs
+	@start=$$(date +%s); \
+	HANDOFF_VIEW=$(1) HANDOFF_DIR=$(HANDOFF_DIR) RESULTS_DIR=$(HANDOFF_FROM) $(if $(HANDOFF_PERIOD),CLK_PERIOD=$(HANDOFF_PERIOD)) \
+	  laypnr -threads $(PNR_THREADS) -no_splash -exit -log $(HANDOFF_DIR)/logs/$(1).log flow/handoff.tcl > /dev/null || \
+	  { tail -20 $(HANDOFF_DIR)/logs/$(1).log; exit 1; }; \
+	echo "handoff $(1): $$(( $$(date +%s) - start )) s"
+endef
+
+$(HANDOFF_DIR)/bcd.gds: $(HANDOFF_FROM)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/bcd.lef $(HANDOFF_DIR)/bcd.v $(HANDOFF_DIR)/bcd_power.v $(HANDOFF_DIR)/bcd_func.sdc $(HANDOFF_DIR)/bcd_shift.sdc &: $(HANDOFF_INPUTS)
+	$(call handoff_session,abstract)
+
+# the timing models are written without the ports' drive and load, whose cell belongs to the slow library
+$(HANDOFF_DIR)/bcd_model.sdc: $(SDC_FILE)
+	@mkdir -p $(@D)
+	sed -e '/^set_driving_cell /d' -e '/^set_load /d' $< > $@
+
+$(HANDOFF_DIR)/bcd_%.lib $(HANDOFF_DIR)/bcd_%.spef: $(HANDOFF_INPUTS) $(HANDOFF_DIR)/bcd_model.sdc
+	$(call handoff_session,$*)
+
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/bcd,.gds .lef .v _power.v _func.sdc _shift.sdc) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/bcd_$(corner).lib $(HANDOFF_DIR)/bcd_$(corner).spef)
+
+handoff: $(HANDOFF_VIEWS)
+	$(call handoff_session,check)
+	@grep '^handoff:' $(HANDOFF_DIR)/logs/check.log
+
+.PHONY: handoff

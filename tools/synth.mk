@@ -67,7 +67,4 @@ early: $(PLACED_DEF) $(SRAM_VIEWS)
 early-synth: build/syn/bcd.v $(SRAM_VIEWS)
 	signoff run signoff/bcd.toml --early build/syn/bcd.v
 
-signoff: build/syn/bcd.v $(FINAL_DEF) $(FINAL_GDS) $(SRAM_VIEWS)
-	signoff run signoff/bcd.toml
-
-.PHONY: eqcheck early early-synth signoff
+.PHONY: eqcheck early early-synth
