@@ -26,6 +26,12 @@ sdc = ["constraints/bcd.sdc"]
 name = ["*u_macro/addr0", "*u_macro/addr1", "*u_macro/wmask0"]
 reason = "the SRAM view limits these pins to 0.04 ns, which no cell meets at ss; each is driven by a strong buffer beside the macro and held to the SDC's design limit"
 
+# inputs that the design reads by definition of its bus
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "registers are 32-bit words, so the two low address bits are not decoded; the bridge starts an access on apb_psel in its idle state and completes it whatever apb_penable is, which keeps an access in the first cycle after presetn from being missed"
+
 # clock domain crossings
 [[crossing]]
 scheme = "synchroniser"
