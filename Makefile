@@ -66,3 +66,21 @@ signoff/power_sources.toml: build/pnr/power_sources.csv scripts/power_sources.py
 power-sources: signoff/power_sources.toml
 
 .PHONY: power-sources
+
+# the 75 MHz revision's design description differs from the base's only in the period of clk
+build/eco/design.json: design.json
+	@mkdir -p $(@D)
+	sed -e 's/"period_ns": 13.888/"period_ns": 13.333/' -e 's/"target_ns": 13.888/"target_ns": 13.333/' $< > $@
+	@grep -q '"period_ns": 13.333' $@
+
+# Both revisions from a clean checkout to GDS, then the sign-off command on each and the own checks.
+# Every part runs even when an earlier one fails, and the target fails if any did.
+signoff:
+	@status=0; \
+	$(MAKE) synth && $(MAKE) -f tools/pnr.mk finish && $(MAKE) -f tools/pnr.mk eco && $(MAKE) build/eco/design.json || status=1; \
+	signoff run signoff/bcd.toml -j 8 || status=1; \
+	signoff run signoff/bcd_eco.toml -j 8 || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
+
+.PHONY: signoff
