@@ -1,0 +1,128 @@
+source flow/settings.tcl
+source flow/common.tcl
+
+# the base's routed database and the bounds of one round
+set eco_base_dir build/pnr
+if {[info exists ::env(ECO_BASE_DIR)]} {
+  set eco_base_dir $::env(ECO_BASE_DIR)
+}
+set eco_setup_margin 0.15
+set eco_hold_margin 0.10
+set eco_change_limit_pct 3.0
+
+# the frozen base, timed at the new period that the constraints read from CLK_PERIOD
+if {![info exists ::env(CLK_PERIOD)]} {
+  error "eco: CLK_PERIOD is not set"
+}
+define_corners slow fast
+read_liberty -corner slow $cell_lib
+read_liberty -corner slow $sram_lib
+read_liberty -corner fast $cell_lib_fast
+read_liberty -corner fast $sram_lib
+read_db $eco_base_dir/final.odb
+set clock_tree_built 1
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+extract_parasitics -ext_model_file $rcx_rules
+report_corners eco_before
+
+# what the base holds, to count the changes
+set before [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {__(fill|decap|tapvpwrvgnd|diode)} $master]} {
+    continue
+  }
+  dict set before [$inst getName] [list $master [$inst getLocation]]
+}
+set standard_cells [llength [lsearch -all -not -exact [lmap {name entry} $before {lindex $entry 0}] $sram_master]]
+
+# Fill and decap make way for the new cells and come back at the end. Only sizes and buffers are
+# allowed: no logic is rebuilt, no pins swapped and the clock tree is left as it is, since the
+# netlist's function and the tree are frozen.
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin -sequence {size buffer} -skip_last_gasp -skip_pin_swap -skip_remap
+repair_timing -hold -hold_margin $eco_hold_margin -skip_last_gasp -skip_pin_swap -skip_remap
+
+# new and resized cells are legalized while every other cell stays where it stood
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {$master eq $sram_master || [regexp {__(fill|decap|tapvpwrvgnd|diode)} $master]} {
+    continue
+  }
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne $master} {
+    lappend changed $inst
+  }
+}
+if {[llength $changed] > 0} {
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# wires of every net that touches a changed cell are routed again
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+
+set added 0
+set resized 0
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[regexp {__(fill|decap|tapvpwrvgnd|diode)} $master]} {
+    continue
+  }
+  if {![dict exists $before $name]} {
+    incr added
+  } elseif {[lindex [dict get $before $name] 0] ne $master} {
+    incr resized
+  } elseif {[lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+    incr moved
+  }
+}
+set changed_pct [expr {100.0 * ($added + $resized + $moved) / $standard_cells}]
+puts [format "eco: %d added, %d resized, %d moved of %d standard cells (%.2f%%, limit %.1f%%), %d nets rerouted" \
+  $added $resized $moved $standard_cells $changed_pct $eco_change_limit_pct [dict size $touched]]
+if {$changed_pct > $eco_change_limit_pct} {
+  error "eco: the round changes more than $eco_change_limit_pct% of the standard cells"
+}
+
+# antennas on the new wires, then the router and the fill
+repair_antennas $diode_cell -ratio_margin $antenna_ratio_margin
+filler_placement [concat $decap_cells $fill_cells]
+global_connect
+check_placement
+detailed_route -output_drc $results_dir/eco_drc.rpt -verbose 1
+check_antennas -report_file $results_dir/eco_antennas.rpt
+
+write_stage 5_route
