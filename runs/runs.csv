@@ -6,3 +6,5 @@ r002-place,87c880e,placement,13.888,0.52,0.00,,6461,,74438,3498997,LANES 8; inne
 r003-sized-old-netlist,,placement,13.888,,,,999,,74438,,channels sized from their nets on the r002 netlist; scripts not committed; log not kept
 r003-sized,,placement,13.888,,,,305,,66274,,LANES 6 netlist with sized channels before the east strip and face fences and keep-out halo; scripts not committed; log not kept
 r003-route,d4c0b7f,GDS,13.888,0.506,0.00,0.113,83,0,66274,3313282,overflow at placement (412 at the route stage); slack by the flow's nominal extraction with typical-only SRAM views; hold is the fast corner's; area counts cells and taps and macros; sign-off not yet recorded
+r004-signoff,0157ab5,sign-off,13.888,2.226,0.00,0.082,0,0,64244,946735,whole sign-off by the command: SIGNOFF FAIL with 23 checks passed; slack and hold are the command's (ss setup; ff hold); area is cell area alone; utilization 47.3%
+r005-eco,0e20c74,GDS,13.333,1.238,0.00,0.101,0,0,64244,,timing ECO round on the r004 base changed no cell; slack by the router's extraction; sign-off of the ECO database not landed
