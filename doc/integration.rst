@@ -262,47 +262,101 @@ must read the same copies.
 Hand-off views
 --------------
 
-``make synth`` writes the synthesized netlist and ``make finish`` runs the layout from the
-floorplan to the merged GDS. The layout views stand in ``build/pnr`` once ``make finish`` has run.
+``make handoff`` writes the views of the block into ``build/handoff``, reading the routed base
+in ``build/pnr`` that ``make finish`` leaves. The views of the 75 MHz revision are written from
+``build/eco`` with ``make handoff HANDOFF_FROM=build/eco HANDOFF_DIR=build/eco/handoff``, which
+also sets the ECO period of 13.333 ns. The layout database is read by the project's flow alone,
+and other tools take the DEF.
 
 .. list-table:: Views
    :header-rows: 1
-   :widths: 14 32 54
+   :widths: 12 28 44 16
 
    * - view
      - file
-     - state
+     - how it is made
+     - corner
    * - GDS
-     - ``build/pnr/final.gds``
-     - written, with the cells' and the SRAMs' layouts merged in. Pin shapes are on the pin
-       datatype (16) with their labels on datatype 5, and the flow adds no copy on the drawing
-       datatype (20).
+     - ``bcd.gds``
+     - copy of the finish stage's GDS, with the cells' and the SRAMs' layouts merged in. Pin
+       shapes are on the pin datatype (16) with their labels on datatype 5, and no copy is put
+       on the drawing datatype (20).
+     - all
+   * - LEF
+     - ``bcd.lef``
+     - abstract of the routed database, with the signal pins on met2 and met3, the supply pins
+       on the met5 straps, obstructions on li1 to met4 over the used area and on met5 over the
+       core
+     - all
+   * - Liberty
+     - ``bcd_ss_100C_1v60.lib``, ``bcd_tt_025C_1v80.lib``, ``bcd_ff_n40C_1v95.lib``
+     - timing model of the routed block in ``func``, on that corner's cell library and SPEF
+     - one each
+   * - netlist
+     - ``bcd.v``
+     - routed netlist without tap, fill and decoupling cells. The antenna diodes stay in,
+       because the SPEF names their pins. The synthesized netlist before scan is
+       ``build/syn/bcd.v``.
+     - all
+   * - netlist with supplies
+     - ``bcd_power.v``
+     - routed netlist with ``VDD`` and ``VSS`` connected, tap and decoupling cells included
+       and fill cells left out
+     - all
+   * - SPEF
+     - ``bcd_ss_100C_1v60.spef``, ``bcd_tt_025C_1v80.spef``, ``bcd_ff_n40C_1v95.spef``
+     - extraction of the routed database with the kit's maximum, nominal and minimum rules
+       (``rules.openrcx.sky130A.*.calibre``)
+     - ss max, tt nom, ff min
+   * - SDC
+     - ``bcd_func.sdc``, ``bcd_shift.sdc``
+     - ``constraints/bcd.sdc`` as sign-off reads it in each mode on the built tree, written
+       out with every value resolved. Port delays refer to the clock pin of a register near
+       the mean arrival, so the written files need none of the sign-off command's SDC
+       procedures that the source file calls.
+     - all
    * - DEF
      - ``build/pnr/final.def``
-     - written
-   * - netlist
-     - ``build/pnr/final.v``
-     - written, routed, without tap, fill and decoupling cells. The synthesized netlist before
-       scan is ``build/syn/bcd.v``.
-   * - SPEF
-     - ``build/pnr/final.spef``
-     - written, one extraction with the platform's nominal rules. Sign-off extracts each corner
-       afresh with the kit's minimum and maximum rules.
-   * - SDC
-     - ``constraints/bcd.sdc``
-     - the source file, by mode through ``SIGNOFF_MODE``. It sources the sign-off command's SDC
-       procedures for the clock arrival that the port budgets count from. A chip-level run
-       must source them too.
+     - finish stage
+     - all
    * - scan order
      - ``build/pnr/scan_chains.txt``
-     - written
-   * - LEF
-     -
-     - not written yet
-   * - Liberty
-     -
-     - not written yet
+     - scan stitching
+     - all
 
-The layout database beside the DEF is read by the project's flow alone, and other tools take
-the DEF. The LEF and the Liberty views of the block are not written by any target yet. Until
-they are, a chip-level floorplan or timing run cannot read the block as a macro.
+Each corner's Liberty and SPEF are written in a session of their own, which loads that corner
+alone, because with several corners loaded the fast model can take the slow delays. The models
+are timed with ``scan_en`` and ``test_mode`` at 0. They are written from a copy of the
+constraints without the ports' driving cell and load, which name a cell of the slow library, so
+each port keeps the model's own tables. The models carry the constraints' derates (5% on every
+path, 10% on the SRAMs), and a chip-level run must not derate the block's arcs again. The model
+writer leaves out exceptions that are given with ``-to``, so the crossings between ``clk`` and
+``pclk`` that reach a port can be timed tighter than at sign-off.
+
+The SRAM has a typical view only, and the models use it at all three corners as the flow and
+sign-off do. Memory paths in the slow and fast models are therefore estimates.
+
+The LEF leaves the eFuse square open on every layer below met5. The keep-out's routing
+blockages are dropped before the abstract is written, since they would otherwise become
+obstructions where the SoC places and wires the eFuse bank. The met5 obstruction covers the
+whole core, the square included, as the straps do.
+
+``make handoff`` fails unless every view exists and is not empty and the fast model's
+clock-to-output is shorter than the slow model's. The figures are each model's worst
+clock-to-output at its lightest load and sharpest clock, the clock tree included.
+
+.. list-table:: Clock-to-output of the models on the r004 base
+   :header-rows: 1
+
+   * - corner
+     - worst output (``scan_out[0]``)
+     - ``res_valid``
+   * - ss, 1.60 V, 100 C
+     - 7.741 ns
+     - 5.027 ns
+   * - tt, 1.80 V, 25 C
+     - 4.048 ns
+     - 2.720 ns
+   * - ff, 1.95 V, -40 C
+     - 2.612 ns
+     - 1.798 ns

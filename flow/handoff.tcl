@@ -1,0 +1,129 @@
+source flow/settings.tcl
+source flow/common.tcl
+
+set handoff_dir build/handoff
+if {[info exists ::env(HANDOFF_DIR)]} {
+  set handoff_dir $::env(HANDOFF_DIR)
+}
+file mkdir $handoff_dir
+
+# extraction rules of the sign-off corners
+set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set extraction_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set corner_rc {
+  ss_100C_1v60 max
+  tt_025C_1v80 nom
+  ff_n40C_1v95 min
+}
+
+# worst clock-to-output of a timing model at its lightest load and sharpest clock, with its pin
+proc clock_to_output {liberty {only ""}} {
+  set channel [open $liberty]
+  set worst {}
+  set pin ""
+  set clocked 0
+  set table ""
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
+      set clocked 0
+    } elseif {[regexp {^\s*timing\s*\(} $line]} {
+      set clocked 0
+    } elseif {[regexp {timing_type\s*:\s*"?(rising|falling)_edge\M} $line]} {
+      set clocked 1
+    } elseif {[regexp {^\s*([a-z_]+)\s*\([^)]*\)\s*\{} $line -> group]} {
+      set table $group
+    } elseif {$clocked && $table in {cell_rise cell_fall} && $only in [list "" $pin] && [regexp {values\s*\(\s*"\s*([-0-9.eE+]+)} $line -> delay]} {
+      if {$worst eq "" || $delay > [lindex $worst 0]} {
+        set worst [list $delay $pin]
+      }
+      set table ""
+    }
+  }
+  close $channel
+  if {$worst eq ""} {
+    error "no clock-to-output arc in $liberty"
+  }
+  return $worst
+}
+
+set view $::env(HANDOFF_VIEW)
+
+if {$view eq "abstract"} {
+  read_libraries
+  read_db $results_dir/final.odb
+
+  # abstract
+  # the keep-out's routing blockages are dropped first, or they would become obstructions over the
+  # square where the SoC places and wires its eFuse bank
+  foreach obstruction [[ord::get_db_block] getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] in $keepout_layers} {
+      odb::dbObstruction_destroy $obstruction
+    }
+  }
+  write_abstract_lef $handoff_dir/$design.lef
+
+  # netlists
+  # antenna diodes stay in, because the parasitics name their pins
+  write_verilog -remove_cells [concat $decap_cells $fill_cells $tap_cell] $handoff_dir/$design.v
+  write_verilog -include_pwr_gnd -remove_cells $fill_cells $handoff_dir/${design}_power.v
+
+  # constraints by mode, as sign-off reads them on the built tree
+  read_spef $results_dir/final.spef
+  set clock_tree_built 1
+  foreach mode {func shift} {
+    set ::env(SIGNOFF_MODE) $mode
+    read_sdc -mode $mode $sdc_file
+    write_sdc -mode $mode $handoff_dir/${design}_$mode.sdc
+  }
+
+} elseif {[dict exists $corner_rc $view]} {
+  set corner $view
+  read_liberty $cell_lib_dir/sky130_fd_sc_hd__$corner.lib
+  read_liberty $sram_lib
+  read_db $results_dir/final.odb
+
+  # the model is timed in the functional mode, and its SDC has no port drive or load, so that the
+  # ports keep their own tables and no cell of another corner's library is named
+  set clock_tree_built 1
+  set ::env(SIGNOFF_MODE) func
+  read_sdc $handoff_dir/${design}_model.sdc
+  set_propagated_clock [all_clocks]
+
+  # parasitics
+  extract_parasitics -ext_model_file $extraction_dir/rules.openrcx.sky130A.[dict get $corner_rc $corner].calibre
+  write_spef $handoff_dir/${design}_$corner.spef
+  read_spef $handoff_dir/${design}_$corner.spef
+
+  # timing model
+  write_timing_model -library_name ${design}_$corner -cell_name $design $handoff_dir/${design}_$corner.lib
+
+} elseif {$view eq "check"} {
+  set views [list $design.gds $design.lef $design.v ${design}_power.v ${design}_func.sdc ${design}_shift.sdc]
+  foreach corner [dict keys $corner_rc] {
+    lappend views ${design}_$corner.lib ${design}_$corner.spef
+  }
+  set missing {}
+  foreach file $views {
+    if {![file exists $handoff_dir/$file] || [file size $handoff_dir/$file] == 0} {
+      lappend missing $file
+    }
+  }
+  if {[llength $missing]} {
+    error "missing or empty: $missing"
+  }
+
+  # the fast model must launch its outputs earlier than the slow one
+  foreach corner [dict keys $corner_rc] {
+    set liberty $handoff_dir/${design}_$corner.lib
+    lassign [clock_to_output $liberty] delay($corner) pin
+    set result [lindex [clock_to_output $liberty res_valid] 0]
+    puts [format "handoff: %s clock-to-output %.3f ns at %s, %.3f ns at res_valid" $corner $delay($corner) $pin $result]
+  }
+  if {$delay(ff_n40C_1v95) >= $delay(ss_100C_1v60)} {
+    error "the fast model's clock-to-output is not shorter than the slow one's"
+  }
+  puts "handoff: [llength $views] views in $handoff_dir"
+
+} else {
+  error "unknown hand-off view $view"
+}
