@@ -51,6 +51,8 @@ CHECK_FLOORPLAN ?= openroad -no_splash -exit scripts/check_floorplan.tcl
 check-floorplan: $(PLACED_DEF)
 	$(CHECK_FLOORPLAN)
 
+-include checks.mk
+
 ci:
 	bash .ci/run
 

@@ -11,11 +11,13 @@ BENCH_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v
                $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
 BENCH_RTL := $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 BENCH_TB := model/bcd_model.sv tb/bcd_slots.sv tb/sram_model.v tb/bcd_tb.sv
+BENCH_INC := tb/bcd_bind.sv
 BENCH_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
-               --top-module bcd_tb -j 4
+               -Itb --top-module bcd_tb -j 4 \
+               --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
 
 # the LANES override reaches the design through a bench parameter that only these builds define
-$(BENCH_BUILD)/lanes%/Vbcd_tb: $(BENCH_RTL) $(BENCH_TB)
+$(BENCH_BUILD)/lanes%/Vbcd_tb: $(BENCH_RTL) $(BENCH_TB) $(BENCH_INC)
 	@mkdir -p $(@D)
 	$(VERILATOR) $(BENCH_FLAGS) -DBENCH_LANES -GLANES=$* --Mdir $(@D) -o Vbcd_tb \
 	  $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_TB) > $(@D)/build.log 2>&1 || { tail -n 30 $(@D)/build.log; exit 1; }
@@ -39,13 +41,14 @@ bench-model: $(BENCH_BUILD)/model/Vbcd_model_test
 # Four-state run: after reset no control output may be unknown. The bench checks that at every edge.
 xcheck:
 	@mkdir -p $(BENCH_BUILD)/xcheck
-	@$(FOUR_STATE_SIM) $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_TB) +test=xcheck +period_ns=$(BENCH_PERIOD) \
+	@$(FOUR_STATE_SIM) -Itb $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_TB) +test=xcheck +period_ns=$(BENCH_PERIOD) \
 	  > $(BENCH_BUILD)/xcheck/run.log 2>&1; code=$$?; \
-	last=$$(grep -v -e '^- ' -e '^[[:space:]]*$$' $(BENCH_BUILD)/xcheck/run.log | tail -n 1); \
-	if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e 'rror' $(BENCH_BUILD)/xcheck/run.log; then \
+	last=$$(grep -v -e '^- ' -e '^[[:space:]]*$$' -e '$(SIM_OWN_LINES)' $(BENCH_BUILD)/xcheck/run.log | tail -n 1); \
+	if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && \
+	   ! grep -q -e 'BENCH FAIL' -e 'rror' -e '$(SIM_ERROR_LINES)' $(BENCH_BUILD)/xcheck/run.log; then \
 	  echo "xcheck pass"; echo "1 passed, 0 failed"; \
 	else \
-	  grep -m 5 -e 'BENCH FAIL' -e 'rror' $(BENCH_BUILD)/xcheck/run.log; echo "xcheck FAIL (exit $$code)"; \
+	  grep -m 5 -e 'BENCH FAIL' -e 'rror' -e '$(SIM_ERROR_LINES)' $(BENCH_BUILD)/xcheck/run.log; echo "xcheck FAIL (exit $$code)"; \
 	  echo "0 passed, 1 failed"; exit 1; \
 	fi
 
