@@ -33,6 +33,7 @@ route: $(PNR_DIR)/5_route.odb
 finish: $(PNR_DIR)/final.gds $(PNR_DIR)/final.png
 
 $(PNR_STAMPS)-2_1_floorplan.sha: HASHED = flow/floorplan.tcl $(PNR_COMMON) $(NETLIST) $(SDC_FILE) build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef build/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+$(PNR_STAMPS)-2_1_floorplan.sha: $(NETLIST) build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef build/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 $(PNR_DIR)/2_1_floorplan.odb: $(PNR_STAMPS)-2_1_floorplan.sha
 	$(call pnr_stage,$(PNR_THREADS),flow/floorplan.tcl)
 
