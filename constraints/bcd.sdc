@@ -23,7 +23,10 @@ proc period_share {percent period} {
 # clocks
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name pclk -period $pclk_period [get_ports pclk]
-set_clock_uncertainty -setup [period_share 3 $clk_period] [get_clocks clk]
+# The 75 MHz revision keeps the setup uncertainty of the 72 MHz base, 3% of its 13.888 ns: the sign-off
+# limits fix it at 0.417 ns for both, above 3% of 13.333 ns.
+set clk_base_period 13.888
+set_clock_uncertainty -setup [expr {max([period_share 3 $clk_period], [period_share 3 $clk_base_period])}] [get_clocks clk]
 set_clock_uncertainty -setup [period_share 3 $pclk_period] [get_clocks pclk]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk pclk}]
 

@@ -570,7 +570,7 @@ Clocks, resets and test
    * - ``clk``, after the ECO
      - ``func``
      - 13.333 ns (75 MHz)
-     - 0.400 ns (3%)
+     - 0.417 ns (3% of the base period, as the sign-off limits fix it)
      - 0.05 ns
    * - ``pclk``
      - ``func``

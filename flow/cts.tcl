@@ -60,9 +60,40 @@ proc distance {iterm inst} {
     + abs(([$pin yMin] + [$pin yMax]) / 2 - ([$box yMin] + [$box yMax]) / 2)}]
 }
 
-# Each memory clock pin joins the leaf net of the read registers of its port, the nearest one that
-# runs free, so that the memory and its readers are clocked together. A port that nobody reads from
-# joins the nearest free leaf of its clock.
+# a place for a cell of the given width just outside the halo, facing the macro pin
+proc beside_pin {iterm width} {
+  set core [[ord::get_db_block] getCoreArea]
+  set row_dbu [dbu $::row_height]
+  set site_dbu [dbu $::site_width]
+  set box [[$iterm getInst] getBBox]
+  set pin [$iterm getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set halo [dbu $::macro_halo]
+  set faces [list \
+    [expr {$pin_x - [$box xMin]}] west \
+    [expr {[$box xMax] - $pin_x}] east \
+    [expr {$pin_y - [$box yMin]}] south \
+    [expr {[$box yMax] - $pin_y}] north]
+  set face [lindex [lsort -integer -stride 2 -index 0 $faces] 1]
+  switch $face {
+    west  { set x [expr {[$box xMin] - $halo - $width - $site_dbu}]; set y $pin_y }
+    east  { set x [expr {[$box xMax] + $halo + $site_dbu}]; set y $pin_y }
+    south { set x [expr {$pin_x - $width / 2}]; set y [expr {[$box yMin] - $halo - 2 * $row_dbu}] }
+    north { set x [expr {$pin_x - $width / 2}]; set y [expr {[$box yMax] + $halo + $row_dbu}] }
+  }
+  set x [expr {[$core xMin] + round(double($x - [$core xMin]) / $site_dbu) * $site_dbu}]
+  set y [expr {[$core yMin] + ($y - [$core yMin]) / $row_dbu * $row_dbu}]
+  return [list $x $y]
+}
+
+# Each memory clock pin is clocked from the branch of the nearest register that runs free: a clock
+# buffer of its own beside that register's leaf buffer, fed from the same net, drives the pin. The memory
+# then sits one buffer below the branch, as the registers do, and the long wire to its pin is on its own
+# net. Hung on the leaf of its own read registers (130 to 390 um away), the pin's wire and load slowed
+# that leaf's edges to 280 ps at the typical corner; with its buffer beside the pin, the branch net ran
+# out to it, was buffered, and made every register below that branch up to 0.9 ns late.
+set macro_clock [[ord::get_db] findMaster $macro_clock_master]
 set leaves {}
 foreach inst [$block getInsts] {
   set clock_pin [$inst findITerm CLK]
@@ -73,17 +104,7 @@ foreach inst [$block getInsts] {
 foreach entry $sram_clock_pins {
   lassign $entry iterm root
   set macro [$iterm getInst]
-  regexp {^(u_[a-z]+[0-9])[./]} [$macro getName] -> wrapper
-  set port [string index [[$iterm getMTerm] getName] end]
-  set readers {}
-  foreach flop $leaves {
-    if {[string match "$wrapper?rdata${port}_q*" [$flop getName]]} {
-      lappend readers $flop
-    }
-  }
-  if {$readers eq ""} {
-    set readers $leaves
-  }
+  set readers $leaves
   set best ""
   set best_distance 0
   set checked [dict create]
@@ -104,13 +125,38 @@ foreach entry $sram_clock_pins {
   if {$best eq ""} {
     error "no free running clock leaf for [$macro getName]/[[$iterm getMTerm] getName]"
   }
-  $iterm connect $best
-  puts [format "cts: %s/%s on %s, %.1f um from its nearest register" [$macro getName] [[$iterm getMTerm] getName] \
-    [$best getName] [microns $best_distance]]
+  set leaf_buffer ""
+  foreach driver [$best getITerms] {
+    if {[$driver isOutputSignal]} {
+      set leaf_buffer [$driver getInst]
+    }
+  }
+  set branch $best
+  if {$leaf_buffer ne ""} {
+    set branch [[$leaf_buffer findITerm A] getNet]
+  }
+  set name [string map {. _ / _} [$macro getName]]_[[$iterm getMTerm] getName]
+  set buffer [odb::dbInst_create $block $macro_clock ${name}_buf]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $branch
+  [$buffer findITerm X] connect $net
+  $iterm connect $net
+  if {$leaf_buffer ne ""} {
+    lassign [$leaf_buffer getLocation] x y
+    set x [expr {$x + [[$leaf_buffer getMaster] getWidth]}]
+  } else {
+    lassign [beside_pin $iterm [$macro_clock getWidth]] x y
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s/%s buffered from %s, the branch of %s, %.1f um from its nearest register" [$macro getName] \
+    [[$iterm getMTerm] getName] [$branch getName] [$best getName] [microns $best_distance]]
 }
 
-# a memory clock pin can lie far from the leaf it joined, so long clock wires get buffers as the tree's own do
+# long clock wires get buffers as the tree's own do, and the tree is evened out again with the memories on it
 repair_clock_nets
+repair_clock_tree -max_skew $clock_max_skew
 
 # port budgets follow the tree's mean arrival, so the constraints are read again behind it
 set clock_tree_built 1

@@ -44,10 +44,12 @@ set standard_cells [llength [lsearch -all -not -exact [lmap {name entry} $before
 # Fill and decap make way for the new cells and come back at the end. Only sizes and buffers are
 # allowed: no logic is rebuilt, no pins swapped and the clock tree is left as it is, since the
 # netlist's function and the tree are frozen.
+# Only cells on failing paths change (-few_cells): without it, the repair resized 5,826 cells on paths
+# that met.
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin $eco_setup_margin -sequence {size buffer} -skip_last_gasp -skip_pin_swap -skip_remap
-repair_timing -hold -hold_margin $eco_hold_margin -skip_last_gasp -skip_pin_swap -skip_remap
+repair_timing -setup -setup_margin $eco_setup_margin -sequence {size buffer} -skip_last_gasp -skip_pin_swap -skip_remap -few_cells
+repair_timing -hold -hold_margin $eco_hold_margin -skip_last_gasp -skip_pin_swap -skip_remap -few_cells
 
 # new and resized cells are legalized while every other cell stays where it stood
 set changed {}

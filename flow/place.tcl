@@ -51,6 +51,16 @@ proc row_at {y} {
   return [expr {[$::core yMin] + ([dbu $y] - [$::core yMin]) / $::row_dbu * $::row_dbu}]
 }
 set buffer_master [[ord::get_db] findMaster $pin_buffer]
+set data_master [[ord::get_db] findMaster $data_pin_buffer]
+proc macro_inputs {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getType] eq "BLOCK" && [$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
 
 # The mask pins of all memories share one tie net across the die; each memory gets a tie cell of
 # its own beside its pins instead.
@@ -86,13 +96,19 @@ foreach row $macro_rows {
     foreach iterm [$macro getITerms] {
       set pin_name [[$iterm getMTerm] getName]
       set net [$iterm getNet]
-      if {![regexp {^(addr[01]|wmask0)\[([0-9]+)\]$} $pin_name -> bus bit] || $net eq "NULL"} {
+      if {![regexp {^(addr[01]|wmask0|din0)\[([0-9]+)\]$} $pin_name -> bus bit] || $net eq "NULL"} {
         continue
       }
+      # A data input gets its own buffer only where its net also reaches another memory: the router
+      # otherwise runs from one memory's pin to the other's on met4, and that wire sees no diffusion.
+      if {$bus eq "din0" && [macro_inputs $net] < 2} {
+        continue
+      }
+      set master [expr {$bus eq "din0" ? $data_master : $buffer_master}]
       set pin [$iterm getBBox]
       set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
       set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-      set width [$buffer_master getWidth]
+      set width [$master getWidth]
       if {$pin_y - [$macro_box yMin] < [dbu 2.0]} {
         set y [expr {[row_at [microns [expr {[$macro_box yMin] - [dbu $macro_halo]}]]] - 2 * $row_dbu}]
         set x [expr {$pin_x - $width / 2}]
@@ -112,7 +128,7 @@ foreach row $macro_rows {
         set net [macro_tie $wrapper $tie $x $y]
         lappend shared_ties $tie
       }
-      set buffer [odb::dbInst_create $block $buffer_master ${wrapper}_drive_${bus}_$bit]
+      set buffer [odb::dbInst_create $block $master ${wrapper}_drive_${bus}_$bit]
       set driven [odb::dbNet_create $block ${wrapper}_drive_${bus}_${bit}_net]
       $iterm disconnect
       [$buffer findITerm A] connect $net
@@ -135,7 +151,7 @@ foreach tie [lsort -unique $shared_ties] {
   }
 }
 global_connect
-puts "place: $buffered address and mask pins driven by $pin_buffer"
+puts "place: $buffered address, mask and shared data pins driven by buffers of their own"
 foreach net [read_nets] {
   $net setDoNotTouch 0
 }

@@ -71,6 +71,8 @@ set macro_top_offset 1.0
 set macro_halo 5.0
 set face_rows 3
 set pin_buffer sky130_fd_sc_hd__buf_12
+set data_pin_buffer sky130_fd_sc_hd__buf_4
+set macro_clock_master sky130_fd_sc_hd__clkbuf_16
 
 # keep-out for the eFuse bank
 set keepout_size 200.0
