@@ -19,11 +19,11 @@ Outline and pins
    * - item
      - value
    * - die
-     - 3,049.80 um x 2,352.80 um (7.176 mm2)
+     - 3,039.22 um x 2,344.64 um (7.126 mm2)
    * - core
-     - 3,022.20 um x 2,325.60 um from (13.80, 13.60)
+     - 3,011.62 um x 2,317.44 um (6.979 mm2) from (13.80, 13.60)
    * - rows
-     - 855 rows of 2.72 um, ``unithd`` sites of 0.46 um
+     - 852 rows of 2.72 um, ``unithd`` sites of 0.46 um
    * - signal layers
      - met1 to met4, no signal shape above met4
    * - supply layers

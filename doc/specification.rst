@@ -595,7 +595,9 @@ except on writes.
 Every register of the design lives in the ``clk`` domain. The ``pclk`` domain holds only the APB
 bridge, which passes each access to the ``clk`` domain by a four-phase request and acknowledge
 handshake. The flops that hold an access's address, data and direction have no reset, so no reset
-can turn them into a write to address 0.
+can turn them into a write to address 0. The handshake assumes no ratio between the two clocks: it
+must hold with ``clk`` slower than ``pclk`` as well as at the stated periods, and the bench's
+``reset_apb`` run repeats its reset cuts with ``clk`` at a third of its rate for that reason.
 
 .. list-table:: Crossings
    :header-rows: 1

@@ -185,6 +185,13 @@ foreach row $macro_rows {
 puts "place: $fenced cells fenced along the data faces"
 
 # port buffers and electrical repair, then legal places
+# test_mode is held at 0 in the flow's constraints, so neither buffer_ports nor repair touches its net;
+# unbuffered, its 2.3 mm wire to the reset bypass muxes reached 3.25 ns of slew at the slow corner.
+set test_pin [lindex [[$block findBTerm test_mode] getBPins] 0]
+set test_box [lindex [$test_pin getBoxes] 0]
+set test_buffer [insert_buffer -buffer_cell $pin_buffer -net test_mode -buffer_name test_mode_buffer \
+  -net_name test_mode_buffered -location [list [microns [$test_box xMin]] [microns [expr {[$core yMin] + 4 * $row_dbu}]]]]
+puts "place: test_mode buffered by [get_full_name $test_buffer]"
 buffer_ports
 estimate_parasitics -placement
 repair_design
