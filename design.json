@@ -14,6 +14,7 @@
     "rtl/bcd_square.sv",
     "rtl/bcd_apb_bridge.sv",
     "rtl/bcd_regs.sv",
+    "rtl/bcd_input_stream.sv",
     "rtl/bcd_input.sv",
     "rtl/bcd_result.sv",
     "rtl/bcd_builder.sv",

@@ -36,7 +36,7 @@ for at most three rounds. One result frame a slot leaves on the result stream.
      - function
      - planned cells
    * - input stage
-     - ``bcd_input``
+     - ``bcd_input``, ``bcd_input_stream``
      - accepts both streams, checks framing and slot tags, writes the receive buffers
      - 1,000
    * - response builder
