@@ -649,11 +649,17 @@ The core is sized so that the standard cells (synthesized, scan inserted, before
 clock tree) and the macros fill 45% of it, with a width to height ratio of 1.3.
 
 * Macros: 8 x 683.1 um x 416.54 um = 8 x 284,538 um2 = 2,276,308 um2.
-* Cells: 500,000 um2 (estimate).
-* Core area: (2,276,308 + 500,000) / 0.45 = 6,169,573 um2.
-* Height: sqrt(6,169,573 / 1.3) = 2,178.5 um, width 1.3 x 2,178.5 = 2,832.0 um.
-* On the row and site grid (2.72 um rows, 0.46 um sites): 801 rows and 6,157 sites, a core of
-  2,832.22 um x 2,178.72 um, 45.0% utilization at a ratio of 1.300.
+* Cells: 862,864 um2, measured on the scan-inserted netlist before repair and the clock tree (64,245
+  cells; the plan's estimate was 500,000 um2, see the planned size).
+* Core area: (2,276,308 + 862,864) / 0.45 = 6,975,938 um2.
+* Height: sqrt(6,975,938 / 1.3) = 2,316.5 um, width 1.3 x 2,316.5 = 3,011.4 um.
+* On the row and site grid (2.72 um rows, 0.46 um sites): 852 rows and 6,547 sites, a core of
+  3,011.62 um x 2,317.44 um (6,979,249 um2), 44.98% utilization at a ratio of 1.300.
+* Die: the core with 13.80 um at the west and east and 13.60 um at the south and north for the
+  rails and pins, 3,039.22 um x 2,344.64 um (7.126 mm2).
+
+The flow's floorplan stage computes the outline from the synthesized netlist by the same rule, and
+the project's own targets check (``make checks``) measures the starting utilization on the layout.
 
 Bank read
 ~~~~~~~~~
