@@ -68,7 +68,8 @@ specification carry the fixes. The status column records the latest run of each 
      - Responses are also written to EST0 and broadcast from its port 1. Each lane computes the
        whole columns of its own codes into their bank, without Hermitian symmetry.
      - assertion ``a_bank_ports``
-     - not yet run
+     - passes in ``make bench`` and fails on its two planted faults, but the sign-off bench runs only
+       the design's own bank port assertion
    * - O2
      - Update (0, 0) of the first slot after reset reads an unwritten word of EST0, which is unknown
        in four-state simulation. Later slots reuse the previous slot's estimates, and pruned or
@@ -137,47 +138,49 @@ specification carry the fixes. The status column records the latest run of each 
      - serious
      - 2-bit slot tags ``chip_slot`` and ``chan_slot``, and a pairing rule that discards the
        older slot when the tags differ.
-     - ``+test=reset_rst_mid``
-     - passed in the bench check of sign-off run r004
+     - ``+test=reset_rst_mid``, cut at chip beat 200 after the last channel beat, once with both
+       sources running on and once with both held
+     - passed in a bench-only sign-off check, and fails on its planted fault (``make bench-faults``)
    * - S2
      - The code energy test compared a normalized estimate with the absolute noise power, so a code
        on a weak channel passed or failed whatever its received energy.
      - serious
      - Energy is the code's own correlation times its estimate power, on the noise's scale.
-     - ``+test=edge_sets``
-     - passed in the bench check of sign-off run r004
+     - ``+test=edge_sets``, the same slot at twice the receive gain gives the same decisions
+     - passed in a bench-only sign-off check, and fails on its planted fault (``make bench-faults``)
    * - S3
      - Ordinary SF16 codes of equal power on one shift met the energy ratio test and were flagged
        as SF1.
      - serious
      - Fourth-moment ratio test added. Its ratio is not corrected for noise, so at a low
        signal-to-noise ratio QPSK codes draw near the SF1 value. This remains a weakness.
-     - ``+test=sf1``
-     - passed in the bench check of sign-off run r004
+     - ``+test=sf1``, sixteen and then two QPSK codes of equal power on one shift
+     - passed in a bench-only sign-off check, and fails on its planted fault (``make bench-faults``)
    * - S4
      - The last symbol of each field used correlations that do not match its truncated matched
        filter, which biased the energy and SF1 statistics.
      - minor
      - In part. Energy and SF1 statistics use symbols 0 to 20 of each field only. The estimate of
        symbol 21 itself still uses full-length correlations, which remains open.
-     - ``+test=edge_sets``
-     - passed in the bench check of sign-off run r004
+     - ``+test=edge_sets``, a path at delay 8 carrying code 0, with code 8 (the same first eight
+       chips) enabled and absent
+     - passed in a bench-only sign-off check, and fails on its planted fault (``make bench-faults``)
    * - S5
      - A short ``rst_n`` pulse during an APB access could fall between ``pclk`` edges, so the
        bridge missed it while the clk side dropped the handshake, and the port hung.
      - serious
      - ``rst_n`` reaches the ``pclk`` domain through a reset synchronizer that it clears
        asynchronously, so every pulse is seen.
-     - ``+test=reset_apb``
-     - passed in the bench check of sign-off run r004
+     - ``+test=reset_apb``, a two-cycle pulse in every ``pclk`` cycle of a write
+     - passed in a bench-only sign-off check, and fails on its planted fault (``make bench-faults``)
    * - S6
      - 16-bit correlations under one scale could not hold strong and weak shifts together. A weak
        code's own correlation kept too few bits, or a strong code's words saturated.
      - serious
      - Per-row exponent ``Q_k`` and slot scale ``RS``. A row's words keep about 5 bits of headroom,
        so interferers more than about 30 dB stronger than the row's own code still saturate.
-     - no test named yet
-     - not covered
+     - ``+test=edge_sets``, a code on a shift 24 to 26 dB below a shift near full scale
+     - passed in a bench-only sign-off check, and fails on its planted fault (``make bench-faults``)
 
 The review also recomputed the budgets below and found them to hold.
 
@@ -193,7 +196,8 @@ The review also recomputed the budgets below and found them to hold.
      - 40,983 cycles at 6 lanes in sign-off run r004
    * - five-cycle estimate loop
      - assertion ``a_loop_5``
-     - not yet run
+     - passes in ``make bench`` and fails on its planted fault, but the sign-off bench runs only the
+       design's own loop assertion
    * - core size and utilization
      - ``make check-floorplan``
      - not yet run

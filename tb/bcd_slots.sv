@@ -87,6 +87,7 @@ package bcd_slots;
   // what a slot carries over the air
   class bcd_plan;
     real  shift_gain [8];
+    int   peak [8];
     real  amplitude [16];
     int   data_shift [16];
     int   sf1_shift;
@@ -97,8 +98,10 @@ package bcd_slots;
     int   noise_word;
 
     function new();
-      for (int s = 0; s < 8; s++)
+      for (int s = 0; s < 8; s++) begin
         shift_gain[s] = 0.0;
+        peak[s] = -1;
+      end
       for (int k = 0; k < 16; k++) begin
         amplitude[k] = 0.0;
         data_shift[k] = 0;
@@ -177,14 +180,15 @@ package bcd_slots;
       return sat(v, w);
     endfunction
 
-    // channel estimate of a shift: a strongest path and a decaying tail, plus estimation noise
+    // Channel estimate of a shift, a strongest path and a decaying tail plus estimation noise. The path lies
+    // on one of the first three taps unless the plan places it.
     function void make_taps(bcd_plan plan, ref real tap_re [8][16], ref real tap_im [8][16]);
       int peak;
       real scale;
       real angle;
       real magnitude;
       for (int s = 0; s < shift_count; s++) begin
-        peak = rng.below(3);
+        peak = (plan.peak[s] >= 0) ? plan.peak[s] : rng.below(3);
         scale = plan.shift_gain[s] * 1400.0;
         for (int t = 0; t < tap_count; t++) begin
           magnitude = 0.0;

@@ -793,6 +793,8 @@ module bcd_tb
     table_t  map;
     config_t cfg;
     bcd_slot slot;
+    bcd_slot paired;
+    bcd_slot following;
     longint  chip_base;
     longint  chan_base;
     map = spread_table(2, 2, 5);
@@ -825,8 +827,34 @@ module bcd_tb
     apb_expect(STATUS_ADDR, 32'h0, 32'h7);
     apb_expect(SLOT_COUNT_ADDR, frames_since_reset);
 
-    // all channel beats of a slot accepted and only 200 chip beats: the channel stream then discards the
-    // next slot's beats too, and the tags realign on the slot after it
+    // All channel beats of a slot accepted and only 200 chip beats, with both sources running on through
+    // the pulse. The chip stream discards the rest of its slot and the channel stream the next slot, whose
+    // first beats it may have taken already, so the tags pair both streams on the slot after that.
+    chip_base = chip_accepted + chip_beats.size();
+    chan_base = chan_accepted + chan_beats.size();
+    send(junk("cut at 200/129, running"));
+    send(junk("lost to the running cut"));
+    paired = search_slot(map, cfg, 1, 0, 4, "paired after the running cut");
+    following = search_slot(map, cfg, 1, 0, 4, "after the running cut");
+    send(paired);
+    send(following);
+    wait (chip_accepted == chip_base + 200);
+    if (chan_accepted < chan_base + 129)
+      fail($sformatf("running cut: only %0d channel beats accepted", chan_accepted - chan_base));
+    $display("running cut: %0d beats of the next channel slot accepted before the cut",
+             chan_accepted - chan_base - 129);
+    #(clk_period * 0.3) rst_n = 1'b0;
+    clocks(3);
+    #(clk_period * 0.4) rst_n = 1'b1;
+    expect_frame(paired, 1'b1);
+    expect_frame(following);
+    recover(cfg);
+    wait_frames();
+    apb_expect(STATUS_ADDR, 32'h4, 32'h7);
+    apb_expect(SLOT_COUNT_ADDR, frames_since_reset);
+
+    // the same cut with both sources held: the channel stream then discards the next slot's beats too, and
+    // the tags realign on the slot after it
     chip_base = chip_accepted + chip_beats.size();
     chan_base = chan_accepted + chan_beats.size();
     slot = search_slot(map, cfg, 1, 0, 2, "cut at 200/129");
@@ -874,6 +902,8 @@ module bcd_tb
     logic        aborted;
     logic [31:0] data;
     logic [31:0] previous;
+    realtime     start;
+    int          length;
     map = spread_table(1, 2, 6);
     cfg = gen.default_config(map);
     load_config(cfg);
@@ -929,12 +959,32 @@ module bcd_tb
     apb_settle();
     check_registers();
 
+    // The same pulse in every pclk cycle of a write up to the one in which apb_pready is set. A write
+    // without a pulse is timed first, in pclk edges from the one that drives its setup phase to the one
+    // that samples apb_pready high.
+    @(posedge pclk);
+    start = $realtime;
+    apb_write(CODE_THR_ADDR, 32'h0);
+    length = int'($floor(($realtime - start - drive_delay) / 40.0)) - 1;
+    if (length < 4)
+      fail($sformatf("a write ends after %0d pclk cycles, too soon for pulses within it", length));
+    for (int stage = 1; stage < length - 1; stage++) begin
+      access_under_reset(1'b1, CODE_THR_ADDR, 32'h66, 1'b0, 40.0 * stage + 3.0, 2 * clk_period, error, aborted);
+      if (error !== 1'b1 || aborted)
+        fail($sformatf("short rst_n pulse in pclk cycle %0d of %0d of a write: pslverr %b aborted %b", stage,
+                       length, error, aborted));
+      apb_settle();
+      apb_expect(CODE_THR_ADDR, 32'h0);
+    end
+    $display("short rst_n pulses in %0d pclk cycles of a write", length - 2);
+
     // the streams discard up to the next last after rst_n, so the first slot is lost
     recover(cfg);
     flush_streams();
     send_checked(search_slot(map, cfg, 1, 0, 4, "after rst_n"));
     wait_frames();
     apb_expect(SLOT_COUNT_ADDR, 32'd1);
+    presetn_after_request();
   endtask
 
   task automatic test_reset_first_access();
@@ -1095,6 +1145,208 @@ module bcd_tb
     send_checked(slot);
     send_checked(search_slot(spread_table(0, 3, 9), cfg, 0, 0, 1, "all sent"));
     wait_frames();
+
+    check_two_gains();
+    check_late_path();
+    check_full_scale();
+  endtask
+
+  // the same slot at twice the receive gain: chips and taps doubled, noise power four times
+  function automatic bcd_slot doubled(bcd_slot slot, string name);
+    bcd_slot twice;
+    longint  value;
+    twice = new();
+    twice.tag = next_tag;
+    next_tag++;
+    for (int b = 0; b < 352; b++)
+      for (int part = 0; part < 4; part++) begin
+        value = 2 * longint'($signed(slot.chips[b][8*part +: 8]));
+        if (value != sat(value, 8))
+          fail($sformatf("chip beat %0d of %s does not fit twice its gain", b, slot.name));
+        twice.chips[b][8*part +: 8] = value[7:0];
+      end
+    for (int b = 0; b < 128; b++)
+      for (int part = 0; part < 2; part++) begin
+        value = 2 * longint'($signed(slot.chan[b][16*part +: 16]));
+        if (value != sat(value, 16))
+          fail($sformatf("tap %0d of %s does not fit twice its gain", b, slot.name));
+        twice.chan[b][16*part +: 16] = value[15:0];
+      end
+    value = 4 * longint'(slot.chan[128][15:0]);
+    if (value != usat(value, 16))
+      fail($sformatf("the noise word of %s does not fit four times its power", slot.name));
+    twice.chan[128] = {slot.chan[128][31:16], value[15:0]};
+    return register_slot(twice, name);
+  endfunction
+
+  // decisions must not depend on the receive gain
+  task automatic check_two_gains();
+    table_t  map;
+    config_t cfg;
+    bcd_plan plan;
+    bcd_slot low;
+    bcd_slot high;
+    frame_t  low_frame;
+    frame_t  high_frame;
+    real     closest;
+
+    // codes 0 and 1 sent on a strong shift and code 3 on a weak one, codes 2 and 4 absent beside them
+    for (int k = 0; k < 16; k++)
+      map[k] = (k < 3) ? 1 : ((k < 5) ? 4 : -1);
+    cfg = gen.default_config(map);
+    load_config(cfg);
+    plan = make_plan(map, 16'h000b);
+    plan.shift_gain[4] = 0.3;
+    plan.amplitude[0] = 0.5;
+    plan.amplitude[1] = 0.5;
+    plan.amplitude[3] = 1.0;
+    plan.noise_sigma = 1.0;
+    plan.tap_noise = 1.5;
+    low = new_slot(plan, cfg, "low gain");
+    high = doubled(low, "twice the gain");
+    low_frame = model_frame(low, cfg);
+
+    // An energy that did not follow the gain would meet a threshold four times higher at twice the gain,
+    // so some code must pass by less than that.
+    closest = 1.0e9;
+    for (int k = 0; k < 16; k++)
+      if (low_frame[0][k] && real'(model.energy[k]) / (real'(cfg.code_thr) * real'(model.noise)) < closest)
+        closest = real'(model.energy[k]) / (real'(cfg.code_thr) * real'(model.noise));
+    $display("two gains: the weakest code passes at %0.2f times the threshold", closest);
+    high_frame = model_frame(high, cfg);
+    if (low_frame[0][15:0] != 16'h000b || high_frame[0][23:0] != low_frame[0][23:0] || closest > 4.0)
+      fail($sformatf("two gains: word 0 %08h and %08h, expected mask 000b in both, weakest code at %0.2f", low_frame[0],
+                     high_frame[0], closest));
+    send_checked(low);
+    send_checked(high);
+    wait_frames();
+
+    // an SF1 burst on the shift of all sixteen codes
+    for (int k = 0; k < 16; k++)
+      map[k] = 6;
+    cfg = gen.default_config(map);
+    load_config(cfg);
+    plan = new();
+    plan.shift_gain[6] = 1.0;
+    plan.sf1_shift = 6;
+    plan.sf1_amplitude = 2.0;
+    plan.noise_sigma = 1.0;
+    plan.tap_noise = 1.5;
+    low = new_slot(plan, cfg, "sf1 burst, low gain");
+    high = doubled(low, "sf1 burst, twice the gain");
+    low_frame = model_frame(low, cfg);
+    high_frame = model_frame(high, cfg);
+    if (low_frame[0][23:16] != 8'h40 || high_frame[0][23:0] != low_frame[0][23:0])
+      fail($sformatf("sf1 burst at two gains: word 0 %08h and %08h", low_frame[0], high_frame[0]));
+    send_checked(low);
+    send_checked(high);
+    wait_frames();
+  endtask
+
+  // A single path at delay 8 carries code 0 strongly, and code 8 is enabled on the same shift but not sent.
+  // The two codes share their first eight chips, so the matched filter of symbol 21, which stops at the
+  // field's last chip, sees code 0 in code 8 as well. Code 8 must still be pruned, which holds only because
+  // the statistics leave out symbols 21 and 43.
+  task automatic check_late_path();
+    table_t  map;
+    config_t cfg;
+    bcd_plan plan;
+    bcd_slot slot;
+    frame_t  frame;
+    for (int k = 0; k < 16; k++)
+      map[k] = (k == 0 || k == 8) ? 3 : -1;
+    cfg = gen.default_config(map);
+    load_config(cfg);
+    plan = new();
+    plan.shift_gain[3] = 1.0;
+    plan.peak[3] = 8;
+    plan.echo = 0.0;
+    plan.data_shift[0] = 3;
+    plan.amplitude[0] = 6.0;
+    slot = new_slot(plan, cfg, "path at delay 8");
+    frame = model_frame(slot, cfg);
+    if (frame[0][15:0] != 16'h0001)
+      fail($sformatf("path at delay 8: mask %04h, expected code 0 alone", frame[0][15:0]));
+    send_checked(slot);
+    wait_frames();
+  endtask
+
+  // largest tap part of a shift, as the response builder finds it
+  function automatic int tap_peak(bcd_slot slot, int shift);
+    int peak;
+    int part;
+    peak = 0;
+    for (int t = 0; t < 16; t++)
+      for (int half = 0; half < 2; half++) begin
+        part = int'($signed(slot.chan[16*shift + t][16*half +: 16]));
+        if (part < 0)
+          part = -part;
+        if (part > peak)
+          peak = part;
+      end
+    return peak;
+  endfunction
+
+  // Three codes on a shift near full scale and code 9 on a shift 24 to 26 dB below it. The slot scale is
+  // then 4. Its own exponent keeps about ten bits of the weak row's own correlation, where the strong rows'
+  // exponent would leave three.
+  task automatic check_full_scale();
+    table_t  map;
+    config_t cfg;
+    bcd_plan plan;
+    bcd_slot slot;
+    frame_t  frame;
+    logic    found;
+    real     threshold;
+    real     ratio;
+    int      codes [4] = '{0, 1, 2, 9};
+    int      k;
+    plan = new();
+    plan.shift_gain[2] = 32767.0 / (1400.0 * 1.1);
+    plan.shift_gain[5] = 32768.0 / (1400.0 * 17.8);
+    plan.peak[5] = 4;
+    plan.echo = 0.0;
+    for (int code = 0; code < 16; code++)
+      map[code] = -1;
+    foreach (codes[i]) begin
+      k = codes[i];
+      map[k] = (k < 3) ? 2 : 5;
+      plan.data_shift[k] = map[k];
+      plan.amplitude[k] = (k < 3) ? 0.2 : 1.0;
+    end
+    cfg = gen.default_config(map);
+    load_config(cfg);
+
+    // a strong peak within 1 dB of full scale and the weak one 24 to 26 dB below it
+    found = 1'b0;
+    for (int attempt = 0; attempt < 60 && !found; attempt++) begin
+      slot = gen.make_slot(plan, cfg, next_tag);
+      found = tap_peak(slot, 2) >= 29205 && tap_peak(slot, 5) * 15.85 <= tap_peak(slot, 2)
+              && tap_peak(slot, 5) * 19.95 >= tap_peak(slot, 2);
+    end
+    next_tag++;
+    slot = register_slot(slot, "weak shift beside full scale");
+    if (!found)
+      fail($sformatf("no slot with a peak near full scale and one 24 to 26 dB below it: %0d and %0d",
+                     tap_peak(slot, 2), tap_peak(slot, 5)));
+    frame = model_frame(slot, cfg);
+    if (model.rs != 4 || model.qexp[9] >= model.qexp[0])
+      fail($sformatf("weak shift beside full scale: slot scale %0d, exponents %0d and %0d", model.rs, model.qexp[0],
+                     model.qexp[9]));
+    $display("weak shift beside full scale: peaks %0d and %0d, exponents %0d and %0d, own correlations %0d and %0d",
+             tap_peak(slot, 2), tap_peak(slot, 5), model.qexp[0], model.qexp[9], model.gain[0], model.gain[9]);
+
+    // every code passes, in the model and by its floating-point energy
+    threshold = real'(cfg.code_thr) * real'(model.noise);
+    foreach (codes[i]) begin
+      k = codes[i];
+      ratio = real'(model.energy[k]) / slot.expected_energy[k];
+      if (!frame[0][k] || slot.expected_energy[k] <= threshold || ratio < 0.85 || ratio > 1.15)
+        fail($sformatf("weak shift beside full scale: code %0d energy %0d against %0.0f, threshold %0.0f, mask %04h",
+                       k, model.energy[k], slot.expected_energy[k], threshold, frame[0][15:0]));
+    end
+    send_checked(slot);
+    wait_frames();
   endtask
 
   task automatic test_sf1();
@@ -1161,6 +1413,29 @@ module bcd_tb
       fail($sformatf("the unequal slot is no near miss: word 0 %08h", frame[0]));
     send_checked(slot);
     wait_frames();
+
+    // Two codes on one shift. Equal-power QPSK codes pass the energy ratio, so only the fourth moment keeps
+    // their shift unflagged, and a burst on the shift is flagged.
+    for (int k = 0; k < 16; k++)
+      map[k] = (k == 3 || k == 9) ? 1 : -1;
+    cfg = gen.default_config(map);
+    load_config(cfg);
+    slot = new_slot(make_plan(map, '1), cfg, "two QPSK codes of equal power");
+    frame = model_frame(slot, cfg);
+    if (frame[0][15:0] != 16'h0208 || frame[0][23:16] != 8'h00 || model.energy[3] * 16 > cfg.sf1_ratio * model.energy[9]
+        || model.energy[9] * 16 > cfg.sf1_ratio * model.energy[3])
+      fail($sformatf("two QPSK codes: word 0 %08h, energies %0d and %0d", frame[0], model.energy[3], model.energy[9]));
+    send_checked(slot);
+    plan = make_plan(map, '0);
+    plan.sf1_shift = 1;
+    plan.sf1_amplitude = 4.0;
+    slot = new_slot(plan, cfg, "sf1 burst on two codes");
+    frame = model_frame(slot, cfg);
+    if (frame[0][15:0] != 16'h0208 || frame[0][23:16] != 8'h02)
+      fail($sformatf("the burst on two codes gives word 0 %08h", frame[0]));
+    send_checked(slot);
+    wait_frames();
+    sf1_silent_group();
   endtask
 
   task automatic test_stalls();
@@ -1336,6 +1611,95 @@ module bcd_tb
     apb_write(STATUS_ADDR, 32'h4);
     apb_expect(STATUS_ADDR, 32'h0, 32'hffff_f8ff);
     apb_expect(SLOT_COUNT_ADDR, 32'd3);
+  endtask
+
+  // presetn after the request
+  // The read is cut after its request has left the bridge, and the next access starts in the first pclk
+  // cycle after the release. That access must wait for the cut request's acknowledge to fall and then
+  // complete with its own data. The cut lands at six points of the handshake, and a read and a write
+  // follow it in turn. At the nominal clk the acknowledge always arrives before the bridge leaves reset,
+  // so the pass is repeated with clk at a third of its rate, slower than pclk, where it arrives after.
+  task automatic presetn_after_request();
+    logic        error;
+    logic        aborted;
+    logic [31:0] value;
+    real         nominal;
+    nominal = clk_period;
+    for (int pass = 0; pass < 2; pass++) begin
+      clk_period = (pass == 0) ? nominal : 3.0 * nominal;
+      for (int attempt = 0; attempt < 6; attempt++) begin
+        clocks(4);
+        apb_settle();
+        access_under_reset(1'b0, ID_ADDR, '0, 1'b1, 82.0 + 5.0 * attempt, 4.0, error, aborted);
+        if (!aborted)
+          fail($sformatf("presetn %0.1f ns into a read: the access was not cut", 82.0 + 5.0 * attempt));
+        if (attempt % 2 == 0) begin
+          apb_expect(SF1_RATIO_ADDR, reg_sf1_ratio);
+        end else begin
+          value = {16'd0, 16'h0100 + 16'(8 * pass + attempt)};
+          apb_write(SF1_KURT_ADDR, value);
+          apb_expect(SF1_KURT_ADDR, value);
+        end
+      end
+    end
+    clk_period = nominal;
+    clocks(2);
+  endtask
+
+  // silent codes behind a matched estimate
+  // Four codes that are not sent share shift 5, whose estimate turns every chip of code 9 to -2000j, so
+  // that its response reaches -32000j at tap 15. Their energies are therefore shifted right by 5 bits or
+  // less, and their fourth moments round to zero, which holds the SF1 test of the shift at equality.
+  task automatic sf1_silent_group();
+    table_t      map;
+    config_t     cfg;
+    bcd_plan     plan;
+    bcd_slot     slot;
+    logic [1:0]  phase;
+    logic [15:0] real_tap;
+    logic [15:0] imag_tap;
+    int          shift;
+    int          misses;
+    shift = 5;
+    for (int k = 0; k < 16; k++)
+      map[k] = -1;
+    map[0] = 2;
+    map[2] = 2;
+    map[1] = shift;
+    map[4] = shift;
+    map[9] = shift;
+    map[12] = shift;
+    cfg = gen.default_config(map);
+    cfg.code_thr = 16'd1;
+    load_config(cfg);
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      plan = make_plan(map, 16'h0005);
+      slot = gen.make_slot(plan, cfg, next_tag);
+      for (int m = 0; m < 16; m++) begin
+        phase = cfg.code_chips[9][2*m +: 2];
+        real_tap = (phase == 2'd1) ? -16'sd2000 : ((phase == 2'd3) ? 16'sd2000 : 16'd0);
+        imag_tap = (phase == 2'd0) ? -16'sd2000 : ((phase == 2'd2) ? 16'sd2000 : 16'd0);
+        slot.chan[16 * shift + 15 - m] = {imag_tap, real_tap};
+      end
+      void'(model_frame(slot, cfg));
+      misses = 0;
+      for (int k = 0; k < 16; k++)
+        if (map[k] == shift) begin
+          if (24 - model.qexp[k] - 2 * model.rs > 5)
+            misses++;
+          if ((model.sum2[k] >>> 9) != 0 || (model.sum4[k] >>> 18) != 0)
+            misses++;
+        end
+      if (model.resp_im[9][15] > -31000 || !model.flags[shift])
+        misses++;
+      if (misses == 0)
+        break;
+    end
+    next_tag++;
+    if (misses != 0)
+      fail($sformatf("no slot with silent codes at the SF1 boundary: %s", model.summary()));
+    send_checked(register_slot(slot, "silent codes behind a matched estimate"));
+    wait_frames();
   endtask
 
   task automatic test_xcheck();

@@ -1,4 +1,5 @@
-# testbench: every run at LANES 6 (bench), at 6, 8 and 10 (bench-lanes), and a four-state run (xcheck)
+# testbench: every run at LANES 6 (bench), at 6, 8 and 10 (bench-lanes), planted faults (bench-faults) and a
+# four-state run (xcheck)
 include tools/sim.mk
 
 VERILATOR ?= verilator
@@ -10,14 +11,13 @@ BENCH_RUNS ?= workload reset_rst_mid reset_apb reset_first_access cfg_during_slo
 BENCH_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
                $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
 BENCH_RTL := $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
-BENCH_TB := model/bcd_model.sv tb/bcd_slots.sv tb/sram_model.v tb/bcd_tb.sv
-BENCH_INC := tb/bcd_bind.sv
+BENCH_TB := model/bcd_model.sv tb/bcd_slots.sv tb/sram_model.v tb/bcd_tb.sv tb/bcd_bind.sv
 BENCH_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
-               -Itb --top-module bcd_tb -j 4 \
+               --top-module bcd_tb -j 4 \
                --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
 
 # the LANES override reaches the design through a bench parameter that only these builds define
-$(BENCH_BUILD)/lanes%/Vbcd_tb: $(BENCH_RTL) $(BENCH_TB) $(BENCH_INC)
+$(BENCH_BUILD)/lanes%/Vbcd_tb: $(BENCH_RTL) $(BENCH_TB)
 	@mkdir -p $(@D)
 	$(VERILATOR) $(BENCH_FLAGS) -DBENCH_LANES -GLANES=$* --Mdir $(@D) -o Vbcd_tb \
 	  $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_TB) > $(@D)/build.log 2>&1 || { tail -n 30 $(@D)/build.log; exit 1; }
@@ -38,10 +38,41 @@ bench-model: $(BENCH_BUILD)/model/Vbcd_model_test
 	  tail_line=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(<D)/run.log); \
 	  echo "$${tail_line:-0 passed, 1 failed}"; [ $$code -eq 0 ] && [ -n "$$tail_line" ] && ! grep -q FAIL $(<D)/run.log
 
+# Each bench fault, applied to a copy of the RTL, must make one run fail on what it names: a bound assertion,
+# or a failure line of the bench that names a directed test's slot or check. The run goes on past its first
+# errors, because the design's own assertion of the same rule, or an earlier test, may fail first.
+BENCH_FAULT_RUN ?= cfg_during_slot
+BENCH_FAULTS := late_estimate shared_port read_write tags_ignored stale_acknowledge energy_scale one_exponent \
+                no_fourth_moment symbol_21
+
+$(BENCH_BUILD)/faults/%/Vbcd_tb: tests/faults/bench_%.sed $(BENCH_RTL) $(BENCH_TB)
+	@rm -rf $(@D) && mkdir -p $(@D)/rtl
+	@for file in $(BENCH_RTL); do sed -f $< $$file > $(@D)/$$file; done
+	@! diff -rq rtl $(@D)/rtl > /dev/null || { echo "$< changes no RTL"; exit 1; }
+	$(VERILATOR) $(BENCH_FLAGS) -MAKEFLAGS OPT_FAST=-O0 --Mdir $(@D) -o Vbcd_tb \
+	  $(BENCH_CELLS) $(addprefix $(@D)/,$(BENCH_RTL)) $(BENCH_TB) > $(@D)/build.log 2>&1 || { tail -n 30 $(@D)/build.log; exit 1; }
+
+bench-faults: $(foreach fault,$(BENCH_FAULTS),$(BENCH_BUILD)/faults/$(fault)/Vbcd_tb)
+	@passed=0; failed=0; \
+	for fault in $(BENCH_FAULTS); do \
+	  dir=$(BENCH_BUILD)/faults/$$fault; \
+	  caught_by=$$(sed -n 's/^# caught by //p' tests/faults/bench_$$fault.sed); \
+	  run=$$(sed -n 's/^# run //p' tests/faults/bench_$$fault.sed); \
+	  $$dir/Vbcd_tb +test=$${run:-$(BENCH_FAULT_RUN)} +period_ns=$(BENCH_PERIOD) +verilator+error+limit+200 \
+	    > $$dir/run.log 2>&1; \
+	  if [ -n "$$caught_by" ] && grep -q -e "bcd_bind.sv:[0-9]*: .*$$caught_by" -e "^BENCH FAIL .*$$caught_by" $$dir/run.log \
+	     && ! grep -qx 'BENCH PASS' $$dir/run.log; then \
+	    passed=$$((passed + 1)); echo "$$fault: $${run:-$(BENCH_FAULT_RUN)} fails on $$caught_by, as it must"; \
+	  else \
+	    failed=$$((failed + 1)); echo "$$fault: $${caught_by:-nothing named} did not fail (see $$dir/run.log)"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
 # Four-state run: after reset no control output may be unknown. The bench checks that at every edge.
 xcheck:
 	@mkdir -p $(BENCH_BUILD)/xcheck
-	@$(FOUR_STATE_SIM) -Itb $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_TB) +test=xcheck +period_ns=$(BENCH_PERIOD) \
+	@$(FOUR_STATE_SIM) $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_TB) +test=xcheck +period_ns=$(BENCH_PERIOD) \
 	  > $(BENCH_BUILD)/xcheck/run.log 2>&1; code=$$?; \
 	last=$$(grep -v -e '^- ' -e '^[[:space:]]*$$' -e '$(SIM_OWN_LINES)' $(BENCH_BUILD)/xcheck/run.log | tail -n 1); \
 	if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && \
@@ -52,4 +83,4 @@ xcheck:
 	  echo "0 passed, 1 failed"; exit 1; \
 	fi
 
-.PHONY: bench bench-lanes bench-model xcheck
+.PHONY: bench bench-lanes bench-model bench-faults xcheck
