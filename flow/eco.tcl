@@ -7,7 +7,10 @@ if {[info exists ::env(ECO_BASE_DIR)]} {
   set eco_base_dir $::env(ECO_BASE_DIR)
 }
 set eco_setup_margin 0.15
-set eco_hold_margin 0.10
+# Only real hold misses are mended: at a margin of 0 or more the repair also pads endpoints that meet
+# hold narrowly (2,505 of them, 2,594 buffers, more than the rows had room for), and sign-off's hold
+# already carries the derates and the hold uncertainty.
+set eco_hold_margin -0.001
 set eco_change_limit_pct 3.0
 
 # the frozen base, timed at the new period that the constraints read from CLK_PERIOD
@@ -27,7 +30,17 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
-extract_parasitics -ext_model_file $rcx_rules
+# Each corner gets the kit's extraction for its own RC, as sign-off reads it: max at the slow corner,
+# min at the fast one. One extraction for both read the fast corner's hold 0.14 ns worse than sign-off
+# did, and the round then added hold buffers that sign-off did not need.
+set extraction_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+foreach {corner rc} {slow max fast min} {
+  extract_parasitics -ext_model_file $extraction_dir/rules.openrcx.sky130A.$rc.calibre
+  write_spef $results_dir/eco_$corner.spef
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $results_dir/eco_$corner.spef
+}
 report_corners eco_before
 
 # what the base holds, to count the changes

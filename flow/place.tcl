@@ -185,6 +185,10 @@ foreach row $macro_rows {
 puts "place: $fenced cells fenced along the data faces"
 
 # port buffers and electrical repair, then legal places
+# Each load of a tie cell gets a tie cell of its own beside it: one conb_1 tied the first stages of
+# three reset synchronizers and two sum registers 2.3 mm apart, 2.28 ns of slew at the slow corner.
+repair_tie_fanout -separation 1.0 $scan_tie_cell/HI
+repair_tie_fanout -separation 1.0 $scan_tie_cell/LO
 # test_mode is held at 0 in the flow's constraints, so neither buffer_ports nor repair touches its net;
 # unbuffered, its 2.3 mm wire to the reset bypass muxes reached 3.25 ns of slew at the slow corner.
 set test_pin [lindex [[$block findBTerm test_mode] getBPins] 0]

@@ -35,12 +35,34 @@ set block [ord::get_db_block]
 set fill_one [[ord::get_db] findMaster [lindex $fill_cells end]]
 set site_dbu [$fill_one getWidth]
 set ties 0
+set filled [dict create]
+set row_spans [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+# a site beside a tie cell that a row holds (ties at a row's end, beside a macro, get no fill there)
+proc in_row {x y width} {
+  if {![dict exists $::row_spans $y]} {
+    return 0
+  }
+  foreach span [dict get $::row_spans $y] {
+    if {$x >= [lindex $span 0] && $x + $width <= [lindex $span 1]} {
+      return 1
+    }
+  }
+  return 0
+}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $scan_tie_cell} {
     continue
   }
   lassign [$inst getLocation] x y
   foreach side [list [expr {$x - $site_dbu}] [expr {$x + [[$inst getMaster] getWidth]}]] {
+    if {![in_row $side $y $site_dbu] || [dict exists $filled $side,$y]} {
+      continue
+    }
+    dict set filled $side,$y 1
     set fill [odb::dbInst_create $block $fill_one TIE_FILL_$ties]
     $fill setOrient [$inst getOrient]
     $fill setLocation $side $y
