@@ -6,8 +6,8 @@ The block ``bcd`` is delivered as one hard macro in sky130hd on a single supply.
 met4 and met5, and leaves a 200 um square on its east edge for the SoC's eFuse bank. Its clocks
 are ``clk`` (72 MHz in the base stepping) and ``pclk`` (25 MHz), asynchronous to each other.
 
-Figures are those of run r003 (commit d4c0b7f) unless another run is named, and no sign-off
-result for that layout is recorded yet. Coordinates are in um from the lower left corner of the
+Figures are those of run r006 (commit 49bf1d6) unless another run is named, and the whole
+sign-off of the r006 base passes. Coordinates are in um from the lower left corner of the
 block.
 
 Outline and pins
@@ -42,17 +42,17 @@ Outline and pins
      - ``chip_*``, ``chan_*``, ``clk``, ``rst_n``
      - 76
      - met3
-     - y = 20.74 to 158.10
+     - y = 20.74 to 151.30
    * - north
      - ``res_*``, ``apb_*``, ``pclk``, ``presetn``
      - 118
      - met2
-     - x = 1,500.75 to 3,026.11
+     - x = 1,500.75 to 3,018.75
    * - south
      - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
      - 42
      - met2
-     - x = 88.55 to 2,961.25
+     - x = 88.09 to 2,951.13
    * - east
      - ``VDD`` and ``VSS`` only
      -
@@ -65,11 +65,11 @@ placement is frozen with the netlist.
 Keep-out
 --------
 
-The eFuse bank's square runs from x = 2,849.80 to 3,049.80 and y = 1,076.40 to 1,276.40, against
+The eFuse bank's square runs from x = 2,839.22 to 3,039.22 and y = 1,072.32 to 1,272.32, against
 the east edge. The block puts no cell, row or met1 to met4 shape inside it, and keeps its cells a
-further 6.9 um away on the west, north and south sides. Fourteen of the block's met5 straps (seven
-of each rail) cross the square to the east edge of the core, so the eFuse bank and its wiring must
-stay on met4 and below there.
+further 6.9 um away on the west, north and south sides. Fifteen of the block's met5 straps (eight
+of ``VDD`` and seven of ``VSS``) cross the square to the east edge of the core, so the eFuse bank
+and its wiring must stay on met4 and below there.
 
 Supplies
 --------
@@ -77,7 +77,7 @@ Supplies
 The block has one supply pair, ``VDD`` and ``VSS``, at 1.8 V nominal (1.60 V at the slow corner,
 1.95 V at the fast one). The SRAMs' ``vccd1`` and ``vssd1`` are joined to them inside the block.
 The supply pins are the met5 straps themselves, 1.6 um wide, running across the core from
-x = 13.80 to 3,036.00.
+x = 13.80 to 3,025.42.
 
 .. list-table:: Supply pins
    :header-rows: 1
@@ -89,15 +89,17 @@ x = 13.80 to 3,036.00.
      - 85
      - 40.8 to 2,325.6, every 27.2 um
    * - ``VSS``
-     - 86
-     - 27.2 to 2,339.2, every 27.2 um
+     - 85
+     - 27.2 to 2,312.0, every 27.2 um
 
 The SoC must feed each strap at both ends, at the west and east core edges (x = 14.8 and
-x = 3,035.0). The block's drop analysis, in the flow and at sign-off, takes its sources at these
-points. The block is held to a static drop of 3% per rail with 4 mW in each SRAM, counted
-from those points. The SoC's drop up to them adds to it, and the chip's budget must cover the
-sum. The placement stage's estimate in r003 is 0.51% on ``VDD`` and 0.50% on ``VSS``, at the
-timer's default activity. The figure at the workload's activity is not yet recorded.
+x = 3,024.42), which gives 170 feed points on each rail. The block's drop analysis, in the flow
+and at sign-off, takes its sources at these points. The block is held to a static drop of 3% per
+rail with 4 mW in each SRAM, counted from those points. The SoC's drop up to them adds to it, and
+the chip's budget must cover the sum. Sign-off of r006 finds 0.310% (5.58 mV) on ``VDD`` and
+0.314% (5.65 mV) on ``VSS`` at the workload's power. The placement stage's estimate, at the timer's
+default activity, is 0.49% on ``VDD`` and 0.51% on ``VSS``. Both rest on the 4 mW assumed for each
+SRAM, so they are estimates.
 
 Clocks and resets
 -----------------
@@ -123,10 +125,11 @@ The two clocks have no phase relation. Each crossing between them ends in a two-
 synchronizer or in a register that a synchronized handshake enables, and the constraints bound
 each crossing to one ``clk`` period with no hold check. The SoC needs no relation between them.
 
-The tree builder's estimate at the slow corner puts the ``clk`` registers 4.13 ns to 4.22 ns after
-the ``clk`` pin and the ``pclk`` registers 0.67 ns to 0.68 ns after the ``pclk`` pin (r003, before
-routing). The port budgets below count from this mean arrival at the registers, not from the pin,
-so the SoC's registers that talk to the block must be clocked at about the same arrival.
+Timed at the slow corner on the extraction of the routed r006 layout, without derates, the
+``clk`` registers are clocked 4.027 ns to 4.508 ns after the ``clk`` pin and the 16 SRAM clock
+pins 4.058 ns to 4.333 ns after it. The ``pclk`` registers are clocked 0.976 ns to 0.984 ns after
+the ``pclk`` pin. The port budgets below count from this mean arrival at the registers, not from
+the pin, so the SoC's registers that talk to the block must be clocked at about the same arrival.
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the bridge. Both are active low, may be
 asserted at any time, and are released through a two-flop synchronizer in their own domain.
@@ -183,22 +186,24 @@ The budgets of an interface apply in both directions, its return signal included
 Layout timing
 -------------
 
-The flow times the routed r003 layout at the ``func`` periods with the test pins left free, on its
-extraction with the platform's nominal rules and on the SRAM's typical view. Its figures are
-estimates until sign-off has timed the layout with its extraction.
+The flow times the routed r006 layout at the ``func`` periods with ``scan_en`` left free and
+``test_mode`` held at 0, on its extraction with the platform's nominal rules and on the SRAM's
+typical view. Sign-off times the same layout in ``func`` with its own extraction at each corner
+and finds +1.882 ns of setup slack at the slow corner and +0.087 ns of hold slack at the fast one.
+Memory paths in both are estimates.
 
-.. list-table:: Worst slack of r003 by the flow
+.. list-table:: Worst slack of r006 by the flow
    :header-rows: 1
 
    * - corner
      - setup
      - hold
    * - ss, 1.60 V, 100 C
-     - +0.506 ns
-     - +0.368 ns
+     - +1.446 ns
+     - +0.386 ns
    * - ff, 1.95 V, -40 C
-     - +4.943 ns
-     - +0.113 ns
+     - +5.583 ns
+     - +0.090 ns
 
 Test
 ----
@@ -244,8 +249,8 @@ In ``shift`` the scan flops take their scan inputs and the clock gates are open.
 passes ``rst_n`` and ``presetn`` straight to the flops past their synchronizers, so that the
 tester holds the resets. Only these two modes are constrained, and sign-off times these two.
 ``test_mode`` is a constant of its mode there and must not change while ``clk`` runs in
-``func``. ``scan_en`` reaches its 15,459 pins through a tree of 866 buffers and inverters, with no net
-driving more than 64 pins. ``scan_out`` carries no function in ``func``.
+``func``. ``scan_en`` reaches its 15,459 pins through a tree of 957 buffers and inverters, with
+no net driving more than 42 pins. ``scan_out`` carries no function in ``func``.
 
 SRAM timing
 -----------
@@ -345,18 +350,18 @@ whole core, the square included, as the straps do.
 clock-to-output is shorter than the slow model's. The figures are each model's worst
 clock-to-output at its lightest load and sharpest clock, the clock tree included.
 
-.. list-table:: Clock-to-output of the models on the r004 base
+.. list-table:: Clock-to-output of the models on the r006 base
    :header-rows: 1
 
    * - corner
-     - worst output (``scan_out[0]``)
+     - worst output
      - ``res_valid``
    * - ss, 1.60 V, 100 C
-     - 7.741 ns
-     - 5.027 ns
+     - 7.383 ns (``scan_out[1]``)
+     - 5.546 ns
    * - tt, 1.80 V, 25 C
-     - 4.048 ns
-     - 2.720 ns
+     - 3.941 ns (``scan_out[18]``)
+     - 2.976 ns
    * - ff, 1.95 V, -40 C
-     - 2.612 ns
-     - 1.798 ns
+     - 2.589 ns (``scan_out[18]``)
+     - 1.955 ns

@@ -1,15 +1,15 @@
 name,figure,value
 bcd,bench_slot_cycles,40983
-bcd,cell_area_um2,946735
+bcd,cell_area_um2,959572
 bcd,core_area_um2,6.97925e+06
 bcd,die_area_um2,7.12588e+06
 bcd,excepted_endpoints,4874
 bcd,exceptions,8
-bcd,hold_slack_ns,0.081864
+bcd,hold_slack_ns,0.086909
 bcd,max_delays_ns,63.888
 bcd,period_ns,13.888
-bcd,power_mw,151.843
-bcd,setup_slack_ns,2.22619
+bcd,power_mw,155.035
+bcd,setup_slack_ns,1.88159
 bcd,synth_cells,64244
 bcd,timed_endpoints,76487
-bcd,wire_length_um,5.49411e+06
+bcd,wire_length_um,5.64834e+06
