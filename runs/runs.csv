@@ -8,3 +8,5 @@ r003-sized,,placement,13.888,,,,305,,66274,,LANES 6 netlist with sized channels 
 r003-route,d4c0b7f,GDS,13.888,0.506,0.00,0.113,83,0,66274,3313282,overflow at placement (412 at the route stage); slack by the flow's nominal extraction with typical-only SRAM views; hold is the fast corner's; area counts cells and taps and macros; sign-off not yet recorded
 r004-signoff,0157ab5,sign-off,13.888,2.226,0.00,0.082,0,0,64244,946735,whole sign-off by the command: SIGNOFF FAIL with 23 checks passed; slack and hold are the command's (ss setup; ff hold); area is cell area alone; utilization 47.3%
 r005-eco,0e20c74,GDS,13.333,1.238,0.00,0.101,0,0,64244,,timing ECO round on the r004 base changed no cell; slack by the router's extraction; sign-off of the ECO database not landed
+r006-signoff,49bf1d6,sign-off,13.888,1.882,0.00,0.087,0,0,64244,959572,whole sign-off of the base by the command: SIGNOFF PASS with 29 checks; slack and hold are the command's (ss setup; ff hold); area is cell area alone; utilization 47.5%
+r006-eco-signoff,49bf1d6,sign-off,13.333,1.329,0.00,0.087,0,0,64244,959590,whole sign-off of the 75 MHz ECO revision by the command: SIGNOFF PASS with 30 checks; the round changed no cell and its antenna step rewired 680 nets
