@@ -8,8 +8,9 @@ and the banks in the inner one, and the logic fills the core east of them. The r
 APB leave on the north edge, and the scan ports are on the south edge. A 200 um square on the
 middle of the east edge is kept free for the SoC's eFuse bank.
 
-Figures are those of run r003 (commit d4c0b7f, the 66,274-cell netlist at ``LANES`` = 6) unless
-another run is named. Coordinates are in um from the lower left corner of the die.
+Figures are those of run r006 (commit 49bf1d6, the 64,244-cell netlist at ``LANES`` = 6) unless
+another run is named. Figures that only run r003 (commit d4c0b7f, an older 66,274-cell netlist)
+measured are marked as such. Coordinates are in um from the lower left corner of the die.
 
 Outline
 -------
@@ -25,29 +26,29 @@ scan twin, because the scan flops are swapped in after the floorplan.
    * - quantity
      - value
    * - standard cells, flops as scan flops
-     - 885,171 um2
+     - 862,860 um2
    * - macros, 8 x 683.10 um x 416.54 um
      - 2,276,308 um2
    * - core area at 45%
-     - 7,025,509 um2
+     - 6,975,929 um2
    * - width and height at 1.3
-     - 3,022.11 um x 2,324.70 um
+     - 3,011.43 um x 2,316.48 um
    * - on the grid of 0.46 um sites and 2.72 um rows
-     - 6,570 sites x 855 rows, 3,022.20 um x 2,325.60 um
+     - 6,547 sites x 852 rows, 3,011.62 um x 2,317.44 um (6,979,249 um2)
    * - die, with 13.80 um west and east of the core and 13.60 um south and north
-     - 3,049.80 um x 2,352.80 um
+     - 3,039.22 um x 2,344.64 um
    * - lower left corner of the core
      - (13.80, 13.60)
 
-Utilization, taken as cells, taps and macros over the core, is 45.0% at the floorplan, 46.5% after
-placement and 47.1% in the routed layout.
+Utilization, taken as cells, taps and macros over the core, is 45.0% at the floorplan, 46.8% after
+placement (3,263,251 um2) and 47.5% in the routed layout.
 
 Macros
 ------
 
 The macros stand in R0 or MX only. Turned by 90 degrees, a macro's met4 supply stripes would run
-parallel to the met5 straps and could not be joined, and its read pins would lie far up a channel. The
-faces of a macro in R0 carry the pins below, and MX exchanges the north and south faces.
+parallel to the met5 straps and could not be joined, and its read pins would lie far up a channel.
+The faces of a macro in R0 carry the pins below, and MX exchanges the north and south faces.
 
 .. list-table:: Macro pin faces in R0
    :header-rows: 1
@@ -89,26 +90,26 @@ macro to its orientation, its offset and its channels.
    * - 3 (north)
      - ``u_est1``
      - ``u_bank3``
-     - 1,861.46
-     - 2,278.00 (330 x 6.9 + 1.0)
+     - 1,854.56
+     - 2,271.10 (329 x 6.9 + 1.0)
      - R0
    * - 2
      - ``u_est0``
      - ``u_bank2``
-     - 1,254.26
-     - 1,670.80 (242 x 6.9 + 1.0)
+     - 1,247.36
+     - 1,663.90 (241 x 6.9 + 1.0)
      - MX
    * - 1
      - ``u_rx1``
      - ``u_bank1``
-     - 709.16
-     - 1,125.70 (163 x 6.9 + 1.0)
+     - 702.26
+     - 1,118.80 (162 x 6.9 + 1.0)
      - R0
    * - 0 (south)
      - ``u_rx0``
      - ``u_bank0``
-     - 164.06
-     - 580.60 (84 x 6.9 + 1.0)
+     - 157.16
+     - 573.70 (83 x 6.9 + 1.0)
      - MX
 
 Channels
@@ -140,7 +141,7 @@ the west edge's ports and the input stage's writes.
      - port 1 of EST1 and B3
      - 68
      - 57.8
-     - 61.20
+     - 59.94
    * - rows 2 and 3
      - port 0 of EST0, EST1, B2 and B3
      - 209 + 14
@@ -160,7 +161,7 @@ the west edge's ports and the input stage's writes.
      - port 1 of RX0 and B0, the west ports, the input stage's writes
      - 185
      - 157.2
-     - 150.46
+     - 143.56
    * - west edge
      - port 0 address and control of the west column
      -
@@ -173,14 +174,15 @@ the west edge's ports and the input stage's writes.
      - 60.26
 
 Channels between rows are 60 um to 200 um wide, and the macros keep at least 30 um to the core
-edge. Four macro heights and the five channels make up the core height of 2,325.60 um, with less
-than one 6.9 um step to spare. Each channel therefore takes the nearest step of the grid rather
-than the next one up. The channel of rows 0 and 1 comes 1.4 um short of its wanted width and the
-south channel 6.7 um short.
+edge. Four macro heights and the five channels make up the core height of 2,317.44 um, which is
+too little for every channel at its wanted width. Each channel between rows therefore takes the
+nearest step of the grid rather than the next one up, and the south channel takes what is left.
+The channel of rows 0 and 1 comes 1.44 um short of its wanted width and the south channel
+13.64 um short.
 
 The channels and the column gap carry soft placement blockages, except for a band along the north
 and south face of each macro, made of a 5 um halo and three rows (13.16 um from the macro edge).
-In these bands exclusive fences hold only the cells below, 472 of them.
+In these bands exclusive fences hold only the cells below, 504 of them.
 
 * The read registers ``rdata0_q`` and ``rdata1_q`` of each port that is read (384), each in the
   first free row beside its ``dout`` pin, so that the ``dout`` net stays within the macro's
@@ -188,25 +190,31 @@ In these bands exclusive fences hold only the cells below, 472 of them.
 * A ``sky130_fd_sc_hd__buf_12`` at each address and mask pin, 22 a macro and 176 in all, in the
   second row off a data face or beside a side face in the pin's row. The macro's view limits
   these pins to a transition of 0.04 ns, which no cell meets at the slow corner. A strong
-  buffer beside the pin comes nearest, and repair leaves these buffers alone.
+  buffer beside the pin comes nearest.
+* A ``sky130_fd_sc_hd__buf_4`` of its own at each ``din0`` pin whose net also reaches another
+  memory, placed as the address buffers are. Without it the router runs such a net from one
+  memory's pin to the other's on met4, and that wire sees no diffusion. In r006 these are the
+  32 ``din0`` pins of ``u_rx0``, whose nets also feed ``u_rx1``, and they bring the pin buffers
+  to 208.
 * One tie cell for the mask pins of each macro, in place of one tie net across the die.
 
-Repair buffers and logic stay outside the bands, so each signal runs along a channel once.
+Repair leaves the pin buffers alone, and its own buffers and the logic stay outside the bands, so
+each signal runs along a channel once.
 
 A soft blockage also runs 60 um wide along the banks' east faces for the height of the column.
-All channels turn there toward the logic, and the banks' port 1 address pins face it. With 30 um
-kept free, met2 overflowed beside bank 2 by 158 tracks where the read data of four ports turn north
-and south, and with 60 um, 21 tracks remained.
+All channels turn there toward the logic, and the banks' port 1 address pins face it. In r003, with
+30 um kept free, met2 overflowed beside bank 2 by 158 tracks where the read data of four ports turn
+north and south, and with 60 um, 21 tracks remained.
 
 Keep-out
 --------
 
 The keep-out for the eFuse bank is a 200 um square against the east edge of the die, centred on
-its height, from x = 2,849.80 to 3,049.80 and y = 1,076.40 to 1,276.40. It holds no cells, no rows
+its height, from x = 2,839.22 to 3,039.22 and y = 1,072.32 to 1,272.32. It holds no cells, no rows
 and no met1 to met4 shapes, the last by obstructions on those layers. The placement blockage and
 the row ends stand one global routing cell (6.9 um) further out on its west, north and south sides,
 because the routing cells along its edge have no tracks toward it and a pin there could be reached
-from one side only. The met5 straps pass over it.
+from one side only. Fifteen met5 straps, eight of VDD and seven of VSS, pass over it.
 
 Logic
 -----
@@ -214,10 +222,11 @@ Logic
 No region is set for the logic. The timing-driven placer spreads it east of the banks at a target
 density of 0.45. At 0.5 it packed the logic against the bank column, leaving single tracks short
 in dense spots while the south east of the core stayed empty. The plan's lane pairs at the channel
-mouths are not enforced. In r003 the units came to stand as below, each given by the mean place of
-its cells.
+mouths are not enforced. The units' places were measured in r003 alone, on its older netlist, and
+are kept as a guide. There the units came to stand as below, each given by the mean place of its
+cells.
 
-.. list-table:: Unit centres after placement
+.. list-table:: Unit centres after placement (r003)
    :header-rows: 1
 
    * - unit
@@ -279,19 +288,19 @@ east edge has no signal pin. The DEF gives the place of each pin.
      - ``chip_*``, ``chan_*``, ``clk``, ``rst_n``
      - 76
      - met3
-     - y = 20.74 to 158.10, below the macro columns
+     - y = 20.74 to 151.30, below the macro columns
    * - north
      - ``res_*``, ``apb_*``, ``pclk``, ``presetn``
      - 118
      - met2
-     - x = 1,500.75 to 3,026.11, from 30 um east of the bank column
+     - x = 1,500.75 to 3,018.75, from 30 um east of the bank column
    * - south
      - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
      - 42
      - met2
-     - x = 88.55 to 2,961.25
+     - x = 88.09 to 2,951.13
 
-The scan pins stand in pairs. Pair i is centred at x = 13.80 + (i + 0.5) x 151.11 um, below the
+The scan pins stand in pairs. Pair i is centred at x = 13.80 + (i + 0.5) x 150.58 um, below the
 stripe of the core whose flops chain i holds, with ``scan_in[i]`` 0.92 um west of the centre and
 ``scan_out[i]`` 0.92 um east of it.
 
@@ -317,34 +326,40 @@ Signals route on met1 to met4 and clocks on met3 and met4. The grid uses met1, m
      - 1.6
      - 27.14, offset 13.57
    * - met5
-     - straps west to east across the core and over the macros and the keep-out, 85 of VDD and 86
+     - straps west to east across the core and over the macros and the keep-out, 85 of VDD and 85
        of VSS
      - 1.6
      - 27.2, VSS from y = 27.2 and VDD from y = 40.8
 
 The SRAMs' ``vccd1`` and ``vssd1`` stripes (met4, on their west and east edges) are joined to the
 met5 straps that cross them. Tap cells (``sky130_fd_sc_hd__tapvpwrvgnd_1``) stand about 14 um apart
-in each row, 61,916 in all. Rows end at the macros' halo and at the keep-out's blockage, and no rail
+in each row, 61,264 in all. Rows end at the macros' halo and at the keep-out's blockage, and no rail
 enters the keep-out.
 
 The met5 straps end in pins on the west and east core edges, and the grid is fed there, at
-x = 14.8 and x = 3,035.0 on each strap. The static drop must stay within 3% per rail with 4 mW in
-each SRAM. The placement stage's analysis in r003 used these feed points, 4 mW in each SRAM
-and the cells at the timer's default activity, 122 mW in all at the slow corner. It gives
-8.1 mV (0.51%) on VDD and 8.0 mV (0.50%) on VSS. Sign-off's figure, at the workload's activity and
-the typical corner, is not yet recorded.
+x = 14.8 and x = 3,024.42 on each strap, 170 points on each rail. The static drop must stay within
+3% per rail with 4 mW in each SRAM. The placement stage's analysis uses these feed points, 4 mW in
+each SRAM and the cells at the timer's default activity, 121 mW in all at the slow corner. It
+gives 7.85 mV (0.49%) on VDD and 8.11 mV (0.51%) on VSS. Sign-off takes the same feed points and
+the workload's activity, 155 mW at the typical corner, and finds 5.58 mV (0.310%) on VDD and
+5.65 mV (0.314%) on VSS. Both rest on the 4 mW assumed for each SRAM, so they are estimates.
 
 Clock tree
 ----------
 
 The two clocks have separate trees, built after placement with a skew bound of 0.25 ns. The SRAM
 clock pins are taken off before the tree is built, because the tree builder would put the memories
-on a tree of their own, timed apart from the registers that read them. Afterwards each pin joins
-the leaf net of the read registers of its port, the nearest leaf that the root feeds through
-buffers and an even number of inverters alone. Port 0 of the receive buffers and estimate memories
-is only written, and its clock pin joins the nearest such leaf of ``clk``.
+on a tree of their own, timed apart from the registers that read them. Afterwards each pin is driven
+by a ``sky130_fd_sc_hd__clkbuf_16`` of its own. The buffer stands beside the leaf buffer of the
+nearest register on a free-running leaf, one that the root feeds through buffers and an even
+number of inverters alone, and takes its input from the same branch net as that leaf buffer. The
+memory then sits one buffer below the branch, as the registers do, and the long wire to its pin
+is a net of its own. Hung on a leaf net directly, the pin's wire and load slowed that leaf's
+edges, and a buffer beside the pin drew the branch out to it and made the registers below that
+branch late. In r006 the chosen registers lie 18.2 um to 315.3 um from their memory pins. The
+long clock wires are then buffered and the tree is balanced again with the memories on it.
 
-.. list-table:: Clock trees, slow corner, estimated wires (r003)
+.. list-table:: Clock trees by the tree builder, slow corner, estimated wires
    :header-rows: 1
 
    * - figure
@@ -354,20 +369,52 @@ is only written, and its clock pin joins the nearest such leaf of ``clk``.
      - 15,230
      - 88
    * - buffers
-     - 2,465
-     - 9
+     - 2,083
+     - 8
    * - levels
-     - 15 to 19
-     - 3
+     - 12 to 15
+     - 2
    * - latency
-     - 4.13 ns to 4.22 ns
-     - 0.67 ns to 0.68 ns
+     - 4.223 ns to 4.314 ns
+     - 0.841 ns to 0.845 ns
    * - skew
-     - 96 ps
-     - 4 ps
+     - 91.1 ps
+     - 4.0 ps
    * - largest slew at a register
-     - 162 ps
-     - 103 ps
+     - 162.7 ps
+     - 105.5 ps
+   * - skew with the memory clock buffers
+     - 496.9 ps
+     - 4.0 ps
+   * - largest slew with the memory clock buffers
+     - 257.9 ps
+     - 105.5 ps
+
+The first six rows are the tree builder's figures before the memory pins are hung on. Once they
+are, the builder estimates 496.9 ps of skew on ``clk``, and balancing the tree again does not
+lower it. The routed layout gives the arrivals below, timed at the slow corner on its extraction
+without derates.
+
+.. list-table:: Clock arrival in the routed layout, slow corner
+   :header-rows: 1
+
+   * - sinks
+     - arrival after the clock pin
+     - spread
+   * - ``clk`` registers, 15,230
+     - 4.027 ns to 4.508 ns
+     - 0.481 ns
+   * - SRAM clock pins, 16
+     - 4.058 ns to 4.333 ns
+     - 0.275 ns
+   * - ``pclk`` registers, 88
+     - 0.976 ns to 0.984 ns
+     - 0.008 ns
+
+The spread of the ``clk`` registers misses the 0.25 ns bound and is listed as an open miss.
+Setup and hold are met at every corner with it. Sign-off measures a skew of 0.147 ns over the
+632 ``clk`` port registers at the slow corner (mean arrival 4.622 ns), against its limit of
+0.5 ns, and a largest clock slew of 106 ps at the typical corner, against 150 ps.
 
 Routing
 -------
@@ -377,4 +424,4 @@ These adjustments are set for global routing alone and not before placement, bec
 reads them too. Timing is repaired on the global routes, antennas are repaired with
 ``sky130_fd_sc_hd__diode_2`` at a ratio margin of 30%, and decoupling and fill cells take the free
 sites before detailed routing. A plain fill cell stands on either side of each tie
-cell, because a decoupling cell there can break the npc spacing rule.
+cell where the row goes on, because a decoupling cell there can break the npc spacing rule.
