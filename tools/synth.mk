@@ -58,7 +58,8 @@ $(EQ_DIR)/passed: $(STAMPS)/eq-$(EQ_NAME).sha
 	    grep 'Verdict' eqcheck.out | cut -c1-400; test $$status -eq 0 || { echo "eqcheck exit $$status"; exit 1; }; }
 	touch $@
 
-eqcheck: $(EQ_DIR)/passed
+# the rest of the project asks for the check by its kind
+equivalence eqcheck: $(EQ_DIR)/passed
 
 # sign-off
 early: $(PLACED_DEF) $(SRAM_VIEWS)
@@ -67,4 +68,4 @@ early: $(PLACED_DEF) $(SRAM_VIEWS)
 early-synth: build/syn/bcd.v $(SRAM_VIEWS)
 	signoff run signoff/bcd.toml --early build/syn/bcd.v
 
-.PHONY: eqcheck early early-synth
+.PHONY: equivalence eqcheck early early-synth
