@@ -91,3 +91,9 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_slot_cycles"
 max = 48600
+
+# outline fixed at RTL freeze: 45% starting utilization at 1.3:1 gives a die of
+# 3,039.22 x 2,344.64 um (7,125,877 um2); the bound leaves 0.06% for rounding only
+[[goal]]
+figure = "die_area_um2"
+max = 7130000
