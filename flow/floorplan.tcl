@@ -27,12 +27,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# core from the utilization and the width to height ratio, snapped to rows and sites
-set core_area [expr {($cell_area + $macro_area) / ($core_utilization / 100.0)}]
-set core_width [expr {sqrt($core_area * $core_width_over_height)}]
-set core_height [expr {$core_area / $core_width}]
-set core_width [expr {round($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
+# frozen core, with the die around it
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 

@@ -34,6 +34,11 @@ if {[info exists ::env(RESULTS_DIR)]} {
 }
 
 # floorplan
+# The outline was frozen with the RTL: 45% starting utilization at 1.3:1 on the netlist of that time gave
+# this core on the row and site grid. Later netlists keep it, and the floorplan only reports their
+# utilization.
+set core_width 3011.62
+set core_height 2317.44
 set core_utilization 45.0
 set core_width_over_height 1.3
 set margin_x 13.8
