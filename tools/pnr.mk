@@ -167,44 +167,92 @@ eco: $(ECO_DIR)/final.gds
 
 .PHONY: eco
 
-# hand-off views of a routed stage, the base by default; the ECO revision's with
-# HANDOFF_FROM=build/eco HANDOFF_DIR=build/eco/handoff, which also takes the ECO period
-HANDOFF_FROM ?= $(PNR_DIR)
-HANDOFF_DIR ?= build/handoff
-HANDOFF_PERIOD ?= $(if $(filter $(ECO_DIR),$(HANDOFF_FROM)),$(ECO_PERIOD))
+# hand-off views of both revisions, each from its routed database into a folder of its own
+BASE_PERIOD ?= 13.888
+HANDOFF_BASE_DIR ?= build/handoff/base
+HANDOFF_ECO_DIR ?= build/handoff/eco
 HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-HANDOFF_INPUTS = flow/handoff.tcl $(PNR_COMMON) $(SDC_FILE) $(HANDOFF_FROM)/final.odb
 
-# laypnr on the hand-off script, one session for each view or corner
+# laypnr on the hand-off script for a view or corner: view, hand-off folder, routed folder, clk period
 define handoff_session
-	@mkdir -p $(HANDOFF_DIR)/logs
+	@mkdir -p $(2)/logs
 	@start=$$(date +%s); \
-	HANDOFF_VIEW=$(1) HANDOFF_DIR=$(HANDOFF_DIR) RESULTS_DIR=$(HANDOFF_FROM) $(if $(HANDOFF_PERIOD),CLK_PERIOD=$(HANDOFF_PERIOD)) \
-	  laypnr -threads $(PNR_THREADS) -no_splash -exit -log $(HANDOFF_DIR)/logs/$(1).log flow/handoff.tcl > /dev/null || \
-	  { tail -20 $(HANDOFF_DIR)/logs/$(1).log; exit 1; }; \
-	echo "handoff $(1): $$(( $$(date +%s) - start )) s"
+	HANDOFF_VIEW=$(1) HANDOFF_DIR=$(2) RESULTS_DIR=$(3) CLK_PERIOD=$(4) \
+	  laypnr -threads $(PNR_THREADS) -no_splash -exit -log $(2)/logs/$(1).log flow/handoff.tcl > /dev/null || \
+	  { tail -20 $(2)/logs/$(1).log; exit 1; }; \
+	echo "handoff $(notdir $(2)) $(1): $$(( $$(date +%s) - start )) s"
 endef
 
-$(HANDOFF_DIR)/bcd.gds: $(HANDOFF_FROM)/final.gds
-	@mkdir -p $(@D)
-	cp $< $@
+# the rules of one revision: name, routed folder, hand-off folder, clk period
+define handoff_rules
+$(1)_HANDOFF_INPUTS = flow/handoff.tcl $(PNR_COMMON) $(SDC_FILE) $(2)/final.odb $(STAMPS)/handoff-$(1).sha
+$(1)_HANDOFF_VIEWS = $(addprefix $(3)/bcd,.gds .lef .v _power.v _func.sdc _shift.sdc) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(3)/bcd_$(corner).lib $(3)/bcd_$(corner).spef)
 
-$(HANDOFF_DIR)/bcd.lef $(HANDOFF_DIR)/bcd.v $(HANDOFF_DIR)/bcd_power.v $(HANDOFF_DIR)/bcd_func.sdc $(HANDOFF_DIR)/bcd_shift.sdc &: $(HANDOFF_INPUTS)
-	$(call handoff_session,abstract)
+# a change of period alone rewrites the views
+$(STAMPS)/handoff-$(1).sha: HASHED = flow/handoff.tcl
+$(STAMPS)/handoff-$(1).sha: private SETTINGS = $(2) $(3) $(4)
+
+$(3)/bcd.gds: $(2)/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(3)/bcd.lef $(3)/bcd.v $(3)/bcd_power.v $(3)/bcd_func.sdc $(3)/bcd_shift.sdc &: $$($(1)_HANDOFF_INPUTS)
+	$$(call handoff_session,abstract,$(3),$(2),$(4))
 
 # the timing models are written without the ports' drive and load, whose cell belongs to the slow library
-$(HANDOFF_DIR)/bcd_model.sdc: $(SDC_FILE)
-	@mkdir -p $(@D)
-	sed -e '/^set_driving_cell /d' -e '/^set_load /d' $< > $@
+$(3)/bcd_model.sdc: $(SDC_FILE)
+	@mkdir -p $$(@D)
+	sed -e '/^set_driving_cell /d' -e '/^set_load /d' $$< > $$@
 
-$(HANDOFF_DIR)/bcd_%.lib $(HANDOFF_DIR)/bcd_%.spef: $(HANDOFF_INPUTS) $(HANDOFF_DIR)/bcd_model.sdc
-	$(call handoff_session,$*)
+$(3)/bcd_%.lib $(3)/bcd_%.spef: $$($(1)_HANDOFF_INPUTS) $(3)/bcd_model.sdc
+	$$(call handoff_session,$$*,$(3),$(2),$(4))
 
-HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/bcd,.gds .lef .v _power.v _func.sdc _shift.sdc) \
-	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/bcd_$(corner).lib $(HANDOFF_DIR)/bcd_$(corner).spef)
+handoff-$(1): $$($(1)_HANDOFF_VIEWS)
+	$$(call handoff_session,check,$(3),$(2),$(4))
+	@grep '^handoff:' $(3)/logs/check.log
 
-handoff: $(HANDOFF_VIEWS)
-	$(call handoff_session,check)
-	@grep '^handoff:' $(HANDOFF_DIR)/logs/check.log
+.PHONY: handoff-$(1)
+endef
 
-.PHONY: handoff
+$(eval $(call handoff_rules,base,$(PNR_DIR),$(HANDOFF_BASE_DIR),$(BASE_PERIOD)))
+$(eval $(call handoff_rules,eco,$(ECO_DIR),$(HANDOFF_ECO_DIR),$(ECO_PERIOD)))
+
+handoff: handoff-base handoff-eco
+
+# The check runs on three bad copies of the base's folder, made of links to its views: one with a
+# Liberty view removed and the SDC of shift mode emptied, one whose LEF obstructs the keep-out on met3,
+# and one whose functional SDC has the other revision's clk period. Each copy must fail the check, and
+# its log must name what was planted.
+HANDOFF_FAULT_DIR = $(HANDOFF_BASE_DIR)-faults
+
+check-handoff-faults: $(base_HANDOFF_VIEWS)
+	@rm -rf $(HANDOFF_FAULT_DIR)
+	sh tests/faults/handoff_views.sh $(HANDOFF_BASE_DIR) $(HANDOFF_FAULT_DIR)/gaps bcd_tt_025C_1v80.lib bcd_shift.sdc
+	sh tests/faults/handoff_views.sh $(HANDOFF_BASE_DIR) $(HANDOFF_FAULT_DIR)/keepout
+	rm $(HANDOFF_FAULT_DIR)/keepout/bcd.lef
+	awk -v size=$$(sed -n 's/^set keepout_size //p' flow/settings.tcl) -f tests/faults/lef_keepout_obstruction.awk \
+	  $(HANDOFF_BASE_DIR)/bcd.lef > $(HANDOFF_FAULT_DIR)/keepout/bcd.lef
+	sh tests/faults/handoff_views.sh $(HANDOFF_BASE_DIR) $(HANDOFF_FAULT_DIR)/period
+	rm $(HANDOFF_FAULT_DIR)/period/bcd_func.sdc
+	sed -f tests/faults/sdc_clk_period.sed $(HANDOFF_BASE_DIR)/bcd_func.sdc > $(HANDOFF_FAULT_DIR)/period/bcd_func.sdc
+	@status=0; \
+	for fault in gaps keepout period; do \
+	  if HANDOFF_VIEW=check HANDOFF_DIR=$(HANDOFF_FAULT_DIR)/$$fault CLK_PERIOD=$(BASE_PERIOD) \
+	       laypnr -threads $(PNR_THREADS) -no_splash -exit -log $(HANDOFF_FAULT_DIR)/$$fault.log flow/handoff.tcl > /dev/null; then \
+	    echo "FAIL  fault $$fault: the hand-off check passed"; status=1; \
+	  fi; \
+	done; \
+	for expected in 'gaps:^handoff: missing bcd_tt_025C_1v80.lib$$' 'gaps:^handoff: empty bcd_shift.sdc$$' \
+	    'keepout:^handoff: keep-out obstructed on met3 ' \
+	    'period:^Error: .*func clk period 13.3330, not $(BASE_PERIOD)'; do \
+	  fault=$${expected%%:*}; \
+	  if grep -qE "$${expected#*:}" $(HANDOFF_FAULT_DIR)/$$fault.log; then \
+	    echo "pass  fault $$fault: $$(grep -E "$${expected#*:}" $(HANDOFF_FAULT_DIR)/$$fault.log)"; \
+	  else \
+	    echo "FAIL  fault $$fault: no line '$${expected#*:}' in $(HANDOFF_FAULT_DIR)/$$fault.log"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+.PHONY: handoff check-handoff-faults
