@@ -46,6 +46,56 @@ proc clock_to_output {liberty {only ""}} {
   return $worst
 }
 
+# period of a clock as written by write_sdc
+proc sdc_clock_period {sdc clock} {
+  set channel [open $sdc]
+  set period ""
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^create_clock\M} $line] && [regexp -- "-name $clock\\M" $line] && [regexp -- {-period\s+([0-9.]+)} $line -> value]} {
+      set period $value
+    }
+  }
+  close $channel
+  return $period
+}
+
+# area of the abstract's obstructions over the keep-out square, by layer; the square is found from
+# the macro's size as the keep-out stage places it, against the middle of the east edge
+proc keepout_obstructions {lef size grid} {
+  set channel [open $lef]
+  set inside 0
+  set layer ""
+  set area {}
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $line -> width height]} {
+      set x1 [expr {$width - $size}]
+      set middle [expr {floor($height / 2 / $grid + 1e-6) * $grid}]
+      set y1 [expr {$middle - $size / 2}]
+      set y2 [expr {$middle + $size / 2}]
+    } elseif {[regexp {^\s*OBS\s*$} $line]} {
+      set inside 1
+    } elseif {!$inside || [string trim $line] eq ""} {
+      continue
+    } elseif {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+      if {![dict exists $area $layer]} {
+        dict set area $layer 0.0
+      }
+    } elseif {[regexp {^\s*RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s*;} $line -> left bottom right top]} {
+      set overlap [expr {max(0.0, min($right, $width) - max($left, $x1)) * max(0.0, min($top, $y2) - max($bottom, $y1))}]
+      dict set area $layer [expr {[dict get $area $layer] + $overlap}]
+    } elseif {[regexp {^\s*END\M} $line]} {
+      set inside 0
+    } else {
+      error "obstruction line that the check cannot read: [string trim $line]"
+    }
+  }
+  close $channel
+  if {![info exists x1]} {
+    error "no SIZE in $lef"
+  }
+  return $area
+}
+
 set view $::env(HANDOFF_VIEW)
 
 if {$view eq "abstract"} {
@@ -102,15 +152,50 @@ if {$view eq "abstract"} {
   foreach corner [dict keys $corner_rc] {
     lappend views ${design}_$corner.lib ${design}_$corner.spef
   }
-  set missing {}
+  set gaps 0
   foreach file $views {
-    if {![file exists $handoff_dir/$file] || [file size $handoff_dir/$file] == 0} {
-      lappend missing $file
+    if {![file exists $handoff_dir/$file]} {
+      puts "handoff: missing $file"
+      incr gaps
+    } elseif {[file size $handoff_dir/$file] == 0} {
+      puts "handoff: empty $file"
+      incr gaps
     }
   }
-  if {[llength $missing]} {
-    error "missing or empty: $missing"
+  if {$gaps} {
+    error "$gaps of [llength $views] views missing or empty in $handoff_dir"
   }
+  set failures {}
+
+  # clk period of each mode's constraints
+  set clk_period 13.888
+  if {[info exists ::env(CLK_PERIOD)]} {
+    set clk_period $::env(CLK_PERIOD)
+  }
+  foreach {mode expected} [list func $clk_period shift 50.0] {
+    set period [sdc_clock_period $handoff_dir/${design}_$mode.sdc clk]
+    puts [format "handoff: %s clk period %s ns" $mode $period]
+    if {$period eq "" || abs($period - $expected) > 0.0005} {
+      lappend failures "$mode clk period $period, not $expected"
+    }
+  }
+
+  # The abstract must leave the keep-out open below met5. met5 carries the grid's straps across it,
+  # so its obstruction there is expected and only reported.
+  set keepout [keepout_obstructions $handoff_dir/$design.lef $keepout_size $manufacturing_grid]
+  set open_layers {}
+  dict for {layer area} $keepout {
+    set share [expr {100.0 * $area / ($keepout_size * $keepout_size)}]
+    if {$layer eq "met5"} {
+      puts [format "handoff: keep-out covered %.1f%% on met5, where the straps cross it" $share]
+    } elseif {$area > 0} {
+      puts [format "handoff: keep-out obstructed on %s over %.1f um2 (%.2f%%)" $layer $area $share]
+      lappend failures "keep-out obstructed on $layer"
+    } else {
+      lappend open_layers $layer
+    }
+  }
+  puts "handoff: keep-out open on [join $open_layers {, }]"
 
   # the fast model must launch its outputs earlier than the slow one
   foreach corner [dict keys $corner_rc] {
@@ -120,7 +205,11 @@ if {$view eq "abstract"} {
     puts [format "handoff: %s clock-to-output %.3f ns at %s, %.3f ns at res_valid" $corner $delay($corner) $pin $result]
   }
   if {$delay(ff_n40C_1v95) >= $delay(ss_100C_1v60)} {
-    error "the fast model's clock-to-output is not shorter than the slow one's"
+    lappend failures "the fast model's clock-to-output is not shorter than the slow one's"
+  }
+
+  if {[llength $failures]} {
+    error "hand-off check failed: [join $failures {, }]"
   }
   puts "handoff: [llength $views] views in $handoff_dir"
 
