@@ -35,7 +35,12 @@ include tools/synth.mk
 
 synth: build/syn/bcd.v
 
-# floorplan, placement and routing
+# hand-off views of the 72 MHz base and of the 75 MHz ECO revision (make handoff, or handoff-base
+# and handoff-eco alone)
+HANDOFF_BASE_DIR = build/handoff/base
+HANDOFF_ECO_DIR = build/handoff/eco
+
+# floorplan, placement, routing, the ECO round and the hand-off views
 -include tools/pnr.mk
 PNR_DIR ?= build/pnr
 
@@ -75,11 +80,13 @@ build/eco/design.json: design.json
 	sed -e 's/"period_ns": 13.888/"period_ns": 13.333/' -e 's/"target_ns": 13.888/"target_ns": 13.333/' $< > $@
 	@grep -q '"period_ns": 13.333' $@
 
-# Both revisions from a clean checkout to GDS, then the sign-off command on each and the own checks.
-# Every part runs even when an earlier one fails, and the target fails if any did.
+# Both revisions from a clean checkout to GDS and their hand-off views, then the sign-off command on
+# each and the own checks. Every part runs even when an earlier one fails, and the target fails if any did.
 signoff:
 	@status=0; \
 	$(MAKE) synth && $(MAKE) -f tools/pnr.mk finish && $(MAKE) -f tools/pnr.mk eco && $(MAKE) build/eco/design.json || status=1; \
+	$(MAKE) -k handoff || status=1; \
+	$(MAKE) check-handoff-faults || status=1; \
 	signoff run signoff/bcd.toml -j 8 || status=1; \
 	signoff run signoff/bcd_eco.toml -j 8 || status=1; \
 	$(MAKE) checks || status=1; \
