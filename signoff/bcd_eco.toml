@@ -18,6 +18,14 @@ reason = "the netlist's function, macro and pin placement, the power grid and th
 figure = "period_ns"
 max = 13.333
 
+# The specification's ECO limit: at most 3% of the base's standard cells added, resized or moved.
+# Removed cells count as changes too. The base's count is the ECO layout's placed cells less those
+# added plus those removed, and fill, tap and decap cells are in neither count.
+[[goal]]
+figure = "eco_change_pct"
+value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
+max = 3.0
+
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
