@@ -80,6 +80,32 @@ build/eco/design.json: design.json
 	sed -e 's/"period_ns": 13.888/"period_ns": 13.333/' -e 's/"target_ns": 13.888/"target_ns": 13.333/' $< > $@
 	@grep -q '"period_ns": 13.333' $@
 
+# clock insertion delays of both revisions at each corner, on the DEF and the hand-off SPEF of that corner
+CLOCK_INSERTION_DIR = build/clock_insertion
+CLOCK_INSERTION = $(foreach revision,base eco,$(foreach corner,$(HANDOFF_CORNERS),$(CLOCK_INSERTION_DIR)/$(revision)_$(corner).txt))
+
+define clock_insertion
+	@mkdir -p $(@D)
+	CLOCK_LABEL=$(1) CLOCK_CORNER=$* DEF_FILE=$(2) SPEF_FILE=$(3) CLK_PERIOD=$(4) REFERENCE_SDC=$(5) \
+	  openroad -threads 1 -no_splash -exit scripts/clock_insertion.tcl > $(@:.txt=.log) 2>&1 || \
+	  { tail -5 $(@:.txt=.log); exit 1; }
+	grep '^clock_insertion:' $(@:.txt=.log) > $@
+	@test $$(wc -l < $@) -eq 5 || { echo "$@: expected 5 lines"; rm $@; exit 1; }
+endef
+
+$(CLOCK_INSERTION_DIR)/base_%.txt: scripts/clock_insertion.tcl $(SDC_FILE) build/pnr/final.def $(HANDOFF_BASE_DIR)/bcd_%.spef \
+  $(HANDOFF_BASE_DIR)/bcd_func.sdc
+	$(call clock_insertion,base,build/pnr/final.def,$(HANDOFF_BASE_DIR)/bcd_$*.spef,$(BASE_PERIOD),$(HANDOFF_BASE_DIR)/bcd_func.sdc)
+
+$(CLOCK_INSERTION_DIR)/eco_%.txt: scripts/clock_insertion.tcl $(SDC_FILE) build/eco/final.def $(HANDOFF_ECO_DIR)/bcd_%.spef \
+  $(HANDOFF_ECO_DIR)/bcd_func.sdc
+	$(call clock_insertion,eco,build/eco/final.def,$(HANDOFF_ECO_DIR)/bcd_$*.spef,$(ECO_PERIOD),$(HANDOFF_ECO_DIR)/bcd_func.sdc)
+
+clock-insertion: $(CLOCK_INSERTION)
+	@cat $^
+
+.PHONY: clock-insertion
+
 # Both revisions from a clean checkout to GDS and their hand-off views, then the sign-off command on
 # each and the own checks. Every part runs even when an earlier one fails, and the target fails if any did.
 signoff:
@@ -87,6 +113,7 @@ signoff:
 	$(MAKE) synth && $(MAKE) -f tools/pnr.mk finish && $(MAKE) -f tools/pnr.mk eco && $(MAKE) build/eco/design.json || status=1; \
 	$(MAKE) -k handoff || status=1; \
 	$(MAKE) check-handoff-faults || status=1; \
+	$(MAKE) clock-insertion || status=1; \
 	signoff run signoff/bcd.toml -j 8 || status=1; \
 	signoff run signoff/bcd_eco.toml -j 8 || status=1; \
 	$(MAKE) checks || status=1; \
