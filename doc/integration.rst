@@ -4,11 +4,49 @@ Dalton-BCD integration
 The block ``bcd`` is delivered as one hard macro in sky130hd on a single supply. It holds eight
 ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, routes its signals on met1 to met4 and its grid on
 met4 and met5, and leaves a 200 um square on its east edge for the SoC's eFuse bank. Its clocks
-are ``clk`` (72 MHz in the base stepping) and ``pclk`` (25 MHz), asynchronous to each other.
+are ``clk`` and ``pclk`` (25 MHz), asynchronous to each other.
 
-Figures are those of run r006 (commit 49bf1d6) unless another run is named, and the whole
-sign-off of the r006 base passes. Coordinates are in um from the lower left corner of the
-block.
+Two revisions are delivered. The base runs ``clk`` at 72 MHz and ships in the current stepping.
+The ECO revision runs it at 75 MHz for the next stepping. It is the routed base after one timing
+ECO round, with the same netlist function, outline, pins, macro places, power grid and clock tree.
+
+Figures are those of run r006 unless another run is named. Coordinates are in um from the lower
+left corner of the block. The clock and port figures will change with the final layout, and
+``make clock-insertion`` measures them again.
+
+.. list-table:: Revisions in r006
+   :header-rows: 1
+   :widths: 22 26 26
+
+   * - item
+     - base
+     - ECO revision
+   * - ``clk`` period in ``func``
+     - 13.888 ns (72 MHz)
+     - 13.333 ns (75 MHz)
+   * - routed database
+     - ``build/pnr``
+     - ``build/eco``
+   * - hand-off views
+     - ``build/handoff/base``
+     - ``build/handoff/eco``
+   * - sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - worst setup slack, ss
+     - +1.882 ns
+     - +1.329 ns
+   * - worst hold slack, ff
+     - +0.087 ns
+     - +0.087 ns
+   * - standard cells changed by the ECO round
+     -
+     - 0 of 75,600 (0%, limit 3%)
+
+The ECO round of r006 found no setup or hold violation at 13.333 ns, so it added, removed, resized
+and moved no standard cell. Its antenna repair added nine diodes and the fill was placed again, and
+sign-off counts neither as a change. Sign-off holds the revision to the specification's ECO limit
+as the goal ``eco_change_pct``.
 
 Outline and pins
 ----------------
@@ -59,17 +97,27 @@ Outline and pins
      - met5
      - the met5 straps
 
-The DEF gives the place of each pin. The ECO revision keeps these places, because the pin
-placement is frozen with the netlist.
+The DEF gives the place of each pin. Both revisions have the same outline and pin places.
 
 Keep-out
 --------
 
 The eFuse bank's square runs from x = 2,839.22 to 3,039.22 and y = 1,072.32 to 1,272.32, against
-the east edge. The block puts no cell, row or met1 to met4 shape inside it, and keeps its cells a
-further 6.9 um away on the west, north and south sides. Fifteen of the block's met5 straps (eight
-of ``VDD`` and seven of ``VSS``) cross the square to the east edge of the core, so the eFuse bank
-and its wiring must stay on met4 and below there.
+the east edge. The block puts no cell, row or shape on li1 to met4 inside it, and keeps its cells
+a further 6.9 um away on the west, north and south sides. The SoC may place the eFuse bank there
+and wire it on li1 to met4, up to and across the east edge.
+
+Fifteen met5 straps of the block's grid cross the square to the east edge of the core at
+x = 3,025.42: eight of ``VDD`` at y = 1,074.4 to 1,264.8 and seven of ``VSS`` at y = 1,088.0 to
+1,251.2, every 27.2 um, each 1.6 um wide. met4 carries no strap there, since the grid's met4 straps
+stop outside the square. The SoC must therefore put nothing on met5 over the square except its
+own feeds to the straps' east ends.
+
+The LEF's obstructions leave the square open on every layer below met5. On met5 one obstruction
+covers the core, so 93.1% of the square is obstructed there and only the strip east of the core
+(x = 3,025.42 to 3,039.22) is open. The LEF's outline still covers the whole square, so the SoC's
+placement must let the eFuse bank overlap the block's outline there. The hand-off check measures
+these obstructions in every written LEF.
 
 Supplies
 --------
@@ -95,11 +143,28 @@ x = 13.80 to 3,025.42.
 The SoC must feed each strap at both ends, at the west and east core edges (x = 14.8 and
 x = 3,024.42), which gives 170 feed points on each rail. The block's drop analysis, in the flow
 and at sign-off, takes its sources at these points. The block is held to a static drop of 3% per
-rail with 4 mW in each SRAM, counted from those points. The SoC's drop up to them adds to it, and
-the chip's budget must cover the sum. Sign-off of r006 finds 0.310% (5.58 mV) on ``VDD`` and
-0.314% (5.65 mV) on ``VSS`` at the workload's power. The placement stage's estimate, at the timer's
-default activity, is 0.49% on ``VDD`` and 0.51% on ``VSS``. Both rest on the 4 mW assumed for each
-SRAM, so they are estimates.
+rail (54 mV), counted from those points, with 4 mW in each SRAM. The SoC's drop up to the feed
+points adds to it, and the chip's budget must cover the sum.
+
+.. list-table:: Static IR drop at sign-off, r006, typical corner, workload activity
+   :header-rows: 1
+
+   * - revision
+     - power
+     - ``VDD``
+     - ``VSS``
+   * - base
+     - 155.0 mW
+     - 0.310% (5.58 mV)
+     - 0.314% (5.65 mV)
+   * - ECO revision
+     - 160.1 mW
+     - 0.321% (5.78 mV)
+     - 0.325% (5.85 mV)
+
+The SRAMs are counted at the 4 mW each that the sign-off limits set, with what their typical-only
+view adds (64.1 mW for the eight in the base, 65.4 mW in the ECO revision). These drops are
+therefore estimates.
 
 Clocks and resets
 -----------------
@@ -114,7 +179,7 @@ Clocks and resets
      - use
    * - ``clk``
      - west
-     - 13.888 ns in ``func``, 13.333 ns after the ECO, 50 ns in ``shift``
+     - 13.888 ns in the base and 13.333 ns in the ECO revision in ``func``, 50 ns in ``shift``
      - the SRAMs and all registers outside the ``pclk`` side of the APB bridge
    * - ``pclk``
      - north
@@ -125,85 +190,265 @@ The two clocks have no phase relation. Each crossing between them ends in a two-
 synchronizer or in a register that a synchronized handshake enables, and the constraints bound
 each crossing to one ``clk`` period with no hold check. The SoC needs no relation between them.
 
-Timed at the slow corner on the extraction of the routed r006 layout, without derates, the
-``clk`` registers are clocked 4.027 ns to 4.508 ns after the ``clk`` pin and the 16 SRAM clock
-pins 4.058 ns to 4.333 ns after it. The ``pclk`` registers are clocked 0.976 ns to 0.984 ns after
-the ``pclk`` pin. The port budgets below count from this mean arrival at the registers, not from
-the pin, so the SoC's registers that talk to the block must be clocked at about the same arrival.
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The table gives the arrival of the rising edge at the clock pins of the rising-edge registers
+and of the SRAMs (``clk0`` and ``clk1``, 16 pins), after the edge at the block's clock pin. It
+was measured in run r006 by ``make clock-insertion`` (``scripts/clock_insertion.tcl``), one corner
+to a session with only that corner's library loaded, on the routed DEF and the hand-off SPEF of
+that corner. The constraints of ``func`` are applied, with the clock pins driven by
+``sky130_fd_sc_hd__buf_2``, but without their 5% derate, which raises every late arrival by 5%.
+
+.. list-table:: Clock insertion delay in ns, r006
+   :header-rows: 1
+   :widths: 14 12 12 10 10 10 10 10 10
+
+   * - revision
+     - clock
+     - corner
+     - registers min
+     - max
+     - mean
+     - SRAMs min
+     - max
+     - mean
+   * - base
+     - ``clk``
+     - ss
+     - 4.202
+     - 4.681
+     - 4.448
+     - 4.238
+     - 4.509
+     - 4.373
+   * - base
+     - ``clk``
+     - tt
+     - 2.320
+     - 2.535
+     - 2.445
+     - 2.340
+     - 2.489
+     - 2.424
+   * - base
+     - ``clk``
+     - ff
+     - 1.543
+     - 1.679
+     - 1.620
+     - 1.553
+     - 1.651
+     - 1.610
+   * - base
+     - ``pclk``
+     - ss
+     - 1.001
+     - 1.010
+     - 1.005
+     -
+     -
+     -
+   * - base
+     - ``pclk``
+     - tt
+     - 0.548
+     - 0.554
+     - 0.551
+     -
+     -
+     -
+   * - base
+     - ``pclk``
+     - ff
+     - 0.367
+     - 0.371
+     - 0.369
+     -
+     -
+     -
+   * - ECO revision
+     - ``clk``
+     - ss
+     - 4.202
+     - 4.681
+     - 4.448
+     - 4.238
+     - 4.511
+     - 4.373
+   * - ECO revision
+     - ``clk``
+     - tt
+     - 2.320
+     - 2.535
+     - 2.445
+     - 2.340
+     - 2.490
+     - 2.424
+   * - ECO revision
+     - ``clk``
+     - ff
+     - 1.543
+     - 1.679
+     - 1.620
+     - 1.553
+     - 1.651
+     - 1.610
+   * - ECO revision
+     - ``pclk``
+     - ss
+     - 1.001
+     - 1.010
+     - 1.005
+     -
+     -
+     -
+   * - ECO revision
+     - ``pclk``
+     - tt
+     - 0.548
+     - 0.554
+     - 0.551
+     -
+     -
+     -
+   * - ECO revision
+     - ``pclk``
+     - ff
+     - 0.367
+     - 0.371
+     - 0.369
+     -
+     -
+     -
+
+All ``clk`` registers and SRAMs hang on one tree, and so do the ``pclk`` registers on theirs. The
+ECO round changed no cell of either tree, so the two revisions differ only by the routing that the
+round touched. The SRAM clock pins' load comes from the SRAM's typical-only view, so their arrivals
+are estimates.
+
+Resets
+~~~~~~
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the bridge. Both are active low, may be
 asserted at any time, and are released through a two-flop synchronizer in their own domain.
-``rst_n`` also reaches the ``pclk`` domain through a synchronizer that it clears asynchronously.
-The SoC needs no order between the two resets, and either may be asserted alone, as the interface
-specification describes. The constraints bound each reset pin to one ``clk`` period (13.888 ns) to
-its first flops, with no hold check. A reset may come from any clock or from none.
+``rst_n`` also reaches the ``pclk`` domain through a synchronizer that it clears asynchronously,
+so a pulse of any width is seen there. The SoC needs no order between the two resets, and either
+may be asserted alone.
+
+No port accepts a transfer while the logic behind it is in reset. While ``rst_n`` or its
+synchronized copy is low, ``chip_ready``, ``chan_ready`` and ``res_valid`` are 0, and every APB
+access ends with ``apb_pslverr`` high and no effect. While ``presetn`` or its copy is low,
+``apb_pready`` is 0. The copies are released at the second or third rising edge of their clock
+after the reset pin rises. The Resets section of the Dalton-BCD interface gives the full rules,
+including accesses in the first cycles after a reset.
+
+The constraints bound each reset
+pin to one ``clk`` period (13.888 ns in the base, 13.333 ns in the ECO revision) to its first
+flops, with no hold check, so a reset may come from any clock or from none. In ``shift``,
+``test_mode`` passes both resets straight to the flops, and the tester holds them.
 
 Port timing
 -----------
 
-Each budget is the share of the period that is spent outside the block, between the clock at the
-block's registers and the pin. The minimum delay is 0 ns on all ports. The block is timed with
-each input driven by ``sky130_fd_sc_hd__buf_2`` and each output loaded with 20 fF.
+Each budget is the time spent outside the block, between the clock edge at the block's registers
+and the pin. Inputs must be valid at the pin at most that long after the edge, and outputs are
+valid at the pin that long before the next edge. The budgets count from the rising edge at one
+reference register, the one nearest the mean arrival, which the hand-off SDC names with
+``-reference_pin`` and the table below locates. They do not count from the clock pin. The minimum
+delay is 0 ns on all ports. The block is timed with each input driven by
+``sky130_fd_sc_hd__buf_2`` and each output loaded with 20 fF.
 
-.. list-table:: Port budgets
+.. list-table:: Port budgets in ns
    :header-rows: 1
-   :widths: 30 10 18 21 21
+   :widths: 30 8 10 13 13 13
 
    * - ports
      - clock
-     - share in ``func``
-     - at 72 MHz
-     - in ``shift``
+     - share
+     - base ``func``
+     - ECO ``func``
+     - ``shift``
    * - ``chip_*``, ``chan_*``
      - clk
      - 40%
-     - 5.556 ns
-     - 20.0 ns
+     - 5.556
+     - 5.334
+     - 20.000
    * - ``res_*``
      - clk
      - 45%
-     - 6.250 ns
-     - 20.0 ns
+     - 6.250
+     - 6.000
+     - 20.000
    * - ``apb_*``
      - pclk
      - 50%
-     - 20.000 ns
-     - 20.0 ns
+     - 20.000
+     - 20.000
+     - 20.000
    * - ``scan_en``, ``test_mode``, ``scan_in[18:0]``, ``scan_out[18:0]``
      - clk
      - 40%
-     - 5.556 ns
-     - 20.0 ns
+     - 5.556
+     - 5.334
+     - 20.000
    * - ``scan_in[19]``, ``scan_out[19]``
      - pclk
      - 40%
-     - 16.000 ns
-     - 20.0 ns
+     - 16.000
+     - 16.000
+     - 20.000
 
-The budgets of an interface apply in both directions, its return signal included (``chip_ready``,
-``chan_ready``, ``res_ready``). After the ECO the same shares apply to the 13.333 ns period.
+The constraints round each share up to the picosecond. In ``shift`` every port has 40% of the
+50 ns period. The budgets of an interface apply in both directions, its return signal included
+(``chip_ready``, ``chan_ready``, ``res_ready``).
+
+.. list-table:: Reference registers of the hand-off SDC, r006, arrival in ns
+   :header-rows: 1
+   :widths: 12 10 38 10 10 10
+
+   * - revision
+     - clock
+     - reference register
+     - ss
+     - tt
+     - ff
+   * - base
+     - ``clk``
+     - ``u_regs.live_q[185]$_DFFE_PN0P_/CLK``
+     - 4.434
+     - 2.426
+     - 1.605
+   * - base
+     - ``pclk``
+     - ``u_bridge.hold_wdata_q[29]$_DFFE_PP_/CLK``
+     - 1.004
+     - 0.550
+     - 0.369
+   * - ECO revision
+     - ``clk``
+     - ``u_regs.live_q[153]$_DFFE_PN0P_/CLK``
+     - 4.435
+     - 2.426
+     - 1.605
+   * - ECO revision
+     - ``pclk``
+     - ``u_bridge.hold_wdata_q[29]$_DFFE_PP_/CLK``
+     - 1.004
+     - 0.550
+     - 0.369
+
+To turn a budget into a time after the edge at the block's clock pin, add the reference
+register's arrival at the corner. For example, a chip stream input of the base must be valid at the
+pin by 9.990 ns after the ``clk`` pin's edge at ss.
 
 Layout timing
 -------------
 
-The flow times the routed r006 layout at the ``func`` periods with ``scan_en`` left free and
-``test_mode`` held at 0, on its extraction with the platform's nominal rules and on the SRAM's
-typical view. Sign-off times the same layout in ``func`` with its own extraction at each corner
-and finds +1.882 ns of setup slack at the slow corner and +0.087 ns of hold slack at the fast one.
-Memory paths in both are estimates.
-
-.. list-table:: Worst slack of r006 by the flow
-   :header-rows: 1
-
-   * - corner
-     - setup
-     - hold
-   * - ss, 1.60 V, 100 C
-     - +1.446 ns
-     - +0.386 ns
-   * - ff, 1.95 V, -40 C
-     - +5.583 ns
-     - +0.090 ns
+Sign-off times each revision in ``func`` and ``shift`` at ss, tt and ff with its own extraction,
+5% OCV and 10% on the SRAMs. The worst slacks of r006 are in the table of revisions. Memory
+paths are estimates, as the next section explains.
 
 Test
 ----
@@ -239,7 +484,7 @@ writes the order of each chain beside the layout.
    * - ``func``
      - 0
      - 0
-     - 13.888 ns and 40 ns
+     - ``clk`` 13.888 ns (13.333 ns in the ECO revision), ``pclk`` 40 ns
    * - ``shift``
      - 1
      - 1
@@ -252,28 +497,35 @@ tester holds the resets. Only these two modes are constrained, and sign-off time
 ``func``. ``scan_en`` reaches its 15,459 pins through a tree of 957 buffers and inverters, with
 no net driving more than 42 pins. ``scan_out`` carries no function in ``func``.
 
-SRAM timing
------------
+SRAM view and estimates
+-----------------------
 
-The kit's SRAM has a typical view only (tt, 1.8 V, 25 C). The flow and sign-off use it at the slow
-and fast corners with a derate of 10% on its delays. Any figure that involves a memory path
-is therefore an estimate, among them the bank read, which leaves half a period after the macro's
-falling-edge read for wire and setup, and the hold of the memories' inputs. The view limits the
+The kit's SRAM has a typical view only (tt, 1.8 V, 25 C). The flow, sign-off and the hand-off
+models use it at the slow and fast corners with a derate of 10% on its delays. The view limits the
 address and mask pins to a transition of 0.04 ns, which no cell meets at the slow corner. The flow
 reads a run-time copy of the view without that limit, and its LEF adds a gate area to each input
 pin for antenna repair. ``make views`` writes both copies, and a chip-level timing run of the block
 must read the same copies.
 
+These figures rest on that view and are therefore estimates:
+
+* every timing figure of a path that starts or ends at an SRAM, among them the bank read, which
+  leaves half a period after the macro's falling-edge read for wire and setup, and the hold of
+  the memories' inputs
+* the SRAM clock pins' insertion delays
+* the SRAM arcs of the three Liberty models
+* power and the static IR drop, which take each SRAM at 4 mW
+
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the block into ``build/handoff``, reading the routed base
-in ``build/pnr`` that ``make finish`` leaves. The views of the 75 MHz revision are written from
-``build/eco`` with ``make handoff HANDOFF_FROM=build/eco HANDOFF_DIR=build/eco/handoff``, which
-also sets the ECO period of 13.333 ns. The layout database is read by the project's flow alone,
-and other tools take the DEF.
+``make handoff`` writes the views of both revisions, the base's into ``build/handoff/base`` from
+``build/pnr`` and the ECO revision's into ``build/handoff/eco`` from ``build/eco``. ``make
+handoff-base`` and ``make handoff-eco`` write one each, and ``make signoff`` writes both. Every
+session of a revision reads that revision's database and constraints at its own ``clk`` period.
+The layout database is read by the project's flow alone, and other tools take the DEF.
 
-.. list-table:: Views
+.. list-table:: Views of each revision
    :header-rows: 1
    :widths: 12 28 44 16
 
@@ -291,7 +543,7 @@ and other tools take the DEF.
      - ``bcd.lef``
      - abstract of the routed database, with the signal pins on met2 and met3, the supply pins
        on the met5 straps, obstructions on li1 to met4 over the used area and on met5 over the
-       core
+       core, none below met5 over the keep-out
      - all
    * - Liberty
      - ``bcd_ss_100C_1v60.lib``, ``bcd_tt_025C_1v80.lib``, ``bcd_ff_n40C_1v95.lib``
@@ -300,8 +552,7 @@ and other tools take the DEF.
    * - netlist
      - ``bcd.v``
      - routed netlist without tap, fill and decoupling cells. The antenna diodes stay in,
-       because the SPEF names their pins. The synthesized netlist before scan is
-       ``build/syn/bcd.v``.
+       because the SPEF names their pins.
      - all
    * - netlist with supplies
      - ``bcd_power.v``
@@ -321,47 +572,66 @@ and other tools take the DEF.
        procedures that the source file calls.
      - all
    * - DEF
-     - ``build/pnr/final.def``
+     - ``build/pnr/final.def``, ``build/eco/final.def``
      - finish stage
      - all
    * - scan order
      - ``build/pnr/scan_chains.txt``
-     - scan stitching
+     - scan stitching, the same in both revisions
      - all
 
-Each corner's Liberty and SPEF are written in a session of their own, which loads that corner
-alone, because with several corners loaded the fast model can take the slow delays. The models
-are timed with ``scan_en`` and ``test_mode`` at 0. They are written from a copy of the
+Each corner's Liberty and SPEF are written in a session of their own, which loads that corner's
+cell library alone, because with several corners loaded the fast model can take the slow delays.
+The models are timed with ``scan_en`` and ``test_mode`` at 0. They are written from a copy of the
 constraints without the ports' driving cell and load, which name a cell of the slow library, so
 each port keeps the model's own tables. The models carry the constraints' derates (5% on every
 path, 10% on the SRAMs), and a chip-level run must not derate the block's arcs again. The model
 writer leaves out exceptions that are given with ``-to``, so the crossings between ``clk`` and
 ``pclk`` that reach a port can be timed tighter than at sign-off.
 
-The SRAM has a typical view only, and the models use it at all three corners as the flow and
-sign-off do. Memory paths in the slow and fast models are therefore estimates.
+The abstract is written after the keep-out's routing obstructions are removed from the database,
+since they would otherwise become obstructions over the square where the SoC places and wires
+the eFuse bank.
 
-The LEF leaves the eFuse square open on every layer below met5. The keep-out's routing
-blockages are dropped before the abstract is written, since they would otherwise become
-obstructions where the SoC places and wires the eFuse bank. The met5 obstruction covers the
-whole core, the square included, as the straps do.
+Each revision's ``make handoff`` fails unless every view exists and is not empty, each mode's
+SDC has its ``clk`` period (13.888 ns or 13.333 ns in ``func``, 50 ns in ``shift``), the LEF has
+no obstruction below met5 over the keep-out, and the fast model's clock-to-output is shorter than
+the slow model's. It names each view that is missing or empty. ``make check-handoff-faults`` runs
+the check on three bad copies of the base's views: one without ``bcd_tt_025C_1v80.lib`` and with
+``bcd_shift.sdc`` emptied, one with a met3 obstruction in the square, and one whose ``func`` SDC
+has 13.333 ns. It fails unless the check fails on each copy and names what was planted.
 
-``make handoff`` fails unless every view exists and is not empty and the fast model's
-clock-to-output is shorter than the slow model's. The figures are each model's worst
-clock-to-output at its lightest load and sharpest clock, the clock tree included.
+The clock-to-output figures are each model's worst at its lightest load and sharpest clock, the
+clock tree included.
 
-.. list-table:: Clock-to-output of the models on the r006 base
+.. list-table:: Clock-to-output of the models, r006, in ns
    :header-rows: 1
 
-   * - corner
+   * - revision
+     - corner
      - worst output
      - ``res_valid``
-   * - ss, 1.60 V, 100 C
-     - 7.383 ns (``scan_out[1]``)
-     - 5.546 ns
-   * - tt, 1.80 V, 25 C
-     - 3.941 ns (``scan_out[18]``)
-     - 2.976 ns
-   * - ff, 1.95 V, -40 C
-     - 2.589 ns (``scan_out[18]``)
-     - 1.955 ns
+   * - base
+     - ss, 1.60 V, 100 C
+     - 7.383 (``scan_out[1]``)
+     - 5.546
+   * - base
+     - tt, 1.80 V, 25 C
+     - 3.941 (``scan_out[18]``)
+     - 2.976
+   * - base
+     - ff, 1.95 V, -40 C
+     - 2.589 (``scan_out[18]``)
+     - 1.955
+   * - ECO revision
+     - ss, 1.60 V, 100 C
+     - 7.384 (``scan_out[1]``)
+     - 5.546
+   * - ECO revision
+     - tt, 1.80 V, 25 C
+     - 3.937 (``scan_out[18]``)
+     - 2.976
+   * - ECO revision
+     - ff, 1.95 V, -40 C
+     - 2.587 (``scan_out[18]``)
+     - 1.955
