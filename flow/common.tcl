@@ -12,6 +12,9 @@ proc read_stage {name} {
 }
 
 # both corners, for the clock tree and the stages behind it: the memory has a typical view only, used at both
+# From the tree on, estimates follow the extraction rules. With the platform's plain wire values the
+# tree was balanced on clock wires that came out 0.1 to 0.3 ns faster after routing, the more so the
+# longer the branch, and the far branches ended up early.
 proc read_timed_stage {name {tree_built 1}} {
   define_corners slow fast
   read_liberty -corner slow $::cell_lib
@@ -22,6 +25,7 @@ proc read_timed_stage {name {tree_built 1}} {
   set ::clock_tree_built $tree_built
   read_sdc $::sdc_file
   source $::platform_dir/setRC.tcl
+  set_extraction_rules_file $::rcx_rules
   set_dont_use $::dont_use
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }

@@ -30,6 +30,10 @@ set_io_pin_constraint -pin_names [port_names $west_ports] -region left:[microns 
 set north_from [expr {[microns $column_east] + $edge_channel}]
 set_io_pin_constraint -pin_names [port_names $north_ports] -region top:$north_from-[microns [$core xMax]]
 
+# clk on the north edge above its registers
+set x [expr {0.23 + round(($clock_pin_x - 0.23) / 0.46) * 0.46}]
+place_pin -pin_name clk -layer $pin_ver_layer -location [list $x [microns [$die yMax]]] -force_to_die_boundary
+
 # scan pairs spread evenly along the south edge in chain order, so each chain starts and ends below its stripe
 set pitch [expr {[microns [$core dx]] / $scan_chains}]
 for {set i 0} {$i < $scan_chains} {incr i} {

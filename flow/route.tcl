@@ -12,6 +12,13 @@ global_route -allow_congestion -verbose -congestion_report_file $results_dir/5_r
 estimate_parasitics -global_routing
 report_corners route
 
+# The clock tree is evened out again on its global routes, which go round the macros where the
+# placement's estimate went straight.
+report_clock_skew -digits 3
+repair_clock_tree -max_skew $clock_tree_bound -judge_by skew
+estimate_parasitics -global_routing
+report_clock_skew -digits 3
+
 # Timing on the global routes. The electrical repair is left to the clock tree stage, because here
 # it buffered reset nets against crosstalk that no limit asks for and cost the reset paths 1.6 ns.
 global_route -start_incremental

@@ -77,7 +77,6 @@ set macro_halo 5.0
 set face_rows 3
 set pin_buffer sky130_fd_sc_hd__buf_12
 set data_pin_buffer sky130_fd_sc_hd__buf_4
-set macro_clock_master sky130_fd_sc_hd__clkbuf_16
 
 # keep-out for the eFuse bank
 set keepout_size 200.0
@@ -86,9 +85,13 @@ set keepout_layers {met1 met2 met3 met4}
 # pins
 set pin_hor_layer met3
 set pin_ver_layer met2
-set west_ports {chip_* chan_* clk rst_n}
+set west_ports {chip_* chan_* rst_n}
 set north_ports {res_* apb_* pclk presetn}
 set south_ports {scan_* test_mode}
+# clk enters on the north edge straight above the centroid of its registers (2,034 um, 1,341 um in
+# run r006), so that the trunk from the pin to the middle of the tree is short
+set clock_ports {clk}
+set clock_pin_x 2034.0
 
 # power grid
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
@@ -120,7 +123,12 @@ set clock_layers met3-met4
 set route_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 
 # clock tree and timing repair
+# The builder is bounded well inside the specification's 0.25 ns, because the routed tree came out up
+# to 0.1 ns wider than its estimate. Weak buffers driving long wires made branches follow the wires'
+# RC corner, so the tree takes strong clock cells only.
 set clock_max_skew 0.25
+set clock_tree_bound 0.15
+set clock_cells {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
 set hold_margin 0.12
 set setup_margin 0.05
 

@@ -242,7 +242,7 @@ if {[catch {
   }
 
   # pin sides by interface, signal pins on met2 and met3
-  foreach {edge patterns} [list west $west_ports north $north_ports south $south_ports] {
+  foreach {edge patterns} [list west $west_ports north [concat $north_ports $clock_ports] south $south_ports] {
     set wrong {}
     set count 0
     foreach bterm [$block getBTerms] {
