@@ -19,7 +19,7 @@ CHECK_CLOSING_scan-shift = ^$(SCAN_CHAIN_COUNT) passed, 0 failed$$
 CHECK_COMMAND_xcheck = $(MAKE) --no-print-directory xcheck BENCH_BUILD=$(CHECKS_DIR)
 CHECK_CLOSING_xcheck = ^1 passed, 0 failed$$
 
-CHECK_COMMAND_targets = START_DEF=$(START_DEF) DEF_FILE=$(FINAL_DEF) SPEF_FILE=$(PNR_DIR)/final.spef \
+CHECK_COMMAND_targets = START_DEF=$(START_DEF) DEF_FILE=$(FINAL_DEF) SPEF_FILE=$(CHECKS_DIR)/final_max.spef \
   $(CHECK_OPENROAD) scripts/check_targets.tcl
 CHECK_CLOSING_targets = ^[1-9][0-9]* passed, 0 failed$$
 

@@ -8,7 +8,8 @@ set def_file $results_dir/final.def
 if {[info exists ::env(DEF_FILE)]} {
   set def_file $::env(DEF_FILE)
 }
-set spef_file $results_dir/final.spef
+
+set spef_file [file rootname $def_file]_max.spef
 if {[info exists ::env(SPEF_FILE)]} {
   set spef_file $::env(SPEF_FILE)
 }
@@ -201,14 +202,16 @@ if {[catch {
   check [expr {[dict exists $grid_shapes "met4 stripe"] && [dict exists $grid_shapes "met5 stripe"] && ![llength $stray]}] \
     power_grid_layers [join $counts ", "] "met4 and met5"
 
-  # clock trees at the slow corner on the extracted wires, without the on-chip variation
+  # clock trees at the slow corner with maximum RC, as sign-off extracts it, without the on-chip variation
   set ::clock_tree_built 1
   set ::env(SIGNOFF_MODE) func
   read_sdc $sdc_file
   set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+  write_spef $spef_file
   read_spef $spef_file
   unset_timing_derate
-  # the tree builder's bound is the one skew figure set for the trees, and no insertion delay is set
+  # the specification's spread over every register and memory clock pin of a clock
   set skew_limit 0.25
   foreach clock {clk pclk} {
     set latencies {}
@@ -225,11 +228,15 @@ if {[catch {
       check 0 ${clock}_skew "no registers" ""
       continue
     }
+    set sinks [lsort -real [concat $latencies $macro_latencies]]
+    set low [lindex $sinks 0]
+    set high [lindex $sinks end]
+    check [expr {$high - $low <= $skew_limit}] ${clock}_skew \
+      [format "%.3f ns over %d registers and %d memory pins" [expr {$high - $low}] [llength $latencies] \
+        [llength $macro_latencies]] "$skew_limit ns"
     set latencies [lsort -real $latencies]
     set low [lindex $latencies 0]
     set high [lindex $latencies end]
-    check [expr {$high - $low <= $skew_limit}] ${clock}_skew \
-      [format "%.3f ns over %d registers" [expr {$high - $low}] [llength $latencies]] "$skew_limit ns"
     item INFO ${clock}_insertion [format "%.3f to %.3f ns" $low $high] "none stated"
     if {[llength $macro_latencies]} {
       set macro_latencies [lsort -real $macro_latencies]
