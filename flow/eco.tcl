@@ -64,7 +64,9 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin -sequence {size buffer} -skip_last_gasp -skip_pin_swap -skip_remap -few_cells
 repair_timing -hold -hold_margin $eco_hold_margin -skip_last_gasp -skip_pin_swap -skip_remap -few_cells
 
-# new and resized cells are legalized while every other cell stays where it stood
+# New and resized cells are legalized while every cell further than a few rows from them stays where
+# it stood. With all others held, one upsized cell in the decision unit found no free site.
+set eco_neighbourhood 15.0
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -77,9 +79,26 @@ foreach inst [$block getInsts] {
   }
 }
 if {[llength $changed] > 0} {
+  set reach [dbu $eco_neighbourhood]
+  set windows [lmap inst $changed {
+    set box [$inst getBBox]
+    list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]
+  }]
   set held {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+    if {[$inst getPlacementStatus] ne "PLACED" || [lsearch -exact $changed $inst] >= 0} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set near 0
+    foreach window $windows {
+      lassign $window x1 y1 x2 y2
+      if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
     }
@@ -90,7 +109,13 @@ if {[llength $changed] > 0} {
   }
 }
 
-# wires of every net that touches a changed cell are routed again
+# wires of every net that touches a changed or moved cell are routed again
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getLocation] && [lsearch -exact $changed $inst] < 0} {
+    lappend changed $inst
+  }
+}
 set touched [dict create]
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
