@@ -253,10 +253,55 @@ to s (k in C whose shift is s). The shift is flagged when all of the following h
 * ``keep_s`` is set and M_s is not empty,
 * every k in M_s has ``pass_k``,
 * ``(max ENERGY over M_s) * 16 <= SF1_RATIO * (min ENERGY over M_s)`` (48-bit compare),
-* every k in M_s has ``672 * (S4_k >> 18) >= SF1_KURT * (S2_k >> 9)^2``.
+* every k in M_s has ``kurt_k`` (fourth-moment test below).
 
-The last test compares the fourth-moment ratio 42 * S4 / S2^2 with ``SF1_KURT`` at 4 fractional
-bits. QPSK symbols give about 1.0 and an SF1 burst about 1.9. The ratio is not corrected for noise.
+Fourth-moment test
+~~~~~~~~~~~~~~~~~~
+
+The test compares each code's fourth-moment ratio 42 * S4c / S2c^2 with ``SF1_KURT`` at 4
+fractional bits, where S2c and S4c are the moments with the estimate noise removed. QPSK symbols
+give about 1.0 and an SF1 burst about 1.9 at any signal-to-noise ratio. Without the correction the
+noise draws the ratio of QPSK codes toward 2.
+
+The chip noise has the complex variance N / 16. The matched filter of code k raises it to
+RKK_k * N / 16, and ``Y_k`` and the estimate ``D_k = 4096 * Y_k / G_k`` scale it with
+RKK_k = G_k * 2^Q_k, so every estimate of code k carries an error of complex variance::
+
+    sigma_k^2 = N * 2^(36 - Q_k - 2*RS) / G_k        estimate LSB squared
+    s_k       = sigma_k^2 / 4096                      in the units of P >> 12 and S2
+
+On the scale of ``ENERGY_k`` the error is exactly N a symbol, so it adds 42 * N to ``ENERGY_k``.
+For a complex Gaussian error of variance s on a symbol d, E[P] = |d|^2 + s and
+E[P^2] = |d|^4 + 4 * |d|^2 * s + 2 * s^2, which gives the corrected moments over the 42 symbols::
+
+    S2c_k = S2_k - 42 * s_k
+    S4c_k = S4_k - 4 * s_k * S2_k + 84 * s_k^2
+
+Because 42 * S4c = 42 * S4 - 2 * S2^2 + 2 * S2c^2, the test needs S2c only. It is evaluated
+multiplied by 16 * G_k^2, which turns the division by G_k into a product, since
+G_k * S2c_k = G_k * S2_k - 42 * N * 2^(24 - Q_k - 2*RS). For every k in S::
+
+    y_k    = (S2_k * G_k) >> 20                         16-bit unsigned
+    v_k    = rshr(42 * N, Q_k + 2*RS - 4)                18-bit unsigned, the shift is 4 to 31
+    z_k    = y_k - v_k                                   19-bit signed
+    f_k    = ((S4_k >> 18) * (G_k^2 >> 7)) >> 15         26-bit unsigned, G_k^2 >> 7 is 16 bits
+    kurt_k = z_k > 0 and
+             672 * f_k + 32 * z_k^2 >= SF1_KURT * z_k^2 + 32 * y_k^2     38-bit and 49-bit sides
+
+``y_k``, ``z_k`` and ``f_k`` are G_k * S2_k, G_k * S2c_k and G_k^2 * S4_k at the scales 2^-20,
+2^-20 and 2^-40. ``G_k`` is at most 2048, so ``y_k`` fits 16 bits. A code whose corrected S2 is
+zero or negative (``z_k <= 0``) has no ratio and no ``kurt_k``, so its shift is not flagged. The
+variance ``sigma_k^2`` is that of the code alone. The noise that the cancellation carries over
+from the other codes' estimates is not removed, so the corrected ratio of QPSK codes stays slightly
+above 1.0 when codes of one shift interfere.
+
+The correction is sized for estimates down to a noise of half the code's power
+(``s_k = S2c_k / 84``). The code's energy per symbol is then twice N and ``ENERGY_k`` about
+126 * N, and the uncorrected ratio of QPSK codes would be about 1.55. This is the low-SNR
+operating point: with ``CODE_THR`` = 64, ``SF1_RATIO`` = 48 and ``SF1_KURT`` = 24, two
+equal-power QPSK codes on one shift are not flagged, and an SF1 burst on a shift with two mapped
+codes is flagged. The ratio is a statistic of 42 symbols, and at this point its spread is wide, so
+the outcome holds for most slots rather than for every slot.
 
 Loop
 ~~~~
