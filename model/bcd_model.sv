@@ -126,6 +126,7 @@ package bcd_model;
     longint    sum4 [16];
     longint    energy [16];
     logic [15:0] pass;
+    logic [15:0] kurt;
     logic [15:0] final_set;
     logic [7:0]  flags;
     int        rounds;
@@ -314,6 +315,21 @@ package bcd_model;
       end
     endfunction
 
+    // fourth-moment ratio with the estimate noise removed, multiplied by 16 G^2
+    function logic fourth_moment(int k);
+      longint y;
+      longint v;
+      longint z;
+      longint f;
+      y = (sum2[k] * gain[k]) >>> 20;
+      v = rshr(42 * noise, qexp[k] + 2 * rs - 4);
+      z = y - v;
+      f = ((sum4[k] >>> 18) * ((gain[k] * gain[k]) >>> 7)) >>> 15;
+      if (z <= 0)
+        return 1'b0;
+      return 672 * f + 32 * z * z >= longint'(cfg.sf1_kurt) * z * z + 32 * y * y;
+    endfunction
+
     // energies, pruning and SF1 flags of a round
     function void decide(logic [15:0] set);
       longint limit;
@@ -328,6 +344,7 @@ package bcd_model;
         else
           energy[k] = 0;
         pass[k] = set[k] && (energy[k] > limit);
+        kurt[k] = set[k] && fourth_moment(k);
       end
       for (int s = 0; s < shift_count; s++) begin
         mapped = 0;
@@ -343,7 +360,7 @@ package bcd_model;
               emax = energy[k];
             if (energy[k] < emin)
               emin = energy[k];
-            if (672 * (sum4[k] >>> 18) < longint'(cfg.sf1_kurt) * (sum2[k] >>> 9) * (sum2[k] >>> 9))
+            if (!kurt[k])
               ok = 0;
           end
         if (mapped && ok && emax * 16 > longint'(cfg.sf1_ratio) * emin)
@@ -366,6 +383,7 @@ package bcd_model;
         energy[k] = 0;
       end
       pass = '0;
+      kurt = '0;
       flags = '0;
       final_set = '0;
       rounds = 0;

@@ -148,6 +148,60 @@ module bcd_model_test;
                (model.sum2[k] > 0) ? 42.0 * real'(model.sum4[k]) / (real'(model.sum2[k]) * real'(model.sum2[k])) : 0.0);
   endtask
 
+  // Two codes on one shift at the low-SNR operating point, where the estimate noise is half the
+  // code's power, as equal-power QPSK codes or as an SF1 burst. The uncorrected test is applied to
+  // the same sums for comparison.
+  task automatic low_snr_trial(int trial, logic burst, output logic flagged, output logic raw_flagged,
+                               output real ratio, output real load);
+    bcd_plan plan;
+    bcd_slot slot;
+    config_t cfg;
+    frame_t  frame;
+    int      map [16];
+    int      shift;
+    int      codes [2];
+    real     s;
+    real     s2c;
+    real     s4c;
+    logic    raw;
+
+    plan = new();
+    shift = gen.rng.below(8);
+    plan.shift_gain[shift] = 1.0;
+    plan.noise_sigma = 3.9;
+    codes[0] = 3;
+    codes[1] = 9;
+    for (int k = 0; k < 16; k++) begin
+      map[k] = (k == codes[0] || k == codes[1]) ? shift : -1;
+      plan.data_shift[k] = shift;
+      if (!burst && map[k] >= 0)
+        plan.amplitude[k] = 0.25;
+    end
+    if (burst) begin
+      plan.sf1_shift = shift;
+      plan.sf1_amplitude = 1.0;
+    end
+    cfg = gen.make_config(map, 4, 64, 48, 22);
+    slot = gen.make_slot(plan, cfg, 2'(trial));
+    model.run(slot.chips, slot.chan, cfg, slot.tag, 1'b0, frame);
+    flagged = frame[0][16 + shift];
+
+    raw = model.keep[shift] && model.energy[codes[0]] * 16 <= longint'(cfg.sf1_ratio) * model.energy[codes[1]]
+          && model.energy[codes[1]] * 16 <= longint'(cfg.sf1_ratio) * model.energy[codes[0]];
+    ratio = 0.0;
+    load = 0.0;
+    foreach (codes[i]) begin
+      raw &= model.pass[codes[i]] && 672 * (model.sum4[codes[i]] >>> 18)
+             >= longint'(cfg.sf1_kurt) * (model.sum2[codes[i]] >>> 9) * (model.sum2[codes[i]] >>> 9);
+      s = real'(model.noise) * (2.0 ** (24 - model.qexp[codes[i]] - 2 * model.rs)) / real'(model.gain[codes[i]]);
+      s2c = real'(model.sum2[codes[i]]) - 42.0 * s;
+      s4c = real'(model.sum4[codes[i]]) - 4.0 * s * real'(model.sum2[codes[i]]) + 84.0 * s * s;
+      ratio += 0.5 * 42.0 * s4c / (s2c * s2c);
+      load += 0.5 * real'(model.energy[codes[i]]) / real'(model.noise);
+    end
+    raw_flagged = raw;
+  endtask
+
   initial begin
     int   seed;
     int   flagged_bursts;
@@ -212,6 +266,44 @@ module bcd_model_test;
     $display("sf1: %0d of 6 bursts flagged, %0d of 6 near misses flagged", flagged_bursts, flagged_misses);
     check(flagged_bursts >= 4, "sf1 bursts flagged");
     check(flagged_misses == 0, "sf1 near misses not flagged");
+
+    begin
+      int   qpsk_flagged;
+      int   qpsk_raw;
+      int   burst_flagged;
+      int   burst_raw;
+      real  qpsk_ratio;
+      real  burst_ratio;
+      real  qpsk_load;
+      real  burst_load;
+      real  ratio;
+      real  load;
+      logic raw_flagged;
+      qpsk_flagged = 0;
+      qpsk_raw = 0;
+      burst_flagged = 0;
+      burst_raw = 0;
+      qpsk_ratio = 0.0;
+      burst_ratio = 0.0;
+      qpsk_load = 0.0;
+      burst_load = 0.0;
+      for (int trial = 0; trial < 100; trial++) begin
+        low_snr_trial(trial, 1'b0, flagged, raw_flagged, ratio, load);
+        qpsk_flagged += flagged;
+        qpsk_raw += raw_flagged;
+        qpsk_ratio += ratio / 100.0;
+        qpsk_load += load / 100.0;
+        low_snr_trial(trial, 1'b1, flagged, raw_flagged, ratio, load);
+        burst_flagged += flagged;
+        burst_raw += raw_flagged;
+        burst_ratio += ratio / 100.0;
+        burst_load += load / 100.0;
+      end
+      $display("low snr sf1: QPSK pairs ENERGY %.0f N, flagged %0d of 100 (uncorrected %0d), ratio %.2f; bursts ENERGY %.0f N, flagged %0d of 100 (uncorrected %0d), ratio %.2f",
+               qpsk_load, qpsk_flagged, qpsk_raw, qpsk_ratio, burst_load, burst_flagged, burst_raw, burst_ratio);
+      check(qpsk_flagged <= 2 && qpsk_raw >= 50, "low snr QPSK pairs not flagged");
+      check(burst_flagged >= 60, "low snr bursts flagged");
+    end
 
     $display("%0d passed, %0d failed", passes, failures);
     if (failures != 0)
