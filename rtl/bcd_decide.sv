@@ -48,8 +48,9 @@ module bcd_decide (
 
   state_t             state_q;
   logic [6:0]         count_q;
+  logic [2:0]         phase_q;
   logic [2:0]         shift_q;
-  logic [1:0]         phase;
+  logic [2:0]         phase;
   logic [4:0]         slot;
 
   // per-code statistics, S4 holding ENERGY once the round is decided
@@ -102,15 +103,27 @@ module bcd_decide (
   logic [15:0]        mul_b;
   logic [47:0]        product;
   logic [31:0]        threshold_q;
+  logic [21:0]        noise42_q;
   logic [24:0]        sel_s2_q;
   logic [25:0]        sel_s4_q;
   logic [15:0]        sel_g_q;
   logic [5:0]         sel_amount_q;
   logic [3:0]         sel_code_q;
   logic               sel_member_q;
-  logic [35:0]        moment_q;
   logic [3:0]         back_code_q;
   logic               back_member_q;
+  logic [18:0]        excess;
+  logic [15:0]        weighted_q;
+  logic [15:0]        corrected_q;
+  logic               positive_q;
+  logic               positive_d_q;
+  logic [25:0]        fourth;
+  logic [39:0]        moment_base;
+  logic [39:0]        moment_square;
+  logic [25:0]        moment_fourth;
+  logic [39:0]        moment_q;
+  logic [39:0]        coarse_source;
+  logic [5:0]         coarse_amount;
   logic [61:0]        coarse;
   logic [39:0]        coarse_q;
   logic               coarse_high_q;
@@ -199,8 +212,17 @@ module bcd_decide (
     scaled_e_q <= scaled_d_q;
   end
 
-  // (P >> 12)^2 in updates, (S2 >> 9)^2 in the decision
-  assign square_in = (state_q == ENERGY) ? 20'(sel_s2_q[24:9]) : scaled_q;
+  // (P >> 12)^2 in updates. In the decision y^2, z^2 and G^2, each held for the two steps that use it.
+  always_comb begin
+    square_in = scaled_q;
+    if (state_q == ENERGY) begin
+      case (phase)
+        3'd5: square_in = 20'(weighted_q);
+        3'd3, 3'd4: square_in = 20'(sel_g_q);
+        default: square_in = 20'(corrected_q);
+      endcase
+    end
+  end
 
   bcd_square #(.WIDTH(20), .SIGNED(1'b0)) u_square_scaled (
     .value (square_in),
@@ -239,7 +261,7 @@ module bcd_decide (
       write_code = count_q[3:0];
       write_s4_data = '0;
     end else if (state_q == ENERGY) begin
-      write_en = (phase == 2'd2) && (slot != 5'd0);
+      write_en = (phase == 3'd1) && (slot != 5'd0) && (slot <= 5'd16);
       write_code = back_code_q;
       write_s4_data = 44'(energy_q);
     end else if (valid_q[4]) begin
@@ -270,9 +292,19 @@ module bcd_decide (
     end
   end
 
-  // decision sequence
-  assign phase = count_q[1:0];
-  assign slot = count_q[6:2];
+  // decision sequence, six cycles a code in ENERGY
+  assign phase = phase_q;
+  assign slot = count_q[4:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_q <= '0;
+    end else if (state_q == ENERGY && phase_q != 3'd5) begin
+      phase_q <= phase_q + 3'd1;
+    end else begin
+      phase_q <= '0;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -297,7 +329,8 @@ module bcd_decide (
           end
         end
         ENERGY: begin
-          if (count_q == 7'd66) begin
+          count_q <= count_q + 7'(phase_q == 3'd5);
+          if (count_q == 7'd17 && phase_q == 3'd0) begin
             state_q <= GROUP;
             shift_q <= '0;
           end
@@ -332,7 +365,9 @@ module bcd_decide (
     end
   end
 
-  // multiplier slots: energy low and high, then the fourth-moment product low and high
+  // Multiplier slots. WAIT forms CODE_THR * N and 42 * N. ENERGY takes three products a code, each
+  // low then high: S2 * G of this code, SF1_KURT * z^2 of the one before, and (S4 >> 18) * (G^2 >> 7)
+  // of this code, whose high step falls in the next code's first cycle.
   always_comb begin
     mul_step = 1'b0;
     mul_high = 1'b0;
@@ -340,20 +375,36 @@ module bcd_decide (
     mul_b = cfg.code_thr;
     case (state_q)
       WAIT: begin
-        mul_step = (count_q < 7'd2);
+        mul_step = (count_q < 7'd4);
         mul_high = count_q[0];
+        if (count_q[1]) begin
+          mul_b = 16'd42;
+        end
       end
       ENERGY: begin
         mul_high = ~phase[0];
-        if (phase == 2'd1 || phase == 2'd2) begin
-          mul_step = (slot < 5'd16);
-          mul_a = 32'(sel_s2_q);
-          mul_b = sel_g_q;
-        end else begin
-          mul_step = (phase == 2'd3) ? (slot < 5'd16) : (slot != 5'd0 && slot < 5'd17);
-          mul_a = square_q[31:0];
-          mul_b = cfg.sf1_kurt;
-        end
+        case (phase)
+          3'd1, 3'd2: begin
+            mul_step = (slot < 5'd16);
+            mul_a = 32'(sel_s2_q);
+            mul_b = sel_g_q;
+          end
+          3'd3, 3'd4: begin
+            mul_step = (slot != 5'd0) && (slot <= 5'd16);
+            mul_a = square_q[31:0];
+            mul_b = cfg.sf1_kurt;
+          end
+          3'd5: begin
+            mul_step = (slot < 5'd16);
+            mul_a = 32'(sel_s4_q);
+            mul_b = square_q[22:7];
+          end
+          default: begin
+            mul_step = (slot != 5'd0) && (slot <= 5'd16);
+            mul_a = 32'(sel_s4_q);
+            mul_b = square_q[22:7];
+          end
+        endcase
       end
       RATIO: begin
         mul_step = (count_q < 7'd2);
@@ -379,26 +430,30 @@ module bcd_decide (
     if (state_q == WAIT && count_q == 7'd3) begin
       threshold_q <= product[31:0];
     end
+    if (state_q == WAIT && count_q == 7'd5) begin
+      noise42_q <= product[21:0];
+    end
   end
 
-  // per code, every four cycles: select, then shift, round and clamp the energy
+  // per code, every six cycles: select, then shift, round and clamp v in cycle 2 and the energy in cycle 5
   always_ff @(posedge clk) begin
-    if (state_q == ENERGY && phase == 2'd0) begin
+    if (state_q == ENERGY && phase == 3'd0) begin
       sel_s2_q <= s2_read;
       sel_s4_q <= s4_read[43:18];
       sel_g_q <= (cur_set[slot[3:0]] && !gval[slot[3:0]][15]) ? gval[slot[3:0]] : 16'd0;
       sel_amount_q <= 6'd45 - 6'(qexp[slot[3:0]]) - 6'({rs, 1'b0});
       sel_code_q <= slot[3:0];
       sel_member_q <= cur_set[slot[3:0]];
-      moment_q <= (36'(sel_s4_q) << 9) + (36'(sel_s4_q) << 7) + (36'(sel_s4_q) << 5);
       back_code_q <= sel_code_q;
       back_member_q <= sel_member_q;
+    end
+    if (state_q == ENERGY && (phase == 3'd1 || phase == 3'd4)) begin
       coarse_q <= coarse[39:0];
       coarse_high_q <= |coarse[61:40];
-      fine_q <= sel_amount_q[2:0];
-      round_q <= (sel_amount_q > 6'd21);
+      fine_q <= coarse_amount[2:0];
+      round_q <= (coarse_amount > 6'd21);
     end
-    if (state_q == ENERGY && phase == 2'd1) begin
+    if (state_q == ENERGY && (phase == 3'd2 || phase == 3'd5)) begin
       if (coarse_high_q || fine[39:33] != '0 || rounded[33]) begin
         energy_q <= 32'hffff_ffff;
       end else begin
@@ -408,18 +463,57 @@ module bcd_decide (
   end
 
   // rshr by 24 - Q - 2 RS is taken as a right shift of the product times 2^22 by 45 - Q - 2 RS,
-  // which leaves one bit below the result for rounding and covers left shifts too.
-  assign coarse = {product[39:0], 22'd0} >> {sel_amount_q[5:3], 3'd0};
+  // which leaves one bit below the result for rounding and covers left shifts too. The same shifter
+  // forms v = rshr(42 N, Q + 2 RS - 4) two cycles after each select.
+  assign coarse_source = (phase == 3'd1) ? 40'(noise42_q) : product[39:0];
+  assign coarse_amount = (phase == 3'd1) ? 6'd62 - sel_amount_q : sel_amount_q;
+  assign coarse = {coarse_source, 22'd0} >> {coarse_amount[5:3], 3'd0};
   assign fine = coarse_q >> fine_q;
   assign rounded = {1'b0, fine[32:0]} + 34'(round_q);
 
+  // y = G S2 >> 20 and z = y - v, v still in energy_q
+  assign excess = {3'b000, product[35:20]} - {1'b0, energy_q[17:0]};
+
+  always_ff @(posedge clk) begin
+    if (state_q == ENERGY && phase == 3'd4) begin
+      weighted_q <= product[35:20];
+      corrected_q <= excess[15:0];
+      positive_q <= !excess[18] && excess != '0;
+    end
+    if (state_q == ENERGY && phase == 3'd2) begin
+      positive_d_q <= positive_q;
+    end
+  end
+
+  // 672 f + 32 z^2 - 32 y^2 of the code before: y^2 in cycle 1, f in cycle 2, z^2 in cycle 3
+  assign fourth = product[40:15];
+  assign moment_base = (phase == 3'd2) ? ~moment_q : moment_q;
+  assign moment_square = (phase == 3'd3) ? 40'(square_q[31:0]) << 5 : 40'd0;
+  assign moment_fourth = (phase == 3'd2) ? fourth : 26'd0;
+
+  always_ff @(posedge clk) begin
+    if (state_q == ENERGY) begin
+      if (phase == 3'd1) begin
+        moment_q <= 40'(square_q[31:0]) << 5;
+      end else if (phase == 3'd2 || phase == 3'd3) begin
+        moment_q <= moment_base + moment_square + (40'(moment_fourth) << 9) + (40'(moment_fourth) << 7)
+                    + (40'(moment_fourth) << 5) + 40'(phase == 3'd2);
+      end
+    end
+  end
+
+  // energy and pass a code after its select, the moment test two codes after
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pass_q <= '0;
       kurt_q <= '0;
-    end else if (state_q == ENERGY && phase == 2'd2 && slot != 5'd0) begin
-      pass_q[back_code_q] <= back_member_q && (energy_q > threshold_q);
-      kurt_q[back_code_q] <= (product <= 48'(moment_q));
+    end else if (state_q == ENERGY) begin
+      if (phase == 3'd1 && slot != 5'd0 && slot <= 5'd16) begin
+        pass_q[back_code_q] <= back_member_q && (energy_q > threshold_q);
+      end
+      if (phase == 3'd0 && slot >= 5'd2) begin
+        kurt_q[4'(slot - 5'd2)] <= positive_d_q && !moment_q[39] && (product <= 48'(moment_q[38:0]));
+      end
     end
   end
 
