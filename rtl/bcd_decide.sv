@@ -103,7 +103,7 @@ module bcd_decide (
   logic [15:0]        mul_b;
   logic [47:0]        product;
   logic [31:0]        threshold_q;
-  logic [21:0]        noise42_q;
+  logic [18:0]        noise42_q;
   logic [24:0]        sel_s2_q;
   logic [25:0]        sel_s4_q;
   logic [15:0]        sel_g_q;
@@ -113,15 +113,15 @@ module bcd_decide (
   logic [3:0]         back_code_q;
   logic               back_member_q;
   logic [18:0]        excess;
-  logic [15:0]        weighted_q;
   logic [15:0]        corrected_q;
   logic               positive_q;
-  logic               positive_d_q;
   logic [25:0]        fourth;
-  logic [39:0]        moment_base;
-  logic [39:0]        moment_square;
+  logic [38:0]        moment;
+  logic [38:0]        moment_base;
+  logic [38:0]        moment_square;
   logic [25:0]        moment_fourth;
-  logic [39:0]        moment_q;
+  logic [38:0]        moment_sum;
+  logic [38:0]        moment_next;
   logic [39:0]        coarse_source;
   logic [5:0]         coarse_amount;
   logic [61:0]        coarse;
@@ -217,7 +217,7 @@ module bcd_decide (
     square_in = scaled_q;
     if (state_q == ENERGY) begin
       case (phase)
-        3'd5: square_in = 20'(weighted_q);
+        3'd5: square_in = 20'(corrected_q + energy_q[15:0]);
         3'd3, 3'd4: square_in = 20'(sel_g_q);
         default: square_in = 20'(corrected_q);
       endcase
@@ -244,9 +244,14 @@ module bcd_decide (
   assign new_s2 = old_s2_q + 25'(scaled_e_q);
   assign new_s4 = old_s4_q + 44'(square_q);
 
+  // old_s4_q is idle while ENERGY runs, so it carries the moment sum of the decision
   always_ff @(posedge clk) begin
     old_s2_q <= forward ? new_s2 : s2_read;
-    old_s4_q <= forward ? new_s4 : s4_read;
+    if (state_q == ENERGY) begin
+      old_s4_q <= 44'(moment_next);
+    end else begin
+      old_s4_q <= forward ? new_s4 : s4_read;
+    end
   end
 
   // one write port: updates, the energy of each code, and the clear at slot start
@@ -431,7 +436,7 @@ module bcd_decide (
       threshold_q <= product[31:0];
     end
     if (state_q == WAIT && count_q == 7'd5) begin
-      noise42_q <= product[21:0];
+      noise42_q <= product[21:3];
     end
   end
 
@@ -465,40 +470,39 @@ module bcd_decide (
   // rshr by 24 - Q - 2 RS is taken as a right shift of the product times 2^22 by 45 - Q - 2 RS,
   // which leaves one bit below the result for rounding and covers left shifts too. The same shifter
   // forms v = rshr(42 N, Q + 2 RS - 4) two cycles after each select.
-  assign coarse_source = (phase == 3'd1) ? 40'(noise42_q) : product[39:0];
+  assign coarse_source = (phase == 3'd1) ? 40'({noise42_q, 3'd0}) : product[39:0];
   assign coarse_amount = (phase == 3'd1) ? 6'd62 - sel_amount_q : sel_amount_q;
   assign coarse = {coarse_source, 22'd0} >> {coarse_amount[5:3], 3'd0};
   assign fine = coarse_q >> fine_q;
   assign rounded = {1'b0, fine[32:0]} + 34'(round_q);
 
-  // y = G S2 >> 20 and z = y - v, v still in energy_q
+  // y = G S2 >> 20 and z = y - v, v still in energy_q, which also gives y back one cycle later
   assign excess = {3'b000, product[35:20]} - {1'b0, energy_q[17:0]};
 
   always_ff @(posedge clk) begin
     if (state_q == ENERGY && phase == 3'd4) begin
-      weighted_q <= product[35:20];
       corrected_q <= excess[15:0];
       positive_q <= !excess[18] && excess != '0;
     end
-    if (state_q == ENERGY && phase == 3'd2) begin
-      positive_d_q <= positive_q;
-    end
   end
 
-  // 672 f + 32 z^2 - 32 y^2 of the code before: y^2 in cycle 1, f in cycle 2, z^2 in cycle 3
+  // 672 f + 32 z^2 - 32 y^2 of the code before: y^2 in cycle 1, f in cycle 2, z^2 in cycle 3.
+  // A code with z <= 0 starts from 2^38 - 1 instead of 32 y^2, which leaves the sum negative.
+  assign moment = old_s4_q[38:0];
   assign fourth = product[40:15];
-  assign moment_base = (phase == 3'd2) ? ~moment_q : moment_q;
-  assign moment_square = (phase == 3'd3) ? 40'(square_q[31:0]) << 5 : 40'd0;
+  assign moment_base = (phase == 3'd2) ? ~moment : moment;
+  assign moment_square = (phase == 3'd3) ? 39'(square_q[31:0]) << 5 : 39'd0;
   assign moment_fourth = (phase == 3'd2) ? fourth : 26'd0;
+  assign moment_sum = moment_base + moment_square + (39'(moment_fourth) << 9) + (39'(moment_fourth) << 7)
+                      + (39'(moment_fourth) << 5) + 39'(phase == 3'd2);
 
-  always_ff @(posedge clk) begin
-    if (state_q == ENERGY) begin
-      if (phase == 3'd1) begin
-        moment_q <= 40'(square_q[31:0]) << 5;
-      end else if (phase == 3'd2 || phase == 3'd3) begin
-        moment_q <= moment_base + moment_square + (40'(moment_fourth) << 9) + (40'(moment_fourth) << 7)
-                    + (40'(moment_fourth) << 5) + 40'(phase == 3'd2);
-      end
+  always_comb begin
+    if (phase != 3'd1) begin
+      moment_next = moment_sum;
+    end else if (positive_q) begin
+      moment_next = 39'(square_q[31:0]) << 5;
+    end else begin
+      moment_next = 39'h3f_ffff_ffff;
     end
   end
 
@@ -512,7 +516,7 @@ module bcd_decide (
         pass_q[back_code_q] <= back_member_q && (energy_q > threshold_q);
       end
       if (phase == 3'd0 && slot >= 5'd2) begin
-        kurt_q[4'(slot - 5'd2)] <= positive_d_q && !moment_q[39] && (product <= 48'(moment_q[38:0]));
+        kurt_q[4'(slot - 5'd2)] <= !moment[38] && (product <= 48'(moment[37:0]));
       end
     end
   end
