@@ -26,7 +26,26 @@ CHECK_CLOSING_targets = ^[1-9][0-9]* passed, 0 failed$$
 CHECK_COMMAND_floorplan = DEF_FILE=$(PLACED_DEF) $(CHECK_OPENROAD) scripts/check_floorplan.tcl
 CHECK_CLOSING_floorplan = ^check_floorplan: 0 failures
 
-OWN_CHECKS = scan-shift xcheck targets floorplan
+# The bound checkers of the testbench reach inside the design, which the sign-off bench may not, so they run
+# here on the sign-off bench's runs. Every run must report what its checkers saw, so that a build without
+# them fails. Runs go on past their first errors, because the design's own assertion of the same rule may
+# stop a run before the bound one reports.
+BOUND_RUNS ?= workload reset_rst_mid reset_apb reset_first_access cfg_during_slot edge_sets sf1 stalls apb_regs
+BOUND_BUILD = $(CHECKS_DIR)/bound
+
+CHECK_COMMAND_bound = BENCH_PLUSARGS=+verilator+error+limit+200 \
+  $(MAKE) --no-print-directory bench BENCH_BUILD=$(BOUND_BUILD) BENCH_RUNS="$(BOUND_RUNS)"; \
+  status=$$?; \
+  for run in $(BOUND_RUNS); do \
+    log=$(BOUND_BUILD)/lanes$(BENCH_LANES)/$$run.log; \
+    grep -h 'bcd_bind.sv:[0-9]*:' $$log | head -n 3; \
+    grep -q '^bound a_loop_5: [1-9][0-9]* estimates' $$log && grep -q '^bound a_bank_ports: [1-9]' $$log \
+      || { echo "$$run: no count from the bound checkers"; status=1; }; \
+  done; \
+  exit $$status
+CHECK_CLOSING_bound = ^$(words $(BOUND_RUNS)) passed, 0 failed$$
+
+OWN_CHECKS = scan-shift xcheck targets floorplan bound
 
 # A check passes on exit 0 with its closing line in the log. Its verdict line ends with the log's own
 # count.
@@ -62,6 +81,8 @@ FAULT_PREPARE_targets = awk -f tests/faults/core_height.awk $(START_DEF) > $(CHE
   awk -f tests/faults/macro_in_keepout.awk $(FINAL_DEF) | awk -f tests/faults/keepout_wires.awk \
     | sed -f tests/faults/pclk_leaf_delay.sed > $(CHECK_FAULTS_DIR)/final.def
 FAULT_PREPARE_floorplan = sed -f tests/faults/macro_r90.sed $(PLACED_DEF) > $(CHECK_FAULTS_DIR)/3_place.def
+FAULT_PREPARE_bound = sed -f tests/faults/bench_late_estimate.sed rtl/bcd_reduce.sv > $(CHECK_FAULTS_DIR)/bcd_reduce.sv && \
+  ! cmp -s rtl/bcd_reduce.sv $(CHECK_FAULTS_DIR)/bcd_reduce.sv
 
 FAULT_INPUTS_scan-shift = $(CHECK_FAULTS_DIR)/scan_chain.v
 FAULT_COMMAND_scan-shift = $(MAKE) --no-print-directory own-scan-shift CHECKS_DIR=$(CHECK_FAULTS_DIR) \
@@ -83,6 +104,13 @@ FAULT_INPUTS_floorplan = $(CHECK_FAULTS_DIR)/3_place.def
 FAULT_COMMAND_floorplan = $(MAKE) --no-print-directory own-floorplan CHECKS_DIR=$(CHECK_FAULTS_DIR) \
   PLACED_DEF=$(CHECK_FAULTS_DIR)/3_place.def
 FAULT_EXPECT_floorplan = '^FAIL +orientation +u_bank1.u_macro R90'
+
+# a new estimate one cycle late at the lanes, in one run
+FAULT_INPUTS_bound = $(CHECK_FAULTS_DIR)/bcd_reduce.sv
+FAULT_COMMAND_bound = $(MAKE) --no-print-directory own-bound CHECKS_DIR=$(CHECK_FAULTS_DIR) BOUND_RUNS=cfg_during_slot \
+  BENCH_RTL="$(filter-out rtl/bcd_reduce.sv,$(BENCH_RTL)) $(CHECK_FAULTS_DIR)/bcd_reduce.sv"
+FAULT_EXPECT_bound = 'bcd_bind.sv:[0-9]+: .*a_loop_5: no new estimate at the lanes 5 cycles after the last accumulate' \
+  '^0 passed, 1 failed$$'
 
 # A fault is caught when its check fails and the log shows every failure that the fault plants.
 define fault_verdict

@@ -39,17 +39,19 @@ bench-model: $(BENCH_BUILD)/model/Vbcd_model_test
 	  echo "$${tail_line:-0 passed, 1 failed}"; [ $$code -eq 0 ] && [ -n "$$tail_line" ] && ! grep -q FAIL $(<D)/run.log
 
 # Each bench fault, applied to a copy of the RTL, must make one run fail on what it names: a bound assertion,
-# or a failure line of the bench that names a directed test's slot or check. The run goes on past its first
+# or a failure line of the bench that names a directed test's slot or check. A fault may name the LANES it
+# is built with. The run goes on past its first
 # errors, because the design's own assertion of the same rule, or an earlier test, may fail first.
 BENCH_FAULT_RUN ?= cfg_during_slot
 BENCH_FAULTS := late_estimate shared_port read_write tags_ignored stale_acknowledge energy_scale one_exponent \
-                no_fourth_moment symbol_21
+                no_fourth_moment symbol_21 no_bypass
 
 $(BENCH_BUILD)/faults/%/Vbcd_tb: tests/faults/bench_%.sed $(BENCH_RTL) $(BENCH_TB)
 	@rm -rf $(@D) && mkdir -p $(@D)/rtl
 	@for file in $(BENCH_RTL); do sed -f $< $$file > $(@D)/$$file; done
 	@! diff -rq rtl $(@D)/rtl > /dev/null || { echo "$< changes no RTL"; exit 1; }
-	$(VERILATOR) $(BENCH_FLAGS) -MAKEFLAGS OPT_FAST=-O0 --Mdir $(@D) -o Vbcd_tb \
+	lanes=$$(sed -n 's/^# lanes //p' $<); \
+	$(VERILATOR) $(BENCH_FLAGS) -MAKEFLAGS OPT_FAST=-O0 $${lanes:+-DBENCH_LANES -GLANES=$$lanes} --Mdir $(@D) -o Vbcd_tb \
 	  $(BENCH_CELLS) $(addprefix $(@D)/,$(BENCH_RTL)) $(BENCH_TB) > $(@D)/build.log 2>&1 || { tail -n 30 $(@D)/build.log; exit 1; }
 
 bench-faults: $(foreach fault,$(BENCH_FAULTS),$(BENCH_BUILD)/faults/$(fault)/Vbcd_tb)
@@ -74,7 +76,7 @@ xcheck:
 	@mkdir -p $(BENCH_BUILD)/xcheck
 	@$(FOUR_STATE_SIM) $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_TB) +test=xcheck +period_ns=$(BENCH_PERIOD) \
 	  > $(BENCH_BUILD)/xcheck/run.log 2>&1; code=$$?; \
-	last=$$(grep -v -e '^- ' -e '^[[:space:]]*$$' -e '$(SIM_OWN_LINES)' $(BENCH_BUILD)/xcheck/run.log | tail -n 1); \
+	last=$$(grep -v -e '^- ' -e '^[[:space:]]*$$' -e '$(SIM_OWN_LINES)' -e '^bound ' $(BENCH_BUILD)/xcheck/run.log | tail -n 1); \
 	if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && \
 	   ! grep -q -e 'BENCH FAIL' -e 'rror' -e '$(SIM_ERROR_LINES)' $(BENCH_BUILD)/xcheck/run.log; then \
 	  echo "xcheck pass"; echo "1 passed, 0 failed"; \

@@ -1,7 +1,7 @@
 #!/bin/bash
-# usage: run_bench.sh PERIOD_NS "RUN ..." BINARY ...
+# usage: run_bench.sh PERIOD_NS "RUN ..." BINARY ...   (BENCH_PLUSARGS adds plusargs to every run)
 # Runs every plusarg set on every binary. A run passes when it exits 0, prints no failure and its last
-# line, apart from the simulator's own closing lines, is BENCH PASS.
+# line, apart from the simulator's own closing lines and the bound checkers' counts, is BENCH PASS.
 period=$1
 runs=$2
 shift 2
@@ -13,11 +13,11 @@ for binary in "$@"; do
   for run in $runs; do
     log=$dir/${run//[^a-z0-9_]/_}.log
     start=$(date +%s.%N)
-    "$binary" +test="$run" +period_ns="$period" > "$log" 2>&1
+    "$binary" +test="$run" +period_ns="$period" $BENCH_PLUSARGS > "$log" 2>&1
     code=$?
     seconds=$(awk -v a="$start" -v b="$(date +%s.%N)" 'BEGIN { printf "%.1f", b - a }')
     total=$(awk -v a="$total" -v b="$seconds" 'BEGIN { printf "%.1f", a + b }')
-    last=$(grep -v -e '^- ' -e '^[[:space:]]*$' "$log" | tail -n 1)
+    last=$(grep -v -e '^- ' -e '^[[:space:]]*$' -e '^bound ' "$log" | tail -n 1)
     first_error=$(grep -m 1 -e 'BENCH FAIL' -e '%Error' "$log")
     if [ "$code" -eq 0 ] && [ "$last" = "BENCH PASS" ] && [ -z "$first_error" ]; then
       passed=$((passed + 1))
