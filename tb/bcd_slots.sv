@@ -51,6 +51,8 @@ package bcd_slots;
     int          id;
     logic        symbol_negative [16][44][2];
     real         expected_energy [16];
+    logic [31:0] received [17];
+    logic        arrived;
 
     // acceptance of the slot's last beats, in clk cycles
     longint      chip_done;
@@ -59,6 +61,7 @@ package bcd_slots;
     function new();
       chip_done = -1;
       chan_done = -1;
+      arrived = 1'b0;
       tag = 0;
       id = 0;
       name = "";
@@ -308,6 +311,35 @@ package bcd_slots;
         noise_word = usat(longint'($floor(16.0 * (2.0 * plan.noise_sigma * plan.noise_sigma + 1.0 / 6.0) + 0.5)), 16);
       slot.chan[128] = {16'(rng.next()), noise_word[15:0]};
       return slot;
+    endfunction
+
+    // energy of code k's response through the rounded taps of a shift, as the stimulus sent them
+    function real response_energy(bcd_slot slot, config_t cfg, int k, int shift);
+      real energy;
+      real part_re;
+      real part_im;
+      real tap_re;
+      real tap_im;
+      logic [1:0] phase;
+      energy = 0.0;
+      for (int t = 0; t < response_length; t++) begin
+        part_re = 0.0;
+        part_im = 0.0;
+        for (int m = 0; m < tap_count; m++)
+          if (t - m >= 0 && t - m <= 15) begin
+            tap_re = real'($signed(slot.chan[16*shift + t - m][15:0]));
+            tap_im = real'($signed(slot.chan[16*shift + t - m][31:16]));
+            phase = cfg.code_chips[k][2*m +: 2];
+            case (phase)
+              2'd0: begin part_re += tap_re;  part_im += tap_im;  end
+              2'd1: begin part_re -= tap_im;  part_im += tap_re;  end
+              2'd2: begin part_re -= tap_re;  part_im -= tap_im;  end
+              default: begin part_re += tap_im; part_im -= tap_re; end
+            endcase
+          end
+        energy += part_re * part_re + part_im * part_im;
+      end
+      return energy;
     endfunction
 
     // random payload that fills the 32-bit words, for slots that are meant to be dropped

@@ -197,6 +197,8 @@ module bcd_tb
                      e.slot.name));
       return;
     end
+    e.slot.received = frame_words;
+    e.slot.arrived = 1'b1;
     differ = 0;
     for (int w = 0; w < 17; w++)
       if (frame_words[w] !== e.frame[w]) begin
@@ -1436,6 +1438,84 @@ module bcd_tb
     send_checked(slot);
     wait_frames();
     sf1_silent_group();
+    sf1_low_snr();
+  endtask
+
+  // The specification's low-SNR point: the estimate noise is half the code's power, so each code brings 84 N
+  // over the 42 symbols and ENERGY is about 126 N, with CODE_THR 64, SF1_RATIO 48 and SF1_KURT 22. Two codes
+  // share shift 1 on a single path. Slots whose codes lie within 15% of 84 N are kept, twelve of QPSK codes of
+  // equal power and twelve of an SF1 burst at four times their amplitude, which gives each code the same
+  // energy. The test is a statistic of 42 symbols, so it is required of most slots, not of every one.
+  task automatic sf1_low_snr();
+    table_t  map;
+    config_t cfg;
+    bcd_plan plan;
+    bcd_slot slot;
+    bcd_slot kept [2][$];
+    real     load [2];
+    real     amplitude;
+    logic    fits;
+    int      flagged [2];
+    int      attempts;
+    string   kinds [2] = '{"QPSK pairs", "SF1 bursts"};
+    for (int k = 0; k < 16; k++)
+      map[k] = (k == 3 || k == 9) ? 1 : -1;
+    cfg = gen.make_config(map, 4, 64, 48, 22);
+    load_config(cfg);
+    for (int burst = 0; burst < 2; burst++) begin
+      attempts = 0;
+      while (kept[burst].size() < 12 && attempts < 100) begin
+        attempts++;
+        plan = new();
+        plan.shift_gain[1] = 1.0;
+        plan.echo = 0.0;
+        plan.tap_noise = 1.0;
+        plan.noise_sigma = 3.9;
+        plan.data_shift[3] = 1;
+        plan.data_shift[9] = 1;
+        if (burst == 1) begin
+          plan.sf1_shift = 1;
+          plan.sf1_amplitude = 1.0;
+          amplitude = 0.25;
+        end else begin
+          plan.amplitude[3] = 0.25;
+          plan.amplitude[9] = 0.25;
+          amplitude = 0.25;
+        end
+        slot = gen.make_slot(plan, cfg, next_tag);
+        fits = 1'b1;
+        foreach (load[i]) begin
+          load[i] = 42.0 * 2.0 * amplitude * amplitude * gen.response_energy(slot, cfg, (i == 0) ? 3 : 9, 1) / 4096.0
+                    / real'(slot.chan[128][15:0]);
+          fits &= load[i] > 0.85 * 84.0 && load[i] < 1.15 * 84.0;
+        end
+        if (fits) begin
+          next_tag++;
+          kept[burst].push_back(register_slot(slot, $sformatf("low SNR, %s %0d", kinds[burst], kept[burst].size())));
+          send_checked(slot);
+        end
+      end
+      if (kept[burst].size() < 12)
+        fail($sformatf("low SNR: only %0d %s near 84 N in %0d attempts", kept[burst].size(), kinds[burst], attempts));
+    end
+    wait_frames();
+
+    foreach (kept[burst]) begin
+      flagged[burst] = 0;
+      foreach (kept[burst][i]) begin
+        slot = kept[burst][i];
+        if (!slot.arrived)
+          continue;
+        flagged[burst] += slot.received[0][17];
+        if (slot.received[0][15:0] != 16'h0208)
+          fail($sformatf("low SNR: %s, mask %04h, expected 0208", slot.name, slot.received[0][15:0]));
+      end
+      $display("low SNR: %s flagged in %0d of %0d slots", kinds[burst], flagged[burst], kept[burst].size());
+    end
+    if (flagged[0] > 1)
+      fail($sformatf("low SNR: QPSK pairs flagged as SF1 in %0d of %0d slots", flagged[0], kept[0].size()));
+    if (2 * flagged[1] <= kept[1].size())
+      fail($sformatf("low SNR: SF1 bursts flagged in only %0d of %0d slots", flagged[1], kept[1].size()));
   endtask
 
   task automatic test_stalls();
@@ -1649,7 +1729,8 @@ module bcd_tb
   // silent codes behind a matched estimate
   // Four codes that are not sent share shift 5, whose estimate turns every chip of code 9 to -2000j, so
   // that its response reaches -32000j at tap 15. Their energies are therefore shifted right by 5 bits or
-  // less, and their fourth moments round to zero, which holds the SF1 test of the shift at equality.
+  // less, and they pass the code and ratio tests. Their y and v both round to zero, so z is exactly 0,
+  // and the shift must not be flagged although both sides of the moment compare are 0.
   task automatic sf1_silent_group();
     table_t      map;
     config_t     cfg;
@@ -1687,10 +1768,14 @@ module bcd_tb
         if (map[k] == shift) begin
           if (24 - model.qexp[k] - 2 * model.rs > 5)
             misses++;
-          if ((model.sum2[k] >>> 9) != 0 || (model.sum4[k] >>> 18) != 0)
+          if (((model.sum2[k] * model.gain[k]) >>> 20) != 0 || rshr(42 * model.noise, model.qexp[k] + 2 * model.rs - 4) != 0
+              || (model.sum4[k] >>> 18) != 0 || !model.pass[k])
             misses++;
+          for (int j = 0; j < 16; j++)
+            if (map[j] == shift && model.energy[k] * 16 > longint'(cfg.sf1_ratio) * model.energy[j])
+              misses++;
         end
-      if (model.resp_im[9][15] > -31000 || !model.flags[shift])
+      if (model.resp_im[9][15] > -31000 || model.flags[shift])
         misses++;
       if (misses == 0)
         break;
@@ -1700,6 +1785,191 @@ module bcd_tb
       fail($sformatf("no slot with silent codes at the SF1 boundary: %s", model.summary()));
     send_checked(register_slot(slot, "silent codes behind a matched estimate"));
     wait_frames();
+  endtask
+
+  // largest energy error of the sent codes in percent, against the energies of the stimulus
+  function automatic real energy_error(bcd_slot slot, logic [15:0] sent, output int worst);
+    real error;
+    real largest;
+    largest = 0.0;
+    worst = -1;
+    for (int k = 0; k < 16; k++)
+      if (sent[k]) begin
+        error = 100.0 * (real'(slot.received[1 + k]) - slot.expected_energy[k]) / slot.expected_energy[k];
+        if (error < 0.0)
+          error = -error;
+        if (error > largest || worst < 0) begin
+          largest = error;
+          worst = k;
+        end
+      end
+    return largest;
+  endfunction
+
+  // The specification states no accuracy for ENERGY, so the bench holds every sent code to 15%, the bound of
+  // the weak-shift test.
+  localparam real ENERGY_BOUND = 15.0;
+
+  // Symbol 21 of each field takes a truncated matched filter but full-length correlations. A path at delay 8
+  // puts half of each symbol 21 outside the filter, and absent code 8 shares its first eight chips with code 0.
+  // Present codes 7 and 9 lie beside code 8 on the same shift, and codes 1 and 2 on the shifts beside it.
+  // Three slots are sent at the bench's usual chip noise and three at a low one, where the code threshold
+  // is low too, each beside the same plan with the path at delay 0, where nothing is truncated.
+  task automatic test_symbol_21();
+    table_t      map;
+    config_t     cfg;
+    bcd_plan     plan;
+    bcd_slot     slot [$];
+    logic [15:0] sent;
+    real         sigma [2] = '{2.0, 0.3};
+    int          delays [2] = '{8, 0};
+    real         error;
+    real         largest [2];
+    int          changed [2];
+    int          worst;
+    string       misses [$];
+    for (int k = 0; k < 16; k++)
+      map[k] = -1;
+    map[0] = 3;
+    map[7] = 3;
+    map[8] = 3;
+    map[9] = 3;
+    map[1] = 2;
+    map[2] = 4;
+    sent = 16'h0287;
+    cfg = gen.default_config(map);
+    load_config(cfg);
+    apb_write(CTRL_ADDR, 32'd1);
+    foreach (sigma[i])
+      for (int trial = 0; trial < 3; trial++)
+        foreach (delays[d]) begin
+          plan = make_plan(map, sent);
+          plan.shift_gain[3] = 1.0;
+          plan.peak[3] = delays[d];
+          plan.echo = 0.0;
+          plan.noise_sigma = sigma[i];
+          plan.amplitude[0] = 6.0;
+          slot.push_back(new_slot(plan, cfg, $sformatf("path at delay %0d, chip noise %0.1f, trial %0d", delays[d],
+                                                       sigma[i], trial)));
+          send_checked(slot[slot.size() - 1]);
+        end
+    wait_frames();
+
+    // every slot is reported before the first failure, which ends the run
+    largest = '{0.0, 0.0};
+    changed = '{0, 0};
+    misses = '{};
+    foreach (slot[i]) begin
+      if (!slot[i].arrived) begin
+        misses.push_back($sformatf("%s: no frame", slot[i].name));
+        continue;
+      end
+      error = energy_error(slot[i], sent, worst);
+      $display("%s: mask %04h, largest energy error %0.2f%% (code %0d), code 8 energy %0d, threshold %0d", slot[i].name,
+               slot[i].received[0][15:0], error, worst, slot[i].received[9],
+               32'(cfg.code_thr) * 32'(slot[i].chan[128][15:0]));
+      if (error > largest[i % 2])
+        largest[i % 2] = error;
+      if (slot[i].received[0][15:0] != sent) begin
+        changed[i % 2]++;
+        misses.push_back($sformatf("%s: mask %04h, the stimulus sends %04h", slot[i].name, slot[i].received[0][15:0],
+                                   sent));
+      end
+      if (error > ENERGY_BOUND)
+        misses.push_back($sformatf("%s: energy of code %0d off by %0.2f%%, more than %0.0f%%", slot[i].name, worst,
+                                   error, ENERGY_BOUND));
+    end
+    $display("FIGURE symbol_21_energy_error_pct %0.2f at delay 8, %0.2f at delay 0; masks changed in %0d and %0d of %0d slots",
+             largest[0], largest[1], changed[0], changed[1], slot.size() / 2);
+    foreach (misses[i])
+      $display("symbol 21 miss: %s", misses[i]);
+    if (misses.size() > 0)
+      fail($sformatf("symbol 21: %0d misses, the first: %s", misses.size(), misses[0]));
+  endtask
+
+  // chip parts of a slot at the limits of their 8 bits
+  function automatic int clipped_chips(bcd_slot slot);
+    int count;
+    count = 0;
+    for (int b = 0; b < 352; b++)
+      for (int part = 0; part < 4; part++)
+        if (slot.chips[b][8*part +: 8] == 8'h7f || slot.chips[b][8*part +: 8] == 8'h80)
+          count++;
+    return count;
+  endfunction
+
+  // Code 9 on shift 5 and an interferer, code 0 on shift 2, raised in 2 dB steps above it by the gain of its
+  // shift. The interferer's taps stop at ten times the nominal 1400, which keeps the chips below full scale,
+  // and beyond that the own shift is lowered. A level passes when both codes are found and code 9's energy is
+  // within the bench's bound. The range is the last level before the first that fails.
+  localparam real STATED_RANGE_DB = 26.0;
+
+  task automatic test_dynamic_range();
+    table_t  map;
+    config_t cfg;
+    bcd_plan plan;
+    bcd_slot slot [$];
+    real     level [$];
+    real     interferer_gain;
+    real     own_gain;
+    real     error;
+    real     range;
+    logic    passing;
+    int      last_step;
+    if (!$value$plusargs("last_step=%d", last_step))
+      last_step = 25;
+    for (int k = 0; k < 16; k++)
+      map[k] = -1;
+    map[0] = 2;
+    map[9] = 5;
+    cfg = gen.default_config(map);
+    cfg.code_thr = 16'd100;
+    load_config(cfg);
+    apb_write(CTRL_ADDR, 32'd1);
+    for (int step = 0; step <= last_step; step++) begin
+      own_gain = 0.75;
+      interferer_gain = own_gain * (10.0 ** (2.0 * step / 20.0));
+      if (interferer_gain > 10.0) begin
+        own_gain = own_gain * 10.0 / interferer_gain;
+        interferer_gain = 10.0;
+      end
+      plan = make_plan(map, 16'h0201);
+      plan.shift_gain[2] = interferer_gain;
+      plan.shift_gain[5] = own_gain;
+      plan.peak[2] = 0;
+      plan.peak[5] = 4;
+      plan.echo = 0.0;
+      plan.noise_sigma = 0.3;
+      plan.tap_noise = 0.5;
+      slot.push_back(new_slot(plan, cfg, $sformatf("interferer %0d dB above", 2 * step)));
+      if (clipped_chips(slot[step]) != 0)
+        fail($sformatf("%s: %0d chip parts at full scale", slot[step].name, clipped_chips(slot[step])));
+      send_checked(slot[step]);
+      level.push_back(10.0 * $log10(slot[step].expected_energy[0] / slot[step].expected_energy[9]));
+    end
+    wait_frames();
+
+    range = -1.0;
+    passing = 1'b1;
+    foreach (slot[step]) begin
+      if (!slot[step].arrived) begin
+        fail($sformatf("%s: no frame", slot[step].name));
+        continue;
+      end
+      void'(model_frame(slot[step], cfg));
+      error = 100.0 * (real'(slot[step].received[10]) - slot[step].expected_energy[9]) / slot[step].expected_energy[9];
+      $display("%s: %0.1f dB by the stimulus, mask %04h, code 9 energy %0d against %0.0f (%0.2f%%), RS %0d, Q %0d, G %0d, RECIP %0d",
+               slot[step].name, level[step], slot[step].received[0][15:0], slot[step].received[10],
+               slot[step].expected_energy[9], error, model.rs, model.qexp[9], model.gain[9], model.recip[9]);
+      if (slot[step].received[0][15:0] != 16'h0201 || error > ENERGY_BOUND || error < -ENERGY_BOUND)
+        passing = 1'b0;
+      else if (passing)
+        range = level[step];
+    end
+    $display("FIGURE dynamic_range_db %0.1f", range);
+    if (range < STATED_RANGE_DB)
+      fail($sformatf("the own code holds only up to an interferer %0.1f dB above it, less than the stated %0.0f dB", range,
+                     STATED_RANGE_DB));
   endtask
 
   task automatic test_xcheck();
@@ -1784,6 +2054,8 @@ module bcd_tb
       "sf1": test_sf1();
       "stalls": test_stalls();
       "apb_regs": test_apb_regs();
+      "symbol_21": test_symbol_21();
+      "dynamic_range": test_dynamic_range();
       "xcheck": test_xcheck();
       default: fail($sformatf("unknown test %s", test));
     endcase

@@ -6,7 +6,8 @@ VERILATOR ?= verilator
 BENCH_BUILD ?= build/bench
 BENCH_PERIOD ?= 13.888
 BENCH_LANES ?= 6
-BENCH_RUNS ?= workload reset_rst_mid reset_apb reset_first_access cfg_during_slot edge_sets sf1 stalls apb_regs
+BENCH_RUNS ?= workload reset_rst_mid reset_apb reset_first_access cfg_during_slot edge_sets sf1 stalls apb_regs symbol_21 \
+              dynamic_range
 
 BENCH_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
                $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
@@ -44,7 +45,7 @@ bench-model: $(BENCH_BUILD)/model/Vbcd_model_test
 # errors, because the design's own assertion of the same rule, or an earlier test, may fail first.
 BENCH_FAULT_RUN ?= cfg_during_slot
 BENCH_FAULTS := late_estimate shared_port read_write tags_ignored stale_acknowledge energy_scale one_exponent \
-                no_fourth_moment symbol_21 no_bypass
+                no_fourth_moment symbol_21 no_bypass no_noise_correction
 
 $(BENCH_BUILD)/faults/%/Vbcd_tb: tests/faults/bench_%.sed $(BENCH_RTL) $(BENCH_TB)
 	@rm -rf $(@D) && mkdir -p $(@D)/rtl
