@@ -258,6 +258,45 @@ A slot has 129 beats. ``chan_last`` is high on beat 128 only.
 
 A tap of 256 passes a symbol of amplitude 1 as one chip LSB.
 
+Dynamic range
+~~~~~~~~~~~~~
+
+The chip and tap formats, with the row exponents and the 16-bit reciprocal of the specification,
+hold a code's energy within 15% while a code on another shift is up to 26 dB stronger, measured as
+the ratio of the two codes' received energies. The stronger shift then sets the slot scale ``RS``.
+Beyond 26 dB the weak row's own correlation ``G_k`` falls below 512 at the smallest row exponent
+(``Q_k`` = 8), ``RECIP_k`` saturates at 65535, and the weak code's estimates and ``ENERGY_k`` come
+out low until the code is pruned. The limit is therefore set by the reciprocal, before the
+correlation words saturate. The specification states no accuracy for ``ENERGY_k``, so the 15% is the
+testbench's bound.
+
+The testbench's ``dynamic_range`` run (``make bench``) measures it with code 9 on shift 5 and code 0
+on shift 2, each on a single path at amplitude 1, the interferer's shift raised in 2 dB steps.
+
+.. list-table:: Code 9 beside a stronger code 0, run ``dynamic_range``
+   :header-rows: 1
+
+   * - code 0 above code 9
+     - ``ENERGY_9`` against the stimulus
+     - ``G_9``
+     - ``RECIP_9``
+   * - 24.5 dB
+     - +0.3%
+     - 803
+     - 41,786
+   * - 26.4 dB
+     - -5.2%
+     - 487
+     - 65,535
+   * - 28.6 dB
+     - -76.6%
+     - 253
+     - 65,535
+   * - 35.9 dB
+     - code 9 pruned
+     - 54
+     - 65,535
+
 Slot tags
 ~~~~~~~~~
 
