@@ -108,14 +108,17 @@ clock-insertion: $(CLOCK_INSERTION)
 
 # Both revisions from a clean checkout to GDS and their hand-off views, then the sign-off command on
 # each and the own checks. Every part runs even when an earlier one fails, and the target fails if any did.
+# SIGNOFF_FLAGS passes --record or --release to both sign-off runs.
+SIGNOFF_FLAGS ?=
+
 signoff:
 	@status=0; \
 	$(MAKE) synth && $(MAKE) -f tools/pnr.mk finish && $(MAKE) -f tools/pnr.mk eco && $(MAKE) build/eco/design.json || status=1; \
 	$(MAKE) -k handoff || status=1; \
 	$(MAKE) check-handoff-faults || status=1; \
 	$(MAKE) clock-insertion || status=1; \
-	signoff run signoff/bcd.toml -j 8 || status=1; \
-	signoff run signoff/bcd_eco.toml -j 8 || status=1; \
+	signoff run signoff/bcd.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/bcd_eco.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
 
