@@ -9,15 +9,20 @@ APB leave on the north edge, and the scan ports are on the south edge. A 200 um 
 middle of the east edge is kept free for the SoC's eFuse bank.
 
 Figures are those of run r006 (commit 49bf1d6, the 64,244-cell netlist at ``LANES`` = 6) unless
-another run is named. Figures that only run r003 (commit d4c0b7f, an older 66,274-cell netlist)
-measured are marked as such. Coordinates are in um from the lower left corner of the die.
+another run is named. Run r009 is the sign-off of the 64,938-cell netlist of the S3 change, with
+the same outline, macros and grid. Figures that only run r003 (commit d4c0b7f, an older 66,274-cell
+netlist) measured are marked as such. Coordinates are in um from the lower left corner of the die.
 
 Outline
 -------
 
-The core is sized so that the standard cells and the macros fill 45% of it, at a width to height
-ratio of 1.3. The cells are counted from the synthesized netlist with each flop at the area of its
-scan twin, because the scan flops are swapped in after the floorplan.
+The core was sized at RTL freeze so that the standard cells and the macros fill 45% of it, at a
+width to height ratio of 1.3. The cells were counted from the synthesized netlist with each flop at
+the area of its scan twin, because the scan flops are swapped in after the floorplan. The outline
+has been fixed since. The floorplan stage takes the core's width and height from the flow's
+settings, so a later netlist does not move the die, and the targets check holds the starting
+utilization on that core within 0.5% of 45%. The netlist of the S3 change starts at 45.01% (864,763
+um2 of cells, run r009).
 
 .. list-table:: Core size
    :header-rows: 1
@@ -285,8 +290,8 @@ east edge has no signal pin. The DEF gives the place of each pin.
      - layer
      - span
    * - west
-     - ``chip_*``, ``chan_*``, ``clk``, ``rst_n``
-     - 76
+     - ``chip_*``, ``chan_*``, ``rst_n``
+     - 75
      - met3
      - y = 20.74 to 151.30, below the macro columns
    * - north
@@ -294,6 +299,11 @@ east edge has no signal pin. The DEF gives the place of each pin.
      - 118
      - met2
      - x = 1,500.75 to 3,018.75, from 30 um east of the bank column
+   * - north
+     - ``clk``
+     - 1
+     - met2
+     - x = 2,033.89
    * - south
      - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
      - 42
@@ -303,6 +313,12 @@ east edge has no signal pin. The DEF gives the place of each pin.
 The scan pins stand in pairs. Pair i is centred at x = 13.80 + (i + 0.5) x 150.58 um, below the
 stripe of the core whose flops chain i holds, with ``scan_in[i]`` 0.92 um west of the centre and
 ``scan_out[i]`` 0.92 um east of it.
+
+``clk`` enters on the north edge straight above the centroid of the ``clk`` registers (x = 2,034
+um, y = 1,341 um in r006), among the north pins. From the south-west corner below the west
+column, where it first stood, its trunk ran about 2 mm to the middle of the tree. The streams stay
+on the west edge, since the input stage and the receive buffers sit there, and the results and APB
+stay on the north.
 
 Power grid
 ----------
@@ -347,74 +363,66 @@ the workload's activity, 155 mW at the typical corner, and finds 5.58 mV (0.310%
 Clock tree
 ----------
 
-The two clocks have separate trees, built after placement with a skew bound of 0.25 ns. The SRAM
-clock pins are taken off before the tree is built, because the tree builder would put the memories
-on a tree of their own, timed apart from the registers that read them. Afterwards each pin is driven
-by a ``sky130_fd_sc_hd__clkbuf_16`` of its own. The buffer stands beside the leaf buffer of the
-nearest register on a free-running leaf, one that the root feeds through buffers and an even
-number of inverters alone, and takes its input from the same branch net as that leaf buffer. The
-memory then sits one buffer below the branch, as the registers do, and the long wire to its pin
-is a net of its own. Hung on a leaf net directly, the pin's wire and load slowed that leaf's
-edges, and a buffer beside the pin drew the branch out to it and made the registers below that
-branch late. In r006 the chosen registers lie 18.2 um to 315.3 um from their memory pins. The
-long clock wires are then buffered and the tree is balanced again with the memories on it.
+The two clocks have separate trees, built after placement. Every register of a domain and, for
+``clk``, the 16 SRAM clock pins are sinks of its tree from the start. The SRAM view has no internal
+clock delay, so each memory pin is balanced at the pin like a register, beside the registers that
+read and write it. Nothing is added to the tree after it has been balanced, because a memory pin
+grafted on afterwards put its branch out of balance by up to 0.9 ns in r006 (run r007).
 
-.. list-table:: Clock trees by the tree builder, slow corner, estimated wires
+The tree is built from ``clkbuf_8``, ``clkbuf_16``, ``clkinv_8`` and ``clkinv_16`` only. Long
+branches run through the channels between the macro columns, and a weak cell on such a wire has a
+delay that is set by the wire and moves with the RC corner. The estimates follow the extraction
+rules from the tree on. The builder is given a bound of 0.15 ns, below the specification's 0.25 ns,
+because routing adds to the tree's own skew, and the tree is evened out again on its global
+routes before detailed routing.
+
+.. list-table:: Clock trees by the tree builder, slow corner, estimated wires, run r009
    :header-rows: 1
 
    * - figure
      - ``clk``
      - ``pclk``
    * - sinks
-     - 15,230
+     - 15,249
      - 88
    * - buffers
-     - 2,083
-     - 8
-   * - levels
-     - 12 to 15
-     - 2
+     - 1,526
+     - 4
    * - latency
-     - 4.223 ns to 4.314 ns
-     - 0.841 ns to 0.845 ns
+     - 4.825 ns to 4.943 ns
+     - 0.680 ns to 0.686 ns
    * - skew
-     - 91.1 ps
-     - 4.0 ps
+     - 117.8 ps
+     - 5.4 ps
    * - largest slew at a register
-     - 162.7 ps
-     - 105.5 ps
-   * - skew with the memory clock buffers
-     - 496.9 ps
-     - 4.0 ps
-   * - largest slew with the memory clock buffers
-     - 257.9 ps
-     - 105.5 ps
+     - 218.6 ps
+     - 142.9 ps
 
-The first six rows are the tree builder's figures before the memory pins are hung on. Once they
-are, the builder estimates 496.9 ps of skew on ``clk``, and balancing the tree again does not
-lower it. The routed layout gives the arrivals below, timed at the slow corner on its extraction
-without derates.
+The builder expects routing to add up to 190 ps to the ``clk`` tree. The routed layout gives the
+arrivals below, timed at the slow corner with the kit's maximum RC rules and without derates, as
+the targets check (``make checks``) does.
 
-.. list-table:: Clock arrival in the routed layout, slow corner
+.. list-table:: Clock arrival in the routed layout, slow corner, maximum RC, run r009
    :header-rows: 1
 
    * - sinks
      - arrival after the clock pin
      - spread
-   * - ``clk`` registers, 15,230
-     - 4.027 ns to 4.508 ns
-     - 0.481 ns
+   * - ``clk`` registers and SRAM clock pins, 15,249
+     - 5.376 ns to 5.680 ns
+     - 0.304 ns
    * - SRAM clock pins, 16
-     - 4.058 ns to 4.333 ns
-     - 0.275 ns
+     - 5.377 ns to 5.600 ns
+     - 0.223 ns
    * - ``pclk`` registers, 88
-     - 0.976 ns to 0.984 ns
-     - 0.008 ns
+     - 0.861 ns to 0.868 ns
+     - 0.007 ns
 
-The spread of the ``clk`` registers misses the 0.25 ns bound and is listed as an open miss.
-Setup and hold are met at every corner with it. Sign-off measures a skew of 0.147 ns over the
-632 ``clk`` port registers at the slow corner (mean arrival 4.622 ns), against its limit of
-0.5 ns, and a largest clock slew of 106 ps at the typical corner, against 150 ps.
+The spread of ``clk`` misses the 0.25 ns of the specification and is listed as an open miss. The
+earliest sinks are the leaves next to the pin, and the latest are the read registers and stream
+registers of the south-west, at the end of 2.5 to 3 mm of branch wire, which slows more at maximum
+RC than the builder's estimate. Run r007 records the attempts. Setup and hold are met at every
+corner with it.
 
 Routing
 -------

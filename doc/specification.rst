@@ -303,7 +303,7 @@ codes is flagged. The ratio is a statistic of 42 symbols, and at this point its 
 the outcome holds for most slots rather than for every slot. The reference model's self-test
 (``make bench-model``) runs 100 slots of each kind at this point:
 
-.. list-table:: SF1 test at the low-SNR point, 100 slots each, two codes mapped to the shift
+.. list-table:: SF1 test at the low-SNR point, 100 slots each, two codes mapped to the shift, run r008
    :header-rows: 1
 
    * - slots
@@ -713,8 +713,9 @@ The core is sized so that the standard cells (synthesized, scan inserted, before
 clock tree) and the macros fill 45% of it, with a width to height ratio of 1.3.
 
 * Macros: 8 x 683.1 um x 416.54 um = 8 x 284,538 um2 = 2,276,308 um2.
-* Cells: 862,864 um2, measured on the scan-inserted netlist before repair and the clock tree (64,245
-  cells; the plan's estimate was 500,000 um2, see the planned size).
+* Cells: 862,864 um2, measured on the scan-inserted netlist of the RTL freeze before repair and
+  the clock tree (64,245 cells, run r006; the plan's estimate was 500,000 um2, see the planned
+  size).
 * Core area: (2,276,308 + 862,864) / 0.45 = 6,975,938 um2.
 * Height: sqrt(6,975,938 / 1.3) = 2,316.5 um, width 1.3 x 2,316.5 = 3,011.4 um.
 * On the row and site grid (2.72 um rows, 0.46 um sites): 852 rows and 6,547 sites, a core of
@@ -722,8 +723,31 @@ clock tree) and the macros fill 45% of it, with a width to height ratio of 1.3.
 * Die: the core with 13.80 um at the west and east and 13.60 um at the south and north for the
   rails and pins, 3,039.22 um x 2,344.64 um (7.126 mm2).
 
-The flow's floorplan stage computes the outline from the synthesized netlist by the same rule, and
-the project's own targets check (``make checks``) measures the starting utilization on the layout.
+The outline was computed by this rule at RTL freeze and is fixed from then on. The floorplan stage
+takes the core's width and height from its settings, so a later netlist does not move the die, and
+the project's own targets check (``make checks``) measures the starting utilization against that
+core, within 0.5% of 45%. The ECO revision keeps the same outline.
+
+Clock tree
+~~~~~~~~~~
+
+Every ``clk`` register and the 16 SRAM clock pins are sinks of one tree, whose arrivals must lie
+within 0.25 ns of each other at ss with maximum RC. The bound protects three budgets:
+
+* Hold at ff. A scan connection runs from one flop's ``Q`` straight to the next flop's ``SCD``.
+  At ff the clock-to-output delay of ``sdfxtp_1`` is 0.167 ns and its hold requirement is about
+  -0.04 ns, and the hold uncertainty takes 0.05 ns, which leaves 0.157 ns for the skew between two
+  flops. The spread at ff is about half of that at ss (0.125 ns against 0.250 ns over the
+  registers on the hand-off SPEF in run r009), so 0.25 ns at ss is about 0.125 ns at ff and leaves
+  some 0.03 ns for the derates, before any hold buffer.
+* Port registers. The port budgets count from the mean clock arrival at the port registers, so
+  a port register can be off its budget by up to the spread. At 0.25 ns that is under 2% of the
+  75 MHz period (0.267 ns) and half of sign-off's 0.5 ns bound on port-register skew.
+* Bank read. A late memory clock pin or an early read flop takes the skew from the 5.685 ns that
+  the bank read leaves for wire and setup at 75 MHz. At 0.25 ns that is 4.4%.
+
+The insertion delay of each clock at ss, tt and ff is given in the integration notes, since the
+SoC balances its tree to it.
 
 Bank read
 ~~~~~~~~~
