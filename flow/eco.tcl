@@ -98,7 +98,16 @@ if {[llength $changed] > 0} {
         break
       }
     }
-    if {!$near} {
+    # The clock tree is frozen, so its cells stay put beside a changed cell too. In run r009 a leaf
+    # buffer 13 um from an upsized cell was moved, and the frozen check failed on it.
+    set drives_clock 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        set drives_clock 1
+      }
+    }
+    if {!$near || $drives_clock} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
     }
