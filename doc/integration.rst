@@ -10,11 +10,10 @@ Two revisions are delivered. The base runs ``clk`` at 72 MHz and ships in the cu
 The ECO revision runs it at 75 MHz for the next stepping. It is the routed base after one timing
 ECO round, with the same netlist function, outline, pins, macro places, power grid and clock tree.
 
-Figures are those of run r006 unless another run is named. Coordinates are in um from the lower
-left corner of the block. The clock and port figures will change with the final layout, and
-``make clock-insertion`` measures them again.
+Figures are those of run r009 (commit 67dbd70) unless another run is named. Coordinates are in um
+from the lower left corner of the block.
 
-.. list-table:: Revisions in r006
+.. list-table:: Revisions in r009
    :header-rows: 1
    :widths: 22 26 26
 
@@ -32,21 +31,22 @@ left corner of the block. The clock and port figures will change with the final 
      - ``build/handoff/eco``
    * - sign-off
      - SIGNOFF PASS
-     - SIGNOFF PASS
+     - 29 checks passed, ``frozen`` failed (see below)
    * - worst setup slack, ss
-     - +1.882 ns
-     - +1.329 ns
+     - +1.599 ns
+     - +1.045 ns
    * - worst hold slack, ff
-     - +0.087 ns
-     - +0.087 ns
+     - +0.112 ns
+     - +0.112 ns
    * - standard cells changed by the ECO round
      -
-     - 0 of 75,600 (0%, limit 3%)
+     - 9 resized and 35 moved (0.066%, limit 3%)
 
-The ECO round of r006 found no setup or hold violation at 13.333 ns, so it added, removed, resized
-and moved no standard cell. Its antenna repair added nine diodes and the fill was placed again, and
-sign-off counts neither as a change. Sign-off holds the revision to the specification's ECO limit
-as the goal ``eco_change_pct``.
+The ECO round of r009 resized 9 cells and moved 35 on the paths from ``scan_en`` into the APB
+bridge, which only the flow's constraints time. Its legalization also moved one clock-tree leaf
+buffer, which the frozen tree forbids, so that run's ECO sign-off failed its ``frozen`` check.
+Commit 8b561c6 holds the tree's cells in place. Sign-off holds the revision to the specification's
+ECO limit as the goal ``eco_change_pct``.
 
 Outline and pins
 ----------------
@@ -77,8 +77,8 @@ Outline and pins
      - layer
      - span
    * - west
-     - ``chip_*``, ``chan_*``, ``clk``, ``rst_n``
-     - 76
+     - ``chip_*``, ``chan_*``, ``rst_n``
+     - 75
      - met3
      - y = 20.74 to 151.30
    * - north
@@ -86,6 +86,11 @@ Outline and pins
      - 118
      - met2
      - x = 1,500.75 to 3,018.75
+   * - north
+     - ``clk``
+     - 1
+     - met2
+     - x = 2,033.89
    * - south
      - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
      - 42
@@ -146,7 +151,7 @@ and at sign-off, takes its sources at these points. The block is held to a stati
 rail (54 mV), counted from those points, with 4 mW in each SRAM. The SoC's drop up to the feed
 points adds to it, and the chip's budget must cover the sum.
 
-.. list-table:: Static IR drop at sign-off, r006, typical corner, workload activity
+.. list-table:: Static IR drop at sign-off, r009, typical corner, workload activity
    :header-rows: 1
 
    * - revision
@@ -154,13 +159,13 @@ points adds to it, and the chip's budget must cover the sum.
      - ``VDD``
      - ``VSS``
    * - base
-     - 155.0 mW
-     - 0.310% (5.58 mV)
-     - 0.314% (5.65 mV)
+     - 154.9 mW
+     - 0.302% (5.43 mV)
+     - 0.308% (5.54 mV)
    * - ECO revision
-     - 160.1 mW
-     - 0.321% (5.78 mV)
-     - 0.325% (5.85 mV)
+     - 160.0 mW
+     - 0.313% (5.63 mV)
+     - 0.318% (5.72 mV)
 
 The SRAMs are counted at the 4 mW each that the sign-off limits set, with what their typical-only
 view adds (64.1 mW for the eight in the base, 65.4 mW in the ECO revision). These drops are
@@ -178,7 +183,7 @@ Clocks and resets
      - period
      - use
    * - ``clk``
-     - west
+     - north
      - 13.888 ns in the base and 13.333 ns in the ECO revision in ``func``, 50 ns in ``shift``
      - the SRAMs and all registers outside the ``pclk`` side of the APB bridge
    * - ``pclk``
@@ -195,12 +200,12 @@ Insertion delay
 
 The table gives the arrival of the rising edge at the clock pins of the rising-edge registers
 and of the SRAMs (``clk0`` and ``clk1``, 16 pins), after the edge at the block's clock pin. It
-was measured in run r006 by ``make clock-insertion`` (``scripts/clock_insertion.tcl``), one corner
+was measured in run r009 by ``make clock-insertion`` (``scripts/clock_insertion.tcl``), one corner
 to a session with only that corner's library loaded, on the routed DEF and the hand-off SPEF of
 that corner. The constraints of ``func`` are applied, with the clock pins driven by
 ``sky130_fd_sc_hd__buf_2``, but without their 5% derate, which raises every late arrival by 5%.
 
-.. list-table:: Clock insertion delay in ns, r006
+.. list-table:: Clock insertion delay in ns, r009
    :header-rows: 1
    :widths: 14 12 12 10 10 10 10 10 10
 
@@ -216,115 +221,115 @@ that corner. The constraints of ``func`` are applied, with the clock pins driven
    * - base
      - ``clk``
      - ss
-     - 4.202
-     - 4.681
-     - 4.448
-     - 4.238
-     - 4.509
-     - 4.373
+     - 5.207
+     - 5.457
+     - 5.290
+     - 5.176
+     - 5.372
+     - 5.290
    * - base
      - ``clk``
      - tt
-     - 2.320
-     - 2.535
-     - 2.445
-     - 2.340
-     - 2.489
-     - 2.424
+     - 2.847
+     - 3.006
+     - 2.900
+     - 2.852
+     - 2.964
+     - 2.918
    * - base
      - ``clk``
      - ff
-     - 1.543
-     - 1.679
-     - 1.620
-     - 1.553
-     - 1.651
-     - 1.610
+     - 1.892
+     - 2.017
+     - 1.941
+     - 1.910
+     - 1.989
+     - 1.956
    * - base
      - ``pclk``
      - ss
-     - 1.001
-     - 1.010
-     - 1.005
+     - 0.857
+     - 0.866
+     - 0.861
      -
      -
      -
    * - base
      - ``pclk``
      - tt
-     - 0.548
-     - 0.554
-     - 0.551
+     - 0.488
+     - 0.494
+     - 0.491
      -
      -
      -
    * - base
      - ``pclk``
      - ff
-     - 0.367
-     - 0.371
-     - 0.369
+     - 0.338
+     - 0.344
+     - 0.341
      -
      -
      -
    * - ECO revision
      - ``clk``
      - ss
-     - 4.202
-     - 4.681
-     - 4.448
-     - 4.238
-     - 4.511
-     - 4.373
+     - 5.207
+     - 5.457
+     - 5.291
+     - 5.176
+     - 5.375
+     - 5.290
    * - ECO revision
      - ``clk``
      - tt
-     - 2.320
-     - 2.535
-     - 2.445
-     - 2.340
-     - 2.490
-     - 2.424
+     - 2.847
+     - 3.005
+     - 2.901
+     - 2.852
+     - 2.964
+     - 2.918
    * - ECO revision
      - ``clk``
      - ff
-     - 1.543
-     - 1.679
-     - 1.620
-     - 1.553
-     - 1.651
-     - 1.610
+     - 1.892
+     - 2.016
+     - 1.941
+     - 1.910
+     - 1.988
+     - 1.956
    * - ECO revision
      - ``pclk``
      - ss
-     - 1.001
-     - 1.010
-     - 1.005
+     - 0.858
+     - 0.866
+     - 0.862
      -
      -
      -
    * - ECO revision
      - ``pclk``
      - tt
-     - 0.548
-     - 0.554
-     - 0.551
+     - 0.488
+     - 0.494
+     - 0.491
      -
      -
      -
    * - ECO revision
      - ``pclk``
      - ff
-     - 0.367
-     - 0.371
-     - 0.369
+     - 0.339
+     - 0.343
+     - 0.341
      -
      -
      -
 
 All ``clk`` registers and SRAMs hang on one tree, and so do the ``pclk`` registers on theirs. The
-ECO round changed no cell of either tree, so the two revisions differ only by the routing that the
-round touched. The SRAM clock pins' load comes from the SRAM's typical-only view, so their arrivals
+ECO round changes no cell of either tree, so the two revisions differ only by the cells that the
+round resized and moved and the nets that it routed again. The SRAM clock pins' load comes from the SRAM's typical-only view, so their arrivals
 are estimates.
 
 Resets
@@ -404,7 +409,7 @@ The constraints round each share up to the picosecond. In ``shift`` every port h
 50 ns period. The budgets of an interface apply in both directions, its return signal included
 (``chip_ready``, ``chan_ready``, ``res_ready``).
 
-.. list-table:: Reference registers of the hand-off SDC, r006, arrival in ns
+.. list-table:: Reference registers of the hand-off SDC, r009, arrival in ns
    :header-rows: 1
    :widths: 12 10 38 10 10 10
 
@@ -416,38 +421,38 @@ The constraints round each share up to the picosecond. In ``shift`` every port h
      - ff
    * - base
      - ``clk``
-     - ``u_regs.live_q[185]$_DFFE_PN0P_/CLK``
-     - 4.434
-     - 2.426
-     - 1.605
+     - ``u_engine.u_reduce.b_real[13]$_DFFE_PP_/CLK``
+     - 5.306
+     - 2.901
+     - 1.933
    * - base
      - ``pclk``
-     - ``u_bridge.hold_wdata_q[29]$_DFFE_PP_/CLK``
-     - 1.004
-     - 0.550
-     - 0.369
+     - ``u_bridge.hold_wdata_q[1]$_DFFE_PP_/CLK``
+     - 0.862
+     - 0.491
+     - 0.341
    * - ECO revision
      - ``clk``
-     - ``u_regs.live_q[153]$_DFFE_PN0P_/CLK``
-     - 4.435
-     - 2.426
-     - 1.605
+     - ``u_engine.g_lane[2].u_lane.qi_q[26]$_DFF_P_/CLK``
+     - 5.282
+     - 2.888
+     - 1.935
    * - ECO revision
      - ``pclk``
-     - ``u_bridge.hold_wdata_q[29]$_DFFE_PP_/CLK``
-     - 1.004
-     - 0.550
-     - 0.369
+     - ``u_bridge.prdata_q[8]$_DFFE_PN0P_/CLK``
+     - 0.862
+     - 0.492
+     - 0.341
 
 To turn a budget into a time after the edge at the block's clock pin, add the reference
 register's arrival at the corner. For example, a chip stream input of the base must be valid at the
-pin by 9.990 ns after the ``clk`` pin's edge at ss.
+pin by 10.862 ns (5.556 + 5.306 ns) after the ``clk`` pin's edge at ss.
 
 Layout timing
 -------------
 
 Sign-off times each revision in ``func`` and ``shift`` at ss, tt and ff with its own extraction,
-5% OCV and 10% on the SRAMs. The worst slacks of r006 are in the table of revisions. Memory
+5% OCV and 10% on the SRAMs. The worst slacks of r009 are in the table of revisions. Memory
 paths are estimates, as the next section explains.
 
 Test
@@ -494,8 +499,8 @@ In ``shift`` the scan flops take their scan inputs and the clock gates are open.
 passes ``rst_n`` and ``presetn`` straight to the flops past their synchronizers, so that the
 tester holds the resets. Only these two modes are constrained, and sign-off times these two.
 ``test_mode`` is a constant of its mode there and must not change while ``clk`` runs in
-``func``. ``scan_en`` reaches its 15,459 pins through a tree of 957 buffers and inverters, with
-no net driving more than 42 pins. ``scan_out`` carries no function in ``func``.
+``func``. ``scan_en`` reaches its 15,468 pins through a tree of 864 buffers, inverters and delay
+cells, with no net driving more than 64 pins. ``scan_out`` carries no function in ``func``.
 
 SRAM view and estimates
 -----------------------
@@ -604,7 +609,7 @@ has 13.333 ns. It fails unless the check fails on each copy and names what was p
 The clock-to-output figures are each model's worst at its lightest load and sharpest clock, the
 clock tree included.
 
-.. list-table:: Clock-to-output of the models, r006, in ns
+.. list-table:: Clock-to-output of the models, r009, in ns
    :header-rows: 1
 
    * - revision
@@ -613,25 +618,25 @@ clock tree included.
      - ``res_valid``
    * - base
      - ss, 1.60 V, 100 C
-     - 7.383 (``scan_out[1]``)
-     - 5.546
+     - 7.751 (``scan_out[1]``)
+     - 6.658
    * - base
      - tt, 1.80 V, 25 C
-     - 3.941 (``scan_out[18]``)
-     - 2.976
+     - 4.118 (``scan_out[1]``)
+     - 3.565
    * - base
      - ff, 1.95 V, -40 C
-     - 2.589 (``scan_out[18]``)
-     - 1.955
+     - 2.682 (``scan_out[1]``)
+     - 2.339
    * - ECO revision
      - ss, 1.60 V, 100 C
-     - 7.384 (``scan_out[1]``)
-     - 5.546
+     - 7.757 (``scan_out[1]``)
+     - 6.657
    * - ECO revision
      - tt, 1.80 V, 25 C
-     - 3.937 (``scan_out[18]``)
-     - 2.976
+     - 4.122 (``scan_out[1]``)
+     - 3.565
    * - ECO revision
      - ff, 1.95 V, -40 C
-     - 2.587 (``scan_out[18]``)
-     - 1.955
+     - 2.684 (``scan_out[1]``)
+     - 2.339
