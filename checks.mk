@@ -78,7 +78,7 @@ FAULT_PREPARE_scan-shift = python3 tests/faults/scan_chain.py $(SCAN_NETLIST) $(
 FAULT_PREPARE_xcheck = sed -f tests/faults/result_no_reset.sed rtl/bcd_result.sv > $(CHECK_FAULTS_DIR)/bcd_result.sv && \
   ! cmp -s rtl/bcd_result.sv $(CHECK_FAULTS_DIR)/bcd_result.sv
 FAULT_PREPARE_targets = awk -f tests/faults/core_height.awk $(START_DEF) > $(CHECK_FAULTS_DIR)/2_6_scan.def && \
-  awk -f tests/faults/macro_in_keepout.awk $(FINAL_DEF) | awk -f tests/faults/keepout_wires.awk \
+  awk -f tests/faults/tap_in_keepout.awk $(FINAL_DEF) | awk -f tests/faults/keepout_wires.awk \
     | sed -f tests/faults/pclk_leaf_delay.sed > $(CHECK_FAULTS_DIR)/final.def
 FAULT_PREPARE_floorplan = sed -f tests/faults/macro_r90.sed $(PLACED_DEF) > $(CHECK_FAULTS_DIR)/3_place.def
 FAULT_PREPARE_bound = sed -f tests/faults/bench_late_estimate.sed rtl/bcd_reduce.sv > $(CHECK_FAULTS_DIR)/bcd_reduce.sv && \
