@@ -80,6 +80,32 @@ sign-off's count, and ``signoff run signoff/bcd_eco.toml --only frozen`` finds n
 ports, pins, outline, clock tree, met5 or via4. The record check wrote this run's 15 ECO figures
 to ``runs/signoff.csv``, and the next whole run of the revision is compared with them.
 
+Own checks
+----------
+
+``make checks`` ended the run at 06:06 with 4 passed and 1 failed::
+
+    pass  scan-shift  20 passed, 0 failed
+    pass  xcheck      1 passed, 0 failed
+    FAIL  targets     6 passed, 1 failed
+    pass  floorplan   check_floorplan: 0 failures in build/pnr/3_place.def
+    pass  bound       9 passed, 0 failed
+
+The targets check failed on the clk arrival spread alone (``FAIL clk_skew 0.304 ns over 15233
+registers and 16 memory pins``, bound 0.25 ns), which ``signoff/pending`` lists. Starting
+utilization was 45.01%, and the keep-out, the grid layers and the pclk spread (0.007 ns) passed.
+``make signoff`` therefore ended with exit 1, for this miss and for the ECO revision's
+``frozen``.
+
+``make check-faults``, run afterwards on this build, caught four of the five planted faults and
+missed the targets check's: the check now extracts the layout itself, and the fault's macro moved
+into the keep-out left a net that the extraction wrote without connections, so the check stopped
+before its clock items (``FAIL check could not run: STA-1670``) and never reported the planted
+pclk leaf delay, whose sed line also named a buffer where the tree now has an inverter. Commit
+1478540 moves a tap cell into the keep-out instead and weakens the leaf cell of either kind.
+``make fault-targets`` then failed on all six planted items, ``pclk_skew`` at 0.295 ns among
+them.
+
 Hand-off
 --------
 
@@ -92,5 +118,5 @@ Not run
 -------
 
 The release bars (``--release``) were not part of this run; run r010 has them. ``make
-bench-faults`` and ``make check-faults`` are not steps of ``make signoff``, and ran apart (run
-r008 and the own checks section).
+bench-faults`` and ``make check-faults`` are not steps of ``make signoff``, and ran apart (run r008
+and above).
