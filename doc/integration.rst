@@ -10,10 +10,11 @@ Two revisions are delivered. The base runs ``clk`` at 72 MHz and ships in the cu
 The ECO revision runs it at 75 MHz for the next stepping. It is the routed base after one timing
 ECO round, with the same netlist function, outline, pins, macro places, power grid and clock tree.
 
-Figures are those of run r009 (commit 67dbd70) unless another run is named. Coordinates are in um
-from the lower left corner of the block.
+Figures are those of the release run r010 (commit 8ab335f, tag ``v1.0``) unless another run is
+named. Its base is that of run r009 byte for byte. Coordinates are in um from the lower left
+corner of the block.
 
-.. list-table:: Revisions in r009
+.. list-table:: Revisions in r010
    :header-rows: 1
    :widths: 22 26 26
 
@@ -29,9 +30,9 @@ from the lower left corner of the block.
    * - hand-off views
      - ``build/handoff/base``
      - ``build/handoff/eco``
-   * - sign-off
+   * - sign-off, release bars
      - SIGNOFF PASS
-     - 29 checks passed, ``frozen`` failed (see below)
+     - SIGNOFF PASS
    * - worst setup slack, ss
      - +1.599 ns
      - +1.045 ns
@@ -40,13 +41,13 @@ from the lower left corner of the block.
      - +0.112 ns
    * - standard cells changed by the ECO round
      -
-     - 9 resized and 35 moved (0.066%, limit 3%)
+     - 9 resized and 41 moved by sign-off's count (0.066%, limit 3%)
 
-The ECO round of r009 resized 9 cells and moved 35 on the paths from ``scan_en`` into the APB
-bridge, which only the flow's constraints time. Its legalization also moved one clock-tree leaf
-buffer, which the frozen tree forbids, so that run's ECO sign-off failed its ``frozen`` check.
-Commit 8b561c6 holds the tree's cells in place. Sign-off holds the revision to the specification's
-ECO limit as the goal ``eco_change_pct``.
+The ECO round resizes 9 cells and moves 35 by its own count on the paths from ``scan_en`` into the
+APB bridge, which only the flow's constraints time at 13.333 ns. Cells that drive a clock net stay
+where they stand, since the tree is frozen (in run r009 the legalization moved a leaf buffer and
+the ``frozen`` check failed). Sign-off holds the revision to the specification's ECO limit as the
+goal ``eco_change_pct``.
 
 Outline and pins
 ----------------
@@ -151,7 +152,7 @@ and at sign-off, takes its sources at these points. The block is held to a stati
 rail (54 mV), counted from those points, with 4 mW in each SRAM. The SoC's drop up to the feed
 points adds to it, and the chip's budget must cover the sum.
 
-.. list-table:: Static IR drop at sign-off, r009, typical corner, workload activity
+.. list-table:: Static IR drop at sign-off, r010, typical corner, workload activity
    :header-rows: 1
 
    * - revision
@@ -200,12 +201,12 @@ Insertion delay
 
 The table gives the arrival of the rising edge at the clock pins of the rising-edge registers
 and of the SRAMs (``clk0`` and ``clk1``, 16 pins), after the edge at the block's clock pin. It
-was measured in run r009 by ``make clock-insertion`` (``scripts/clock_insertion.tcl``), one corner
+was measured in run r010 by ``make clock-insertion`` (``scripts/clock_insertion.tcl``), one corner
 to a session with only that corner's library loaded, on the routed DEF and the hand-off SPEF of
 that corner. The constraints of ``func`` are applied, with the clock pins driven by
 ``sky130_fd_sc_hd__buf_2``, but without their 5% derate, which raises every late arrival by 5%.
 
-.. list-table:: Clock insertion delay in ns, r009
+.. list-table:: Clock insertion delay in ns, r010
    :header-rows: 1
    :widths: 14 12 12 10 10 10 10 10 10
 
@@ -277,9 +278,9 @@ that corner. The constraints of ``func`` are applied, with the clock pins driven
      - ss
      - 5.207
      - 5.457
-     - 5.291
+     - 5.290
      - 5.176
-     - 5.375
+     - 5.374
      - 5.290
    * - ECO revision
      - ``clk``
@@ -409,7 +410,7 @@ The constraints round each share up to the picosecond. In ``shift`` every port h
 50 ns period. The budgets of an interface apply in both directions, its return signal included
 (``chip_ready``, ``chan_ready``, ``res_ready``).
 
-.. list-table:: Reference registers of the hand-off SDC, r009, arrival in ns
+.. list-table:: Reference registers of the hand-off SDC, r010, arrival in ns
    :header-rows: 1
    :widths: 12 10 38 10 10 10
 
@@ -433,10 +434,10 @@ The constraints round each share up to the picosecond. In ``shift`` every port h
      - 0.341
    * - ECO revision
      - ``clk``
-     - ``u_engine.g_lane[2].u_lane.qi_q[26]$_DFF_P_/CLK``
-     - 5.282
-     - 2.888
-     - 1.935
+     - ``u_engine.g_lane[2].u_lane.ii_q[43]$_DFF_P_/CLK``
+     - 5.284
+     - 2.889
+     - 1.936
    * - ECO revision
      - ``pclk``
      - ``u_bridge.prdata_q[8]$_DFFE_PN0P_/CLK``
@@ -452,7 +453,7 @@ Layout timing
 -------------
 
 Sign-off times each revision in ``func`` and ``shift`` at ss, tt and ff with its own extraction,
-5% OCV and 10% on the SRAMs. The worst slacks of r009 are in the table of revisions. Memory
+5% OCV and 10% on the SRAMs. The worst slacks of r010 are in the table of revisions. Memory
 paths are estimates, as the next section explains.
 
 Test
@@ -609,7 +610,7 @@ has 13.333 ns. It fails unless the check fails on each copy and names what was p
 The clock-to-output figures are each model's worst at its lightest load and sharpest clock, the
 clock tree included.
 
-.. list-table:: Clock-to-output of the models, r009, in ns
+.. list-table:: Clock-to-output of the models, r010, in ns
    :header-rows: 1
 
    * - revision

@@ -14,3 +14,5 @@ r007-clock-tree,af1bcd9,GDS,13.888,,,,,,64244,,clock-tree attempts on the frozen
 r008-review-cases,9f5a374,bench,13.888,,,,,,64938,,S3 noise-corrected SF1 test: model 1 of 100 QPSK pairs flagged (80 before) and 72 of 100 SF1 bursts; bench sf1 0 of 12 and 9 of 12; symbol_21 fails (S4 open); dynamic range 26.4 dB
 r009-signoff,67dbd70,sign-off,13.888,1.599,0.00,0.112,0,0,64938,962244,whole sign-off of the base from a clean checkout by make signoff: SIGNOFF PASS with 29 checks; slack and hold are the command's (ss setup; ff hold); area is cell area alone; utilization 47.5%; clk spread 0.304 ns by the targets check (open)
 r009-eco-signoff,67dbd70,sign-off,13.333,1.045,0.00,0.112,0,0,64938,962324,whole sign-off of the 75 MHz revision: SIGNOFF FAIL with 29 checks passed and frozen failed (the round's legalization moved one clock-tree leaf buffer); the round resized 9 cells and moved 35; fixed in 8b561c6
+r010-release,8ab335f,sign-off,13.888,1.599,0.00,0.112,0,0,64938,962244,release run from a clean checkout by make signoff SIGNOFF_FLAGS=--release: SIGNOFF PASS with 30 checks (record compared); base identical to r009
+r010-eco-release,8ab335f,sign-off,13.333,1.045,0.00,0.112,0,0,64938,962324,release run of the 75 MHz revision: SIGNOFF PASS with 31 checks; frozen clean; 9 resized and 41 moved (0.066%)
