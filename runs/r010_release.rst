@@ -6,7 +6,7 @@ The release run was ``make signoff SIGNOFF_FLAGS=--release`` from a clean checko
 the ECO revision to GDS, wrote both revisions' hand-off views and checked them and their planted
 faults, measured the clock insertion delays, ran ``signoff run signoff/bcd.toml -j 8 --release``
 and ``signoff run signoff/bcd_eco.toml -j 8 --release`` one after the other, and then ``make
-checks``. It started at 05:51, and the ECO revision's sign-off ended at 08:27. The base's layout is byte for byte that of
+checks``. It started at 05:51 and ended at 08:43. The base's layout is byte for byte that of
 run r009, and the ECO revision's that of a build of commit 8b561c6.
 
 Verdicts
@@ -39,9 +39,17 @@ cycles. Every figure lies within 2% of the record that r009 wrote before the fix
 Own checks
 ----------
 
-``make checks`` was still running when this record was written; its verdicts were not added.
-In r009, on the same base, it gave 4 passed and 1 failed, the targets check on the clk spread
-alone (0.304 ns against 0.25 ns), which ``signoff/pending`` lists.
+``make checks`` ended the run at 08:43 with 4 passed and 1 failed, as in r009::
+
+    pass  scan-shift  20 passed, 0 failed
+    pass  xcheck      1 passed, 0 failed
+    FAIL  targets     6 passed, 1 failed
+    pass  floorplan   check_floorplan: 0 failures in build/pnr/3_place.def
+    pass  bound       9 passed, 0 failed
+
+The targets check failed on the clk spread alone (0.304 ns against 0.25 ns), which
+``signoff/pending`` lists, so ``make signoff`` ended with exit 1 although both sign-off verdicts
+were SIGNOFF PASS.
 
 Not run
 -------
