@@ -87,10 +87,11 @@ A slot is processed in the phases below, while the input stage receives the next
    lane correlates its own code's response with them and writes the 44 outputs to the code's bank.
    The receive buffer is released at the end of this phase.
 4. Correlations. Each code's response is broadcast from EST0 port 1. Each lane computes the whole
-   48-word column of the code it owns and writes it to that code's bank. Hermitian symmetry is not
-   used, so no lane writes into another code's bank.
-5. Reciprocals. The reciprocal of each code's own correlation is computed as its correlation word
-   is written, overlapping phase 4.
+   48-word column of the code it owns and writes it to that code's bank, and then the 16 truncated
+   offset-0 correlations of that column, which symbol 21 of each field uses. Hermitian symmetry is
+   not used, so no lane writes into another code's bank.
+5. Reciprocals. The reciprocals of each code's own correlation and of its truncated one are
+   computed as their words are written, overlapping phase 4.
 6. Rounds. A round is two sweeps over the 44 symbols followed by a decision. Rounds repeat while
    the code set changes, at most three times.
 7. Result. The frame is handed to the result stage, which sends it.
@@ -186,6 +187,17 @@ For k and j in C and delta in {-1, 0, +1}::
     G_k             = I part of R_kk[0]                                            Q part is 0
     RECIP_k         = usat(floor(2^25 / G_k), 16)                                  65535 when G_k <= 0
 
+Symbol 21 of each field sees only taps 0 to 15 of its own symbol's responses (Matched filter), so
+its delta = 0 terms use truncated correlations with their own reciprocals::
+
+    Rtfull_kj       = sum over t = 0..15 of conj(b_k[t]) * b_j[t]                  exact
+    RT_kj           = sat(rshr(Rtfull_kj, Q_k), 16)
+    GT_k            = I part of RT_kk                                              Q part is 0
+    RECIPT_k        = usat(floor(2^25 / GT_k), 16)                                 65535 when GT_k <= 0
+
+The delta = -1 terms of symbol 21 need no truncation, because the previous symbol's responses end
+at its tap 14, inside the filter. ``G_k``, and not ``GT_k``, scales the energies.
+
 Every row k carries its own exponent ``Q_k``, chosen so that its own correlation ``G_k`` is an
 11-bit number when ``Q_k`` exceeds 8. The row's other words then keep about 5 bits of headroom for
 interferers stronger than the row's own code, which covers codes up to about 30 dB stronger. The
@@ -210,10 +222,12 @@ them to hide the loop latency. An update of (k, n) in field f, with n' = n - 22f
 
     terms  T = R_kj[delta] * D_j[n + delta]     for every j in S and delta in {-1, 0, +1}
                                                 except (j, delta) = (k, 0),
-                                                whose symbol n' + delta lies in 0..21
+                                                whose symbol n' + delta lies in 0..21;
+                                                RT_kj in place of R_kj[0] when n' = 21
     acc    = 4096 * Y_k[n] - sum of T          exact complex, fits 40 bits
     accs   = sat(acc, 28)
-    D_k[n] = sat(rshr(accs * RECIP_k, 25), 16)  RECIP_k is real, each part is multiplied alone
+    D_k[n] = sat(rshr(accs * RECIP_k, 25), 16)  RECIP_k is real, each part is multiplied alone;
+                                                RECIPT_k in place of RECIP_k when n' = 21
 
 Terms of codes outside S and terms whose symbol lies outside the field are zero. The new estimate
 replaces the old one at once and is used by every later update. In sweep 0 of round 0 an estimate
@@ -231,7 +245,8 @@ using the new estimate::
     S4_k += (P >> 12)^2                 44-bit accumulator
 
 S2 and S4 of every code are cleared when each round's sweep 1 begins. Symbols 21 and 43 are left
-out because their matched-filter outputs are truncated while their correlations are not.
+out: their truncated filters hold less of each code's energy, so their estimates are noisier than
+the fourth-moment test's noise terms, which follow ``G_k``, allow for.
 
 Decision
 ~~~~~~~~
@@ -360,8 +375,8 @@ update, lane l takes the global term g = x * L + l, which reads bank (g div 2) m
 g mod 2, term q = 2 * ((g div 2) div 4) + (g mod 2).
 
 The term (k, 0) reads ``Y_k[n]`` in place of ``R_kk[0]`` and uses the operand -4096, so the sum
-of the lanes' partials is -acc. Every other term reads ``R_kj[delta]`` and takes ``D_j[n + delta]``
-as its operand. The operand is forced to zero when j is not in S, when the symbol lies outside the
+of the lanes' partials is -acc. Every other term reads ``R_kj[delta]``, or ``RT_kj`` for delta = 0
+at n' = 21, and takes ``D_j[n + delta]`` as its operand. The operand is forced to zero when j is not in S, when the symbol lies outside the
 field, and in sweep 0 of round 0 for delta = +1 and for delta = 0 with j > k.
 
 .. list-table:: Terms at 8 lanes (bank and term q, by cycle and lane)
@@ -496,8 +511,8 @@ A worst-case slot has 16 candidates and runs three rounds of 2 x 22 x 16 x 2 = 1
 * Matched filter. A symbol takes 31 multiply-accumulates, and the two lanes of a bank each write
   one output through port 0, so it takes 33 cycles. The phase takes 44 x 33 cycles a pass.
 * Correlations. A row k takes 61 multiply-accumulates (31 at delta 0 and 15 at each of -1 and +1)
-  and six writes through port 0 for the bank's two lanes, 67 cycles. The phase takes 16 x 67 cycles
-  a pass.
+  and six writes through port 0 for the bank's two lanes, 67 cycles, and its truncated row 16
+  multiply-accumulates and two writes, 18 cycles. The phase takes 16 x 85 cycles a pass.
 * Sweeps. 3 rounds x 2 sweeps x 22 symbols x 16 codes x 2 fields x U cycles.
 * Other. About 1,300 cycles: 129 reads for shift selection, 496 response words, the last
   reciprocal (40 cycles), three decisions of at most 200 cycles each and the 17-word frame.
@@ -517,29 +532,29 @@ A worst-case slot has 16 candidates and runs three rounds of 2 x 22 x 16 x 2 = 1
      - 3
      - 8
      - 4,356
-     - 3,216
+     - 4,080
      - 33,792
      - 1,300
-     - 42,664
+     - 43,528
    * - 8
      - 2
      - 6
      - 2,904
-     - 2,144
+     - 2,720
      - 25,344
      - 1,300
-     - 31,692
+     - 32,268
    * - 10
      - 2
      - 6
      - 2,904
-     - 2,144
+     - 2,720
      - 25,344
      - 1,300
-     - 31,692
+     - 32,268
 
-A 675 us slot has 48,600 cycles at 72 MHz, so 8 lanes leave 35% of the slot spare and 6 lanes
-12%. The work is about 255,000 lane-cycles at either size. The workload run of the testbench
+A 675 us slot has 48,600 cycles at 72 MHz, so 8 lanes leave 33% of the slot spare and 6 lanes
+10%. The work is about 260,000 lane-cycles at either size. The workload run of the testbench
 prints ``FIGURE slot_cycles N``, where N is the largest number of ``clk`` cycles that any slot of
 the run spends from the start of its processing to the acceptance of its last result word. N must
 not exceed 48,600.
@@ -566,7 +581,7 @@ are valid in cycle t + 2. The callers register every macro input.
      - stream writes, one a cycle
      - processing reads
    * - ``u_bank0`` to ``u_bank3``
-     - codes 4b to 4b + 3, 492 of 512 words
+     - codes 4b to 4b + 3, 496 of 512 words
      - result writes and lane reads
      - lane reads
    * - ``u_est0``
@@ -597,6 +612,9 @@ are valid in cycle t + 2. The callers register every macro input.
    * - bank b, code j = 4b + m
      - 128m + t, t = 0 to 30
      - ``b_j[t]``
+   * -
+     - 128m + 16 + k, k = 0 to 15, from the end of phase 4's full rows in the pass of j
+     - ``RT_kj``, over taps 16 to 30 of ``b_j``, which no later step reads
    * -
      - 128m + 32 + 3k + delta + 1, k = 0 to 15
      - ``R_kj[delta]``, the column of j (how j interferes into every row k)

@@ -118,6 +118,11 @@ package bcd_model;
     longint    corr_im [16][16][3];
     longint    gain [16];
     longint    recip [16];
+    // truncated offset-0 correlations of symbol 21 (taps 0 to 15), and their reciprocals
+    longint    corr0t_re [16][16];
+    longint    corr0t_im [16][16];
+    longint    gain_t [16];
+    longint    recip_t [16];
 
     // sweeps and decision
     longint    est_re [16][44];
@@ -263,13 +268,30 @@ package bcd_model;
             corr_re[k][j][d + 1] = sat(rshr(acc_re, qexp[k]), 16);
             corr_im[k][j][d + 1] = sat(rshr(acc_im, qexp[k]), 16);
           end
+      // symbol 21 of each field: its matched filter ends at the field's last chip, tap 15
+      for (int k = 0; k < code_count; k++)
+        for (int j = 0; j < code_count; j++) begin
+          acc_re = 0;
+          acc_im = 0;
+          for (int t = 0; t <= 15; t++) begin
+            acc_re += resp_re[k][t] * resp_re[j][t] + resp_im[k][t] * resp_im[j][t];
+            acc_im += resp_re[k][t] * resp_im[j][t] - resp_im[k][t] * resp_re[j][t];
+          end
+          corr0t_re[k][j] = sat(rshr(acc_re, qexp[k]), 16);
+          corr0t_im[k][j] = sat(rshr(acc_im, qexp[k]), 16);
+        end
       for (int k = 0; k < code_count; k++) begin
         gain[k] = corr_re[k][k][1];
-        if (gain[k] <= 0)
-          recip[k] = 65535;
-        else
-          recip[k] = usat((longint'(1) <<< 25) / gain[k], 16);
+        recip[k] = reciprocal(gain[k]);
+        gain_t[k] = corr0t_re[k][k];
+        recip_t[k] = reciprocal(gain_t[k]);
       end
+    endfunction
+
+    function longint reciprocal(longint g);
+      if (g <= 0)
+        return 65535;
+      return usat((longint'(1) <<< 25) / g, 16);
     endfunction
 
     // one Gauss-Seidel update of code k at global symbol n
@@ -295,8 +317,13 @@ package bcd_model;
             continue;
           if (local_n + d < 0 || local_n + d > 21)
             continue;
-          r_re = corr_re[k][j][d + 1];
-          r_im = corr_im[k][j][d + 1];
+          if (local_n == 21 && d == 0) begin
+            r_re = corr0t_re[k][j];
+            r_im = corr0t_im[k][j];
+          end else begin
+            r_re = corr_re[k][j][d + 1];
+            r_im = corr_im[k][j][d + 1];
+          end
           d_re = est_re[j][n + d];
           d_im = est_im[j][n + d];
           acc_re -= r_re * d_re - r_im * d_im;
@@ -305,8 +332,8 @@ package bcd_model;
       end
       acc_re = sat(acc_re, 28);
       acc_im = sat(acc_im, 28);
-      est_re[k][n] = sat(rshr(acc_re * recip[k], 25), 16);
-      est_im[k][n] = sat(rshr(acc_im * recip[k], 25), 16);
+      est_re[k][n] = sat(rshr(acc_re * (local_n == 21 ? recip_t[k] : recip[k]), 25), 16);
+      est_im[k][n] = sat(rshr(acc_im * (local_n == 21 ? recip_t[k] : recip[k]), 25), 16);
       updates++;
       if (accumulate && local_n <= 20) begin
         power = est_re[k][n] * est_re[k][n] + est_im[k][n] * est_im[k][n];

@@ -45,10 +45,10 @@ module bcd_ctrl #(
   // reciprocals
   output logic                   recip_clear,
   output logic                   g_valid,
-  output logic [3:0]             g_code,
+  output logic [4:0]             g_code,
   output logic [15:0]            g_value,
-  input  logic [15:0][15:0]      recip,
-  input  logic [15:0]            recip_ready,
+  input  logic [31:0][15:0]      recip,
+  input  logic [31:0]            recip_ready,
   output logic [15:0][15:0]      gval,
   // decision
   output logic                   slot_start,
@@ -318,6 +318,7 @@ module bcd_ctrl #(
   logic              start;
   logic              build_end;
   logic              start_round;
+  logic              recips_ready;
   logic [15:0]       round_set;
   logic [4:0]        round_code;
   logic [4:0]        first_row;
@@ -340,9 +341,12 @@ module bcd_ctrl #(
   assign first_pass = next_pass(codes_q, 3'd0);
   assign later_pass = next_pass(codes_q, 3'(pass_q) + 3'd1);
   assign pass_end = (state_q == FILTER || state_q == CORR) && !stream_run_q && drain_q == 5'(DRAIN);
-  assign start_round = (state_q == RECIP && (recip_ready & codes_q) == codes_q)
+  assign start_round = (state_q == RECIP && recips_ready)
                        || (state_q == DECIDE && decided && next_set != set_q && round_q != 2'd2);
   assign round_set = (state_q == RECIP) ? codes_q : next_set;
+
+  // both reciprocals of every candidate: of its own correlation and of its truncated one
+  assign recips_ready = (recip_ready[15:0] & codes_q) == codes_q && (recip_ready[31:16] & codes_q) == codes_q;
   assign round_code = lowest(round_set);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -425,7 +429,7 @@ module bcd_ctrl #(
           end
         end
         RECIP: begin
-          if ((recip_ready & codes_q) == codes_q) begin
+          if (recips_ready) begin
             mode_q <= MODE_SWEEP;
             set_q <= codes_q;
             round_q <= '0;
@@ -504,8 +508,9 @@ module bcd_ctrl #(
       stream_t_low = '0;
       stream_t_high = (stream_symbol_q == 6'd21 || stream_symbol_q == 6'd43) ? 5'd15 : 5'd30;
     end else begin
+      // offsets 0 to 2 are delta -1 to +1, and offset 3 the truncated delta 0 (taps 0 to 15)
       stream_t_low = (stream_offset_q == 2'd2) ? 5'd16 : 5'd0;
-      stream_t_high = (stream_offset_q == 2'd0) ? 5'd14 : 5'd30;
+      stream_t_high = (stream_offset_q == 2'd0) ? 5'd14 : ((stream_offset_q == 2'd3) ? 5'd15 : 5'd30);
     end
   end
 
@@ -579,16 +584,26 @@ module bcd_ctrl #(
             drain_q <= '0;
           end
         end else begin
-          if (stream_offset_q != 2'd2) begin
-            stream_offset_q <= stream_offset_q + 2'd1;
-            stream_t_q <= (stream_offset_q == 2'd1) ? 5'd16 : 5'd0;
-          end else begin
-            stream_offset_q <= '0;
+          // The full rows of a pass come first. The truncated rows follow them, since their results take the
+          // words of the responses' taps 16 to 30, which the full rows read until the pass's last row.
+          if (stream_offset_q == 2'd3) begin
             stream_t_q <= '0;
             stream_row_q <= row_next[3:0];
             if (row_next[4]) begin
               stream_run_q <= 1'b0;
               drain_q <= '0;
+            end
+          end else if (stream_offset_q != 2'd2) begin
+            stream_offset_q <= stream_offset_q + 2'd1;
+            stream_t_q <= (stream_offset_q == 2'd1) ? 5'd16 : 5'd0;
+          end else begin
+            stream_t_q <= '0;
+            if (row_next[4]) begin
+              stream_offset_q <= 2'd3;
+              stream_row_q <= first_row[3:0];
+            end else begin
+              stream_offset_q <= '0;
+              stream_row_q <= row_next[3:0];
             end
           end
         end
@@ -703,8 +718,9 @@ module bcd_ctrl #(
     end
   end
 
+  // symbol 21 of each field divides by its truncated correlation
   always_ff @(posedge clk) begin
-    upd_recip <= recip[update_q[5].code];
+    upd_recip <= recip[{update_q[5].symbol == 5'd21, update_q[5].code}];
   end
 
   assign est_field = update_q[9].field;
@@ -734,11 +750,13 @@ module bcd_ctrl #(
 
   // result writes
   assign result_code = LANE_CODE[pass_q][res_lane];
-  assign result_g = (mode_q == MODE_CORR) && result_code[3:0] == back_row_q && back_offset_q == 2'd1;
+  assign result_g = (mode_q == MODE_CORR) && result_code[3:0] == back_row_q && back_offset_q[0];
 
   always_comb begin
     if (mode_q == MODE_FILTER) begin
       result_addr = {result_code[1:0], 7'd80 + {1'b0, back_symbol_q}};
+    end else if (back_offset_q == 2'd3) begin
+      result_addr = {result_code[1:0], 3'd1, back_row_q};
     end else begin
       result_addr = {result_code[1:0], 7'd32 + 7'd3 * {3'd0, back_row_q} + {5'd0, back_offset_q}};
     end
@@ -753,9 +771,9 @@ module bcd_ctrl #(
   end
 
   always_ff @(posedge clk) begin
-    g_code <= result_code[3:0];
+    g_code <= {back_offset_q[1], result_code[3:0]};
     g_value <= res_word[15:0];
-    if (res_valid && result_g) begin
+    if (res_valid && result_g && !back_offset_q[1]) begin
       gval[result_code[3:0]] <= res_word[15:0];
     end
   end
@@ -810,6 +828,8 @@ module bcd_ctrl #(
     always_comb begin
       if (term[5:2] == line_q[0].code && term[1:0] == 2'd1) begin
         sweep_addr[bp] = {line_q[0].code[1:0], 7'd80 + 7'(line_q[0].field ? 5'd22 : 5'd0) + {2'd0, line_q[0].symbol}};
+      end else if (term[1:0] == 2'd1 && line_q[0].symbol == 5'd21) begin
+        sweep_addr[bp] = {term[3:2], 3'd1, line_q[0].code};
       end else begin
         sweep_addr[bp] = {term[3:2], 7'd32 + 7'd3 * {3'd0, line_q[0].code} + {5'd0, term[1:0]}};
       end

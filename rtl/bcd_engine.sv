@@ -64,10 +64,10 @@ module bcd_engine #(
 
   logic                    recip_clear;
   logic                    g_valid;
-  logic [3:0]              g_code;
+  logic [4:0]              g_code;
   logic [15:0]             g_value;
-  logic [15:0][15:0]       recip;
-  logic [15:0]             recip_ready;
+  logic [31:0][15:0]       recip;
+  logic [31:0]             recip_ready;
   logic [15:0][15:0]       gval;
 
   logic                    slot_start;

@@ -3,10 +3,11 @@ module bcd_recip (
   input  logic              rst_n,
   input  logic              clear,
   input  logic              g_valid,
-  input  logic [3:0]        g_code,
+  // entries 0 to 15 are the codes' own correlations, 16 to 31 their truncated ones
+  input  logic [4:0]        g_code,
   input  logic [15:0]       g_value,
-  output logic [15:0][15:0] recip,
-  output logic [15:0]       recip_ready
+  output logic [31:0][15:0] recip,
+  output logic [31:0]       recip_ready
 );
 
   typedef enum logic [1:0] {
@@ -15,34 +16,34 @@ module bcd_recip (
     WRITE
   } state_t;
 
-  function automatic logic [3:0] lowest(input logic [15:0] mask);
-    logic [3:0] index;
+  function automatic logic [4:0] lowest(input logic [31:0] mask);
+    logic [4:0] index;
     index = '0;
-    for (int i = 15; i >= 0; i--) begin
+    for (int i = 31; i >= 0; i--) begin
       if (mask[i]) begin
-        index = 4'(i);
+        index = 5'(i);
       end
     end
     return index;
   endfunction
 
   state_t             state_q;
-  logic [15:0]        pending_q;
-  logic [15:0]        ready_q;
-  logic [15:0][15:0]  value_q;
-  logic [3:0]         code_q;
+  logic [31:0]        pending_q;
+  logic [31:0]        ready_q;
+  logic [31:0][15:0]  value_q;
+  logic [4:0]         code_q;
   logic [3:0]         count_q;
   logic [15:0]        divisor_q;
   logic [15:0]        remainder_q;
   logic [15:0]        quotient_q;
-  logic [3:0]         next_code;
+  logic [4:0]         next_code;
   logic [15:0]        next_divisor;
   logic               saturate;
   logic [16:0]        doubled;
   logic [16:0]        difference;
   logic               store;
   logic [15:0]        store_data;
-  logic [3:0]         store_code;
+  logic [4:0]         store_code;
 
   assign next_code = lowest(pending_q);
   assign next_divisor = value_q[next_code];
@@ -105,8 +106,8 @@ module bcd_recip (
   assign store_code = g_valid ? g_code : code_q;
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 16; k++) begin
-      if (store && store_code == 4'(k)) begin
+    for (int k = 0; k < 32; k++) begin
+      if (store && store_code == 5'(k)) begin
         value_q[k] <= store_data;
       end
     end
