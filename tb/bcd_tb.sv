@@ -1810,8 +1810,41 @@ module bcd_tb
   // the weak-shift test.
   localparam real ENERGY_BOUND = 15.0;
 
-  // Symbol 21 of each field takes a truncated matched filter but full-length correlations. A path at delay 8
-  // puts half of each symbol 21 outside the filter, and absent code 8 shares its first eight chips with code 0.
+  // Further sweeps of a slot's first round in the model, after its two, until the decision's mask equals
+  // the codes sent; prints the energies of the sent codes and code 8 after each.
+  function automatic void symbol_21_sweeps(bcd_slot slot, config_t cfg, logic [15:0] sent);
+    frame_t      frame;
+    logic [15:0] set;
+    string       text;
+    frame = model_frame(slot, cfg);
+    set = model.round_set[0];
+    for (int extra = 1; extra <= 8; extra++) begin
+      for (int k = 0; k < 16; k++) begin
+        model.sum2[k] = 0;
+        model.sum4[k] = 0;
+      end
+      for (int n = 0; n < 22; n++)
+        for (int k = 0; k < 16; k++)
+          if (set[k])
+            for (int f = 0; f < 2; f++)
+              model.update(k, 22 * f + n, set, 1'b1);
+      model.decide(set);
+      text = "";
+      for (int k = 0; k < 16; k++)
+        if (sent[k] || k == 8)
+          text = {text, $sformatf(" %0d:%0d", k, model.energy[k])};
+      $display("%s: sweep %0d of round 0 in the model, pass %04h, energies%s", slot.name, 2 + extra, model.pass, text);
+      if (model.pass == sent) begin
+        $display("FIGURE symbol_21_sweeps_to_converge %0d (%s)", 2 + extra, slot.name);
+        return;
+      end
+    end
+    $display("FIGURE symbol_21_sweeps_to_converge more than 10 (%s)", slot.name);
+  endfunction
+
+  // Symbol 21 of each field takes a truncated matched filter and truncated offset-0 correlations (design
+  // review S4); before that it took full-length correlations. A path at delay 8 puts half of each symbol 21
+  // outside the filter, and absent code 8 shares its first eight chips with code 0.
   // Present codes 7 and 9 lie beside code 8 on the same shift, and codes 1 and 2 on the shifts beside it.
   // Three slots are sent at the bench's usual chip noise and three at a low one, where the code threshold
   // is low too, each beside the same plan with the path at delay 0, where nothing is truncated.
@@ -1879,6 +1912,11 @@ module bcd_tb
         misses.push_back($sformatf("%s: energy of code %0d off by %0.2f%%, more than %0.0f%%", slot[i].name, worst,
                                    error, ENERGY_BOUND));
     end
+    // Diagnosis of a changed mask, from the model alone: the same slot's round 0 is continued by further
+    // sweeps of the same set, until the mask that its decision would give equals the stimulus's.
+    foreach (slot[i])
+      if (slot[i].arrived && slot[i].received[0][15:0] != sent)
+        symbol_21_sweeps(slot[i], cfg, sent);
     $display("FIGURE symbol_21_energy_error_pct %0.2f at delay 8, %0.2f at delay 0; masks changed in %0d and %0d of %0d slots",
              largest[0], largest[1], changed[0], changed[1], slot.size() / 2);
     foreach (misses[i])

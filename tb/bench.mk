@@ -45,7 +45,7 @@ bench-model: $(BENCH_BUILD)/model/Vbcd_model_test
 # errors, because the design's own assertion of the same rule, or an earlier test, may fail first.
 BENCH_FAULT_RUN ?= cfg_during_slot
 BENCH_FAULTS := late_estimate shared_port read_write tags_ignored stale_acknowledge energy_scale one_exponent \
-                no_fourth_moment symbol_21 no_bypass no_noise_correction
+                no_fourth_moment symbol_21 no_bypass no_noise_correction full_correlation_21
 
 $(BENCH_BUILD)/faults/%/Vbcd_tb: tests/faults/bench_%.sed $(BENCH_RTL) $(BENCH_TB)
 	@rm -rf $(@D) && mkdir -p $(@D)/rtl
