@@ -43,8 +43,8 @@ specification carry the fixes. The status column records the latest run of each 
      - Read crossbar from the eight bank ports to every lane with a fixed term schedule. An update
        takes max(6, ceil(48 / L)) cycles with L = min(``LANES``, 8).
      - ``make bench-lanes`` (6, 8 and 10 lanes), ``+test=workload`` at the chosen ``LANES``
-     - passed: ``make bench-lanes`` in run r008, every run but ``symbol_21`` (S4) at 6, 8 and 10
-       lanes; the workload in sign-off run r009
+     - passed: ``make bench-lanes`` in run r011, every run but ``symbol_21`` (S4) at 6, 8 and 10
+       lanes; the workload in sign-off run r011
    * - R4
      - A threshold written during round 2 prunes against a value that round 1 did not use, and a
        remapped shift makes the SF1 test read codes that were never candidates.
@@ -165,16 +165,24 @@ specification carry the fixes. The status column records the latest run of each 
      - The last symbol of each field used correlations that do not match its truncated matched
        filter, which biased the energy and SF1 statistics.
      - minor
-     - In part. Energy and SF1 statistics use symbols 0 to 20 of each field only. The estimate of
-       symbol 21 itself still uses full-length correlations. Measured, this changes a decision, so
-       the case stays open: the truncated offset-0 correlations need 16 more words a code in the
-       banks, which have 4 free.
+     - Energy and SF1 statistics use symbols 0 to 20 of each field only. Symbol 21 uses truncated
+       offset-0 correlations (taps 0 to 15) with their own reciprocals, in the specification
+       (Correlations, Sweeps), the model and the RTL (commit 36187a3). Each correlation pass ends
+       with 16 truncated rows, whose words take the responses' taps 16 to 30 in the banks, which
+       no later step reads. The directed test still fails on one slot, for another cause that the
+       run's diagnosis found (next column), so the case's fix is built and the weakness it
+       measured stays listed.
      - ``+test=edge_sets``, a path at delay 8 carrying code 0, with code 8 (the same first eight
        chips) enabled and absent; ``+test=symbol_21`` (``make bench``), the same path beside
-       present codes on both sides, at two noise levels, each slot beside its twin at delay 0
-     - ``edge_sets`` passed in sign-off run r009 and fails on its planted fault. ``symbol_21``
-       fails (run r008): at delay 8 and chip noise 0.3 one slot in three keeps code 8 and puts
-       code 1's energy 39.9% off, none at delay 0. Listed in ``signoff/pending``
+       present codes on both sides, at two noise levels, each slot beside its twin at delay 0,
+       with the model's further sweeps of a slot whose mask changed; bench fault
+       ``full_correlation_21``, symbol 21 on full-length correlations again
+     - ``edge_sets`` passes (run r011). ``symbol_21`` fails (runs r008 and r011): at delay 8 and
+       chip noise 0.3 one slot in three keeps code 8 (ENERGY 33,556, was 36,502 before the
+       truncated correlations) and puts code 1's energy 39.7% off (was 39.9%), none at delay 0.
+       In the model the same slot's mask is right after 5 sweeps of round 0: code 0, 15.6 dB
+       above the others, leaves its residue after the two sweeps of a round. Listed in
+       ``signoff/pending``
    * - S5
      - A short ``rst_n`` pulse during an APB access could fall between ``pclk`` edges, so the
        bridge missed it while the clk side dropped the handshake, and the port hung.
