@@ -10,11 +10,13 @@ Two revisions are delivered. The base runs ``clk`` at 72 MHz and ships in the cu
 The ECO revision runs it at 75 MHz for the next stepping. It is the routed base after one timing
 ECO round, with the same netlist function, outline, pins, macro places, power grid and clock tree.
 
-Figures are those of the release run r010 (commit 8ab335f, tag ``v1.0``) unless another run is
-named. Its base is that of run r009 byte for byte. Coordinates are in um from the lower left
+Figures of the base are those of run r011 (commit 73e9655, the netlist with the change of design
+review S4). The ECO revision's sign-off of that run had not ended when these notes were written:
+its sign-off figures are those of the release run r010 (commit 8ab335f, tag ``v1.0``) on the
+previous netlist, and marked so. Coordinates are in um from the lower left
 corner of the block.
 
-.. list-table:: Revisions in r010
+.. list-table:: Revisions
    :header-rows: 1
    :widths: 22 26 26
 
@@ -30,20 +32,21 @@ corner of the block.
    * - hand-off views
      - ``build/handoff/base``
      - ``build/handoff/eco``
-   * - sign-off, release bars
-     - SIGNOFF PASS
-     - SIGNOFF PASS
+   * - sign-off
+     - SIGNOFF PASS (r011, record run)
+     - not ended in r011; SIGNOFF PASS under the release bars in r010
    * - worst setup slack, ss
-     - +1.599 ns
-     - +1.045 ns
+     - +1.998 ns (r011)
+     - +1.045 ns (r010)
    * - worst hold slack, ff
-     - +0.112 ns
-     - +0.112 ns
+     - +0.068 ns (r011)
+     - +0.112 ns (r010)
    * - standard cells changed by the ECO round
      -
-     - 9 resized and 41 moved by sign-off's count (0.066%, limit 3%)
+     - none in r011 (no path failed at 13.333 ns); 9 resized and 41 moved in r010 (0.066%, limit 3%)
 
-The ECO round resizes 9 cells and moves 35 by its own count on the paths from ``scan_en`` into the
+In run r011 no path failed at 13.333 ns (+0.505 ns at ss in the flow) and the round changed
+nothing. In run r010 the round resized 9 cells and moved 35 by its own count on the paths from ``scan_en`` into the
 APB bridge, which only the flow's constraints time at 13.333 ns. Cells that drive a clock net stay
 where they stand, since the tree is frozen (in run r009 the legalization moved a leaf buffer and
 the ``frozen`` check failed). Sign-off holds the revision to the specification's ECO limit as the
@@ -152,24 +155,24 @@ and at sign-off, takes its sources at these points. The block is held to a stati
 rail (54 mV), counted from those points, with 4 mW in each SRAM. The SoC's drop up to the feed
 points adds to it, and the chip's budget must cover the sum.
 
-.. list-table:: Static IR drop at sign-off, r010, typical corner, workload activity
+.. list-table:: Static IR drop at sign-off, typical corner, workload activity
    :header-rows: 1
 
    * - revision
      - power
      - ``VDD``
      - ``VSS``
-   * - base
-     - 154.9 mW
-     - 0.302% (5.43 mV)
-     - 0.308% (5.54 mV)
-   * - ECO revision
+   * - base, r011
+     - 153.5 mW
+     - 0.303% (5.45 mV), the worse rail
+     -
+   * - ECO revision, r010
      - 160.0 mW
      - 0.313% (5.63 mV)
      - 0.318% (5.72 mV)
 
 The SRAMs are counted at the 4 mW each that the sign-off limits set, with what their typical-only
-view adds (64.1 mW for the eight in the base, 65.4 mW in the ECO revision). These drops are
+view adds (64.0 mW for the eight in the base of r011, 65.4 mW in the ECO revision of r010). These drops are
 therefore estimates.
 
 Clocks and resets
@@ -201,12 +204,12 @@ Insertion delay
 
 The table gives the arrival of the rising edge at the clock pins of the rising-edge registers
 and of the SRAMs (``clk0`` and ``clk1``, 16 pins), after the edge at the block's clock pin. It
-was measured in run r010 by ``make clock-insertion`` (``scripts/clock_insertion.tcl``), one corner
+was measured in run r011 by ``make clock-insertion`` (``scripts/clock_insertion.tcl``), one corner
 to a session with only that corner's library loaded, on the routed DEF and the hand-off SPEF of
 that corner. The constraints of ``func`` are applied, with the clock pins driven by
 ``sky130_fd_sc_hd__buf_2``, but without their 5% derate, which raises every late arrival by 5%.
 
-.. list-table:: Clock insertion delay in ns, r010
+.. list-table:: Clock insertion delay in ns, r011
    :header-rows: 1
    :widths: 14 12 12 10 10 10 10 10 10
 
@@ -222,108 +225,108 @@ that corner. The constraints of ``func`` are applied, with the clock pins driven
    * - base
      - ``clk``
      - ss
-     - 5.207
-     - 5.457
-     - 5.290
-     - 5.176
-     - 5.372
-     - 5.290
+     - 4.578
+     - 4.826
+     - 4.666
+     - 4.606
+     - 4.750
+     - 4.680
    * - base
      - ``clk``
      - tt
-     - 2.847
-     - 3.006
-     - 2.900
-     - 2.852
-     - 2.964
-     - 2.918
+     - 2.494
+     - 2.676
+     - 2.556
+     - 2.531
+     - 2.637
+     - 2.592
    * - base
      - ``clk``
      - ff
-     - 1.892
-     - 2.017
-     - 1.941
-     - 1.910
-     - 1.989
-     - 1.956
+     - 1.661
+     - 1.791
+     - 1.710
+     - 1.690
+     - 1.768
+     - 1.739
    * - base
      - ``pclk``
      - ss
-     - 0.857
-     - 0.866
-     - 0.861
+     - 0.913
+     - 0.929
+     - 0.920
      -
      -
      -
    * - base
      - ``pclk``
      - tt
-     - 0.488
-     - 0.494
-     - 0.491
+     - 0.517
+     - 0.529
+     - 0.522
      -
      -
      -
    * - base
      - ``pclk``
      - ff
-     - 0.338
-     - 0.344
-     - 0.341
+     - 0.357
+     - 0.366
+     - 0.361
      -
      -
      -
    * - ECO revision
      - ``clk``
      - ss
-     - 5.207
-     - 5.457
-     - 5.290
-     - 5.176
-     - 5.374
-     - 5.290
+     - 4.578
+     - 4.826
+     - 4.667
+     - 4.607
+     - 4.751
+     - 4.680
    * - ECO revision
      - ``clk``
      - tt
-     - 2.847
-     - 3.005
-     - 2.901
-     - 2.852
-     - 2.964
-     - 2.918
+     - 2.494
+     - 2.676
+     - 2.556
+     - 2.531
+     - 2.637
+     - 2.592
    * - ECO revision
      - ``clk``
      - ff
-     - 1.892
-     - 2.016
-     - 1.941
-     - 1.910
-     - 1.988
-     - 1.956
+     - 1.661
+     - 1.791
+     - 1.711
+     - 1.690
+     - 1.768
+     - 1.739
    * - ECO revision
      - ``pclk``
      - ss
-     - 0.858
-     - 0.866
-     - 0.862
+     - 0.913
+     - 0.929
+     - 0.920
      -
      -
      -
    * - ECO revision
      - ``pclk``
      - tt
-     - 0.488
-     - 0.494
-     - 0.491
+     - 0.517
+     - 0.529
+     - 0.522
      -
      -
      -
    * - ECO revision
      - ``pclk``
      - ff
-     - 0.339
-     - 0.343
-     - 0.341
+     - 0.357
+     - 0.366
+     - 0.361
      -
      -
      -
@@ -410,7 +413,7 @@ The constraints round each share up to the picosecond. In ``shift`` every port h
 50 ns period. The budgets of an interface apply in both directions, its return signal included
 (``chip_ready``, ``chan_ready``, ``res_ready``).
 
-.. list-table:: Reference registers of the hand-off SDC, r010, arrival in ns
+.. list-table:: Reference registers of the hand-off SDC, r011, arrival in ns
    :header-rows: 1
    :widths: 12 10 38 10 10 10
 
@@ -422,38 +425,38 @@ The constraints round each share up to the picosecond. In ``shift`` every port h
      - ff
    * - base
      - ``clk``
-     - ``u_engine.u_reduce.b_real[13]$_DFFE_PP_/CLK``
-     - 5.306
-     - 2.901
-     - 1.933
+     - ``u_engine.u_builder.wr_data[0]$_DFFE_PP_/CLK``
+     - 4.687
+     - 2.578
+     - 1.724
    * - base
      - ``pclk``
-     - ``u_bridge.hold_wdata_q[1]$_DFFE_PP_/CLK``
-     - 0.862
-     - 0.491
-     - 0.341
+     - ``u_bridge.prdata_q[26]$_DFFE_PN0P_/CLK``
+     - 0.920
+     - 0.522
+     - 0.361
    * - ECO revision
      - ``clk``
-     - ``u_engine.g_lane[2].u_lane.ii_q[43]$_DFF_P_/CLK``
-     - 5.284
-     - 2.889
-     - 1.936
+     - ``u_engine.u_builder.wr_data[19]$_DFFE_PP_/CLK``
+     - 4.687
+     - 2.578
+     - 1.724
    * - ECO revision
      - ``pclk``
-     - ``u_bridge.prdata_q[8]$_DFFE_PN0P_/CLK``
-     - 0.862
-     - 0.492
-     - 0.341
+     - ``u_bridge.prdata_q[26]$_DFFE_PN0P_/CLK``
+     - 0.920
+     - 0.522
+     - 0.361
 
 To turn a budget into a time after the edge at the block's clock pin, add the reference
 register's arrival at the corner. For example, a chip stream input of the base must be valid at the
-pin by 10.862 ns (5.556 + 5.306 ns) after the ``clk`` pin's edge at ss.
+pin by 10.243 ns (5.556 + 4.687 ns) after the ``clk`` pin's edge at ss.
 
 Layout timing
 -------------
 
 Sign-off times each revision in ``func`` and ``shift`` at ss, tt and ff with its own extraction,
-5% OCV and 10% on the SRAMs. The worst slacks of r010 are in the table of revisions. Memory
+5% OCV and 10% on the SRAMs. The worst slacks of r011 are in the table of revisions. Memory
 paths are estimates, as the next section explains.
 
 Test
@@ -610,7 +613,7 @@ has 13.333 ns. It fails unless the check fails on each copy and names what was p
 The clock-to-output figures are each model's worst at its lightest load and sharpest clock, the
 clock tree included.
 
-.. list-table:: Clock-to-output of the models, r010, in ns
+.. list-table:: Clock-to-output of the models, r011, in ns
    :header-rows: 1
 
    * - revision
@@ -619,25 +622,25 @@ clock tree included.
      - ``res_valid``
    * - base
      - ss, 1.60 V, 100 C
-     - 7.751 (``scan_out[1]``)
-     - 6.658
+     - 7.580 (``scan_out[0]``)
+     - 5.871
    * - base
      - tt, 1.80 V, 25 C
-     - 4.118 (``scan_out[1]``)
-     - 3.565
+     - 4.047 (``scan_out[0]``)
+     - 3.120
    * - base
      - ff, 1.95 V, -40 C
-     - 2.682 (``scan_out[1]``)
-     - 2.339
+     - 2.624 (``scan_out[0]``)
+     - 2.037
    * - ECO revision
      - ss, 1.60 V, 100 C
-     - 7.757 (``scan_out[1]``)
-     - 6.657
+     - 7.580 (``scan_out[0]``)
+     - 5.871
    * - ECO revision
      - tt, 1.80 V, 25 C
-     - 4.122 (``scan_out[1]``)
-     - 3.565
+     - 4.047 (``scan_out[0]``)
+     - 3.120
    * - ECO revision
      - ff, 1.95 V, -40 C
-     - 2.684 (``scan_out[1]``)
-     - 2.339
+     - 2.624 (``scan_out[0]``)
+     - 2.037
