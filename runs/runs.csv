@@ -16,3 +16,4 @@ r009-signoff,67dbd70,sign-off,13.888,1.599,0.00,0.112,0,0,64938,962244,whole sig
 r009-eco-signoff,67dbd70,sign-off,13.333,1.045,0.00,0.112,0,0,64938,962324,whole sign-off of the 75 MHz revision: SIGNOFF FAIL with 29 checks passed and frozen failed (the round's legalization moved one clock-tree leaf buffer); the round resized 9 cells and moved 35; fixed in 8b561c6
 r010-release,8ab335f,sign-off,13.888,1.599,0.00,0.112,0,0,64938,962244,release run from a clean checkout by make signoff SIGNOFF_FLAGS=--release: SIGNOFF PASS with 30 checks (record compared); base identical to r009
 r010-eco-release,8ab335f,sign-off,13.333,1.045,0.00,0.112,0,0,64938,962324,release run of the 75 MHz revision: SIGNOFF PASS with 31 checks; frozen clean; 9 resized and 41 moved (0.066%)
+r011-base-signoff,73e9655,sign-off,13.888,1.998,0.00,0.068,0,0,65538,966285,record run from a clean checkout by make signoff SIGNOFF_FLAGS=--record on the S4 netlist: base SIGNOFF PASS with 29 checks; the ECO revision's sign-off had not ended at landing
