@@ -38,8 +38,9 @@ Hold at ff fell from +0.112 ns (run r010) to +0.068 ns on the new netlist.
 Not finished at landing
 -----------------------
 
-* The sign-off of the ECO revision (``signoff/bcd_eco.toml``) had passed its checks up to LVS
-  and was in DRC. Its verdict is not known here.
+* The sign-off of the ECO revision (``signoff/bcd_eco.toml``) had passed every check that had
+  ended by 14:54, ``frozen`` among them (8 of 8: no change to logic, ports, pins, outline, clock
+  tree, met5 or via4), and was still in DRC. Its verdict is not known here.
 * ``make checks``, the last step of the run, had not started. The targets check was run on the
   working build's identical layout (``make own-targets``): 6 passed, 1 failed, the clk spread,
   0.368 ns over 15,523 registers and 16 SRAM clock pins at ss with maximum RC (4.729 to 5.097 ns),
