@@ -10,11 +10,9 @@ Two revisions are delivered. The base runs ``clk`` at 72 MHz and ships in the cu
 The ECO revision runs it at 75 MHz for the next stepping. It is the routed base after one timing
 ECO round, with the same netlist function, outline, pins, macro places, power grid and clock tree.
 
-Figures of the base are those of run r011 (commit 73e9655, the netlist with the change of design
-review S4). The ECO revision's sign-off of that run had not ended when these notes were written:
-its sign-off figures are those of the release run r010 (commit 8ab335f, tag ``v1.0``) on the
-previous netlist, and marked so. Coordinates are in um from the lower left
-corner of the block.
+Figures are those of run r012 (commit 62a52b3, the netlist with the change of design review S4),
+which signed off both revisions; its layouts are byte for byte those of run r011. Coordinates are
+in um from the lower left corner of the block.
 
 .. list-table:: Revisions
    :header-rows: 1
@@ -33,20 +31,24 @@ corner of the block.
      - ``build/handoff/base``
      - ``build/handoff/eco``
    * - sign-off
-     - SIGNOFF PASS (r011, record run)
-     - not ended in r011; SIGNOFF PASS under the release bars in r010
+     - SIGNOFF PASS (r012, record run)
+     - SIGNOFF PASS (r012, record run)
    * - worst setup slack, ss
-     - +1.998 ns (r011)
-     - +1.045 ns (r010)
+     - +1.998 ns (r012)
+     - +1.444 ns (r012)
    * - worst hold slack, ff
-     - +0.068 ns (r011)
-     - +0.112 ns (r010)
+     - +0.068 ns (r012)
+     - +0.068 ns (r012)
    * - standard cells changed by the ECO round
      -
-     - none in r011 (no path failed at 13.333 ns); 9 resized and 41 moved in r010 (0.066%, limit 3%)
+     - none in r012 (no path failed at 13.333 ns); 9 resized and 41 moved in r010 on the previous
+       netlist (0.066%, limit 3%)
 
-In run r011 no path failed at 13.333 ns (+0.505 ns at ss in the flow) and the round changed
-nothing. In run r010 the round resized 9 cells and moved 35 by its own count on the paths from ``scan_en`` into the
+In run r012 no path failed at 13.333 ns (+0.505 ns at ss in the flow) and the round changed no
+cell. Its antenna repair after the incremental global route rerouted 694 nets and added 4
+antenna diodes, so the ECO revision's wires differ from the base's in places; its pins, outline,
+macros, grid and clock tree do not (``frozen``). In run r010, on the previous netlist, the round
+resized 9 cells and moved 35 by its own count on the paths from ``scan_en`` into the
 APB bridge, which only the flow's constraints time at 13.333 ns. Cells that drive a clock net stay
 where they stand, since the tree is frozen (in run r009 the legalization moved a leaf buffer and
 the ``frozen`` check failed). Sign-off holds the revision to the specification's ECO limit as the
@@ -162,17 +164,17 @@ points adds to it, and the chip's budget must cover the sum.
      - power
      - ``VDD``
      - ``VSS``
-   * - base, r011
+   * - base, r012
      - 153.5 mW
+     - 0.298% (5.36 mV)
      - 0.303% (5.45 mV), the worse rail
-     -
-   * - ECO revision, r010
-     - 160.0 mW
-     - 0.313% (5.63 mV)
-     - 0.318% (5.72 mV)
+   * - ECO revision, r012
+     - 158.5 mW
+     - 0.306% (5.51 mV)
+     - 0.312% (5.61 mV), the worse rail
 
 The SRAMs are counted at the 4 mW each that the sign-off limits set, with what their typical-only
-view adds (64.0 mW for the eight in the base of r011, 65.4 mW in the ECO revision of r010). These drops are
+view adds (64.0 mW for the eight in the base, 65.4 mW in the ECO revision, both of r012). These drops are
 therefore estimates.
 
 Clocks and resets
@@ -204,12 +206,12 @@ Insertion delay
 
 The table gives the arrival of the rising edge at the clock pins of the rising-edge registers
 and of the SRAMs (``clk0`` and ``clk1``, 16 pins), after the edge at the block's clock pin. It
-was measured in run r011 by ``make clock-insertion`` (``scripts/clock_insertion.tcl``), one corner
+was measured in run r012 by ``make clock-insertion`` (``scripts/clock_insertion.tcl``), one corner
 to a session with only that corner's library loaded, on the routed DEF and the hand-off SPEF of
 that corner. The constraints of ``func`` are applied, with the clock pins driven by
 ``sky130_fd_sc_hd__buf_2``, but without their 5% derate, which raises every late arrival by 5%.
 
-.. list-table:: Clock insertion delay in ns, r011
+.. list-table:: Clock insertion delay in ns, r012
    :header-rows: 1
    :widths: 14 12 12 10 10 10 10 10 10
 
@@ -333,7 +335,8 @@ that corner. The constraints of ``func`` are applied, with the clock pins driven
 
 All ``clk`` registers and SRAMs hang on one tree, and so do the ``pclk`` registers on theirs. The
 ECO round changes no cell of either tree, so the two revisions differ only by the cells that the
-round resized and moved and the nets that it routed again. The SRAM clock pins' load comes from the SRAM's typical-only view, so their arrivals
+round resized and moved and the nets that it routed again (in run r012 none resized or moved,
+694 nets routed again and 4 diodes added). The SRAM clock pins' load comes from the SRAM's typical-only view, so their arrivals
 are estimates.
 
 Resets
@@ -413,7 +416,7 @@ The constraints round each share up to the picosecond. In ``shift`` every port h
 50 ns period. The budgets of an interface apply in both directions, its return signal included
 (``chip_ready``, ``chan_ready``, ``res_ready``).
 
-.. list-table:: Reference registers of the hand-off SDC, r011, arrival in ns
+.. list-table:: Reference registers of the hand-off SDC, r012, arrival in ns
    :header-rows: 1
    :widths: 12 10 38 10 10 10
 
@@ -456,7 +459,7 @@ Layout timing
 -------------
 
 Sign-off times each revision in ``func`` and ``shift`` at ss, tt and ff with its own extraction,
-5% OCV and 10% on the SRAMs. The worst slacks of r011 are in the table of revisions. Memory
+5% OCV and 10% on the SRAMs. The worst slacks of r012 are in the table of revisions. Memory
 paths are estimates, as the next section explains.
 
 Test
@@ -613,7 +616,7 @@ has 13.333 ns. It fails unless the check fails on each copy and names what was p
 The clock-to-output figures are each model's worst at its lightest load and sharpest clock, the
 clock tree included.
 
-.. list-table:: Clock-to-output of the models, r011, in ns
+.. list-table:: Clock-to-output of the models, r012, in ns
    :header-rows: 1
 
    * - revision

@@ -63,3 +63,6 @@ Other runs on commit 73e9655 and its successors
 * ``make bench-faults`` (commit 385c704): 12 of 12 caught, the new ``full_correlation_21`` on the
   workload run, whose frames differ from the model's.
 * ``make check-faults`` on the working build's layout: 5 of 5 caught.
+
+Run r012 later built the same layouts from a clean checkout of commit 62a52b3 and signed off
+both revisions; its record has the ECO revision's verdict and ``make checks``.
