@@ -11,8 +11,9 @@ The ECO revision runs it at 75 MHz for the next stepping. It is the routed base 
 ECO round, with the same netlist function, outline, pins, macro places, power grid and clock tree.
 
 Figures are those of run r012 (commit 62a52b3, the netlist with the change of design review S4),
-which signed off both revisions; its layouts are byte for byte those of run r011. Coordinates are
-in um from the lower left corner of the block.
+which signed off both revisions; its layouts are byte for byte those of run r011. The release run
+r013 (commit 3efe729) built the same layouts and signed both off again under the release bars with
+the same figures. Coordinates are in um from the lower left corner of the block.
 
 .. list-table:: Revisions
    :header-rows: 1
@@ -31,8 +32,8 @@ in um from the lower left corner of the block.
      - ``build/handoff/base``
      - ``build/handoff/eco``
    * - sign-off
-     - SIGNOFF PASS (r012, record run)
-     - SIGNOFF PASS (r012, record run)
+     - SIGNOFF PASS (r012, record run; r013, release bars)
+     - SIGNOFF PASS (r012, record run; r013, release bars)
    * - worst setup slack, ss
      - +1.998 ns (r012)
      - +1.444 ns (r012)

@@ -19,3 +19,5 @@ r010-eco-release,8ab335f,sign-off,13.333,1.045,0.00,0.112,0,0,64938,962324,relea
 r011-base-signoff,73e9655,sign-off,13.888,1.998,0.00,0.068,0,0,65538,966285,record run from a clean checkout by make signoff SIGNOFF_FLAGS=--record on the S4 netlist: base SIGNOFF PASS with 29 checks; the ECO revision's sign-off had not ended at landing
 r012-base-signoff,62a52b3,sign-off,13.888,1.998,0.00,0.068,0,0,65538,966285,record run from a clean checkout by make signoff SIGNOFF_FLAGS=--record: base SIGNOFF PASS with 29 checks; layout byte for byte that of r011
 r012-eco-signoff,62a52b3,sign-off,13.333,1.444,0.00,0.068,0,0,65538,966296,record run of the 75 MHz revision: SIGNOFF PASS with 30 checks; frozen 8 of 8; no failing path, 0 added, 0 resized, 0 moved; the round's antenna repair rerouted 694 nets and added 4 diodes
+r013-release,3efe729,sign-off,13.888,1.998,0.00,0.068,0,0,65538,966285,release run from a clean checkout by make signoff SIGNOFF_FLAGS=--release: SIGNOFF PASS with 30 checks (record compared with r012); layout identical to r012
+r013-eco-release,3efe729,sign-off,13.333,1.444,0.00,0.068,0,0,65538,966296,release run of the 75 MHz revision: SIGNOFF PASS with 31 checks; frozen 8 of 8; 0 added, resized or moved; make checks 4 of 5 (clk spread)
