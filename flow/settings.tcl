@@ -128,6 +128,7 @@ set route_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 # RC corner, so the tree takes strong clock cells only.
 set clock_max_skew 0.25
 set clock_tree_bound 0.15
+set channel_root_cell sky130_fd_sc_hd__clkbuf_16
 set clock_cells {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
 set hold_margin 0.12
 set setup_margin 0.05
