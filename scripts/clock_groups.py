@@ -1,0 +1,79 @@
+#!/usr/bin/env python3
+"""clk arrivals by region and along the paths of the earliest and latest sinks.
+
+Reads the sink and cell tables of scripts/clock_stages.tcl, one pair for every way of taking the
+wires (for example est, nom and max), given as NAME=SINKS.csv:CELLS.csv.
+"""
+import argparse
+import csv
+import statistics
+import sys
+
+
+def read_rows(path):
+    with open(path, newline="") as handle:
+        return list(csv.DictReader(handle))
+
+
+def quantile(values, share):
+    ordered = sorted(values)
+    return ordered[min(len(ordered) - 1, int(share * len(ordered)))]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("tables", nargs="+", help="NAME=SINKS.csv:CELLS.csv")
+    parser.add_argument("--column-east", type=float, default=1480.0,
+                        help="sinks west of this x (um) lie in the macro columns")
+    args = parser.parse_args()
+
+    views = {}
+    for table in args.tables:
+        name, _, paths = table.partition("=")
+        arrivals_path, _, stages_path = paths.partition(":")
+        if not name or not arrivals_path or not stages_path:
+            sys.exit(f"clock_groups: cannot read '{table}'")
+        sinks = read_rows(arrivals_path)
+        cells = {row["cell"]: row for row in read_rows(stages_path)}
+        if not sinks or not cells:
+            sys.exit(f"clock_groups: empty table in '{table}'")
+        views[name] = (sinks, cells)
+
+    print("view  group        sinks  min    p1     median p99    max    spread")
+    for name, (sinks, _) in views.items():
+        groups = {"all": sinks,
+                  "columns": [s for s in sinks if float(s["x"]) < args.column_east],
+                  "logic": [s for s in sinks if float(s["x"]) >= args.column_east]}
+        for group, members in groups.items():
+            values = [float(s["arrival"]) for s in members]
+            if not values:
+                sys.exit(f"clock_groups: no sinks in group {group} of {name}")
+            print(f"{name:5s} {group:12s} {len(values):6d} {min(values):.3f}  {quantile(values, 0.01):.3f}  "
+                  f"{statistics.median(values):.3f}  {quantile(values, 0.99):.3f}  {max(values):.3f}  "
+                  f"{max(values) - min(values):.3f}")
+
+    # the paths are those of the first view's earliest and latest sinks
+    first_sinks, first_cells = next(iter(views.values()))
+    net_driver = {cell["output_net"]: name for name, cell in first_cells.items()}
+    ordered = sorted(first_sinks, key=lambda s: float(s["arrival"]))
+    for label, sink in (("earliest", ordered[0]), ("latest", ordered[-1])):
+        print(f"\n{label} sink {sink['pin']} at ({sink['x']}, {sink['y']}) um")
+        cell = net_driver.get(sink["net"])
+        if cell is None:
+            sys.exit(f"clock_groups: no driver for net {sink['net']}")
+        path = []
+        while cell:
+            path.append(cell)
+            cell = first_cells[cell]["driver"] if first_cells[cell]["driver"] in first_cells else ""
+        print("cell                          master      x       y       fanout  " +
+              "  ".join(f"{name:>6s}" for name in views))
+        for cell in reversed(path):
+            row = first_cells[cell]
+            outputs = [f"{float(v[1][cell]['output_arrival']):6.3f}" if cell in v[1] else "     -"
+                       for v in views.values()]
+            print(f"{cell[:29]:29s} {row['master'].replace('sky130_fd_sc_hd__', ''):10s} "
+                  f"{float(row['x']):7.1f} {float(row['y']):7.1f} {int(row['fanout']):5d}  " + "  ".join(outputs))
+
+
+if __name__ == "__main__":
+    main()
