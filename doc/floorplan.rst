@@ -369,60 +369,68 @@ clock delay, so each memory pin is balanced at the pin like a register, beside t
 read and write it. Nothing is added to the tree after it has been balanced, because a memory pin
 grafted on afterwards put its branch out of balance by up to 0.9 ns in r006 (run r007).
 
-The tree is built from ``clkbuf_8``, ``clkbuf_16``, ``clkinv_8`` and ``clkinv_16`` only. Long
-branches run through the channels between the macro columns, and a weak cell on such a wire has a
-delay that is set by the wire and moves with the RC corner. The estimates follow the extraction
-rules from the tree on. The builder is given a bound of 0.15 ns, below the specification's 0.25 ns,
-because routing adds to the tree's own skew, and the tree is evened out again on its global
-routes before detailed routing.
+The macros obstruct met1 to met3 and carry supply pins on met4, so no clock wire crosses a macro
+north to south. A branch drawn across one runs round it, through the channels beside the
+read-data wires, and comes out later than its estimate. The sinks of the macro columns (west of
+their east edge and halo) are therefore grouped by the channel that they face, below the first
+macro row, between the rows and above the last, and each channel has a ``clkbuf_16`` root of its
+own in the middle of its sinks' span. The roots are placed before the tree is built and kept
+under ``set_dont_touch``. The builder builds a subtree behind each root within its channel and
+balances it against the rest of the tree (run r014).
 
-.. list-table:: Clock trees by the tree builder, slow corner, estimated wires, run r009
+The tree is built from ``clkbuf_8``, ``clkbuf_16``, ``clkinv_8`` and ``clkinv_16`` only, because
+a weak cell on a long wire has a delay that is set by the wire and moves with the RC corner. The
+estimates follow the extraction rules from the tree on. The builder is given a bound of 0.15 ns,
+below the specification's 0.25 ns, because routing adds to the tree's own skew, and the tree is
+evened out again on its global routes before detailed routing.
+
+.. list-table:: Clock trees by the tree builder, slow corner, estimated wires, run r014
    :header-rows: 1
 
    * - figure
      - ``clk``
      - ``pclk``
    * - sinks
-     - 15,249
+     - 15,539 (15,523 registers, 16 SRAM clock pins)
      - 88
    * - buffers
-     - 1,526
+     - 1,536 and 5 channel roots
      - 4
+   * - depth
+     - 9 to 14
+     - 2
    * - latency
-     - 4.825 ns to 4.943 ns
-     - 0.680 ns to 0.686 ns
+     - 3.761 ns to 3.891 ns
+     - 0.742 ns to 0.744 ns
    * - skew
-     - 117.8 ps
-     - 5.4 ps
+     - 130.3 ps
+     - 2.4 ps
    * - largest slew at a register
-     - 218.6 ps
+     - 182.3 ps
      - 142.9 ps
 
-The builder expects routing to add up to 190 ps to the ``clk`` tree. The routed layout gives the
-arrivals below, timed at the slow corner with the kit's maximum RC rules and without derates, as
-the targets check (``make checks``) does.
+The builder expects routing to add up to 183 ps to the ``clk`` tree, and its round on the global
+routes leaves 227.8 ps. The routed layout gives the arrivals below, timed at the slow corner with
+the kit's maximum RC rules and without derates, as the targets check (``make checks``) does.
 
-.. list-table:: Clock arrival in the routed layout, slow corner, maximum RC, run r009
+.. list-table:: Clock arrival in the routed layout, slow corner, maximum RC, run r014
    :header-rows: 1
 
    * - sinks
      - arrival after the clock pin
      - spread
-   * - ``clk`` registers and SRAM clock pins, 15,249
-     - 5.376 ns to 5.680 ns
-     - 0.304 ns
+   * - ``clk`` registers and SRAM clock pins, 15,539
+     - 4.230 ns to 4.467 ns
+     - 0.237 ns
    * - SRAM clock pins, 16
-     - 5.377 ns to 5.600 ns
-     - 0.223 ns
+     - 4.287 ns to 4.414 ns
+     - 0.127 ns
    * - ``pclk`` registers, 88
-     - 0.861 ns to 0.868 ns
-     - 0.007 ns
+     - 0.927 ns to 0.933 ns
+     - 0.005 ns
 
-The spread of ``clk`` misses the 0.25 ns of the specification and is listed as an open miss. The
-earliest sinks are the leaves next to the pin, and the latest are the read registers and stream
-registers of the south-west, at the end of 2.5 to 3 mm of branch wire, which slows more at maximum
-RC than the builder's estimate. Run r007 records the attempts. Setup and hold are met at every
-corner with it.
+The spread of ``clk`` is within the specification's 0.25 ns by 13 ps. Before the channel roots it
+was 0.368 ns on the same netlist (run r012), with the column sinks 0.13 ns later than the rest.
 
 Routing
 -------
