@@ -183,3 +183,6 @@ a draw for its figure fixes no cause, so the thread count stayed. The attempts a
 above (sinks from the start, the trunk, the estimates, the cells, and the judging corner in X1 and
 X2) leave the spread of the released layout above 0.25 ns at maximum RC, so ``clock-skew`` stays
 in ``signoff/pending`` with its figure, 0.304 ns.
+
+On the S4 netlist the same flow gave 0.368 ns. Run r014 traced it to branches drawn across macros
+and brought it to 0.237 ns with a root per macro channel.

@@ -153,6 +153,20 @@ Before and after
      - 12 to 16
      - 9 to 14
 
+Sign-off
+--------
+
+The record was renewed for this layout by ``signoff run --only placement,routing,power,slack,
+exceptions,constrained,sdc,clocks,goals --record`` on both revisions in the working build of
+commit b020b17 (``frozen`` added for the ECO revision). Every check passed but ``goals``, which
+failed because a partial run measures no ``bench_slot_cycles``. The base's worst setup path at ss is
+the reciprocal unit's carry chain from ``divisor_q[1]`` to ``remainder_q[15]``, launched and
+captured on two leaves of one branch, at +1.377 ns, 0.62 ns below r012's worst (+1.998 ns). Hold at
+ff rose to +0.085 ns (+0.068 ns). Sign-off's ``clock_skew_ns``, with its
+derates, is 0.246 ns (0.375 ns before), the port skew 0.079 ns and the clock slew at tt 132 ps.
+``make checks`` passed 5 of 5 on this layout. Run r015 is the release run of the commit that
+renews the record.
+
 What was not checked
 --------------------
 
