@@ -376,7 +376,13 @@ their east edge and halo) are therefore grouped by the channel that they face, b
 macro row, between the rows and above the last, and each channel has a ``clkbuf_16`` root of its
 own in the middle of its sinks' span. The roots are placed before the tree is built and kept
 under ``set_dont_touch``. The builder builds a subtree behind each root within its channel and
-balances it against the rest of the tree (run r014).
+balances it against the rest of the tree (run r014). The picture shows the routed clock wires of
+the base, with those of the channel roots highlighted (``scripts/clock_picture.tcl`` on the final
+DEF of commit 8617e89, scaled to 800 pixels).
+
+.. image:: clock_tree.png
+   :width: 560
+   :alt: clock wires of the routed base, channel subtrees highlighted
 
 The tree is built from ``clkbuf_8``, ``clkbuf_16``, ``clkinv_8`` and ``clkinv_16`` only, because
 a weak cell on a long wire has a delay that is set by the wire and moves with the RC corner. The
@@ -430,7 +436,10 @@ the kit's maximum RC rules and without derates, as the targets check (``make che
      - 0.005 ns
 
 The spread of ``clk`` is within the specification's 0.25 ns by 13 ps. Before the channel roots it
-was 0.368 ns on the same netlist (run r012), with the column sinks 0.13 ns later than the rest.
+was 0.368 ns on the same netlist (run r012), with the column sinks 0.13 ns later than the rest. On
+two other placement draws (seeds 2 and 3) the roots lower the spread but leave it at 0.430 ns and
+0.347 ns, so the figure holds for the flow's own draw and is checked on every layout by the
+targets check.
 
 Routing
 -------

@@ -31,8 +31,8 @@ sinks and came out 0.13 ns later than the rest at maximum RC (0.19 ns at nominal
 is not a matter of RC corner: at nominal RC it is wider still.
 
 The latest sinks, the chip and channel stream registers at about (350, 120) um below macro
-``u_rx0``, hang on a branch of 14 cells. From level 3 on, its cells drive nets of 520 to 1,405 um
-that the router led round macros: ``clknet_6_0_0_clk`` joins the channel above ``u_rx0`` to the
+``u_rx0``, hang on a branch of 14 cells. Six of its nets are 517 to 1,405 um long, and two of them the
+router led round macro ``u_rx0``: ``clknet_6_0_0_clk`` joins the channel above ``u_rx0`` to the
 strip below it through the column gap (1,137 um), and ``clknet_12_2__f_clk`` has four leaves on
 both sides of ``u_rx0`` and runs round it by the west edge (1,405 um for 538 um of half
 perimeter). The macros' met1 to met3 obstructions and their met4 supply pins close every clock
@@ -167,9 +167,43 @@ derates, is 0.246 ns (0.375 ns before), the port skew 0.079 ns and the clock sle
 ``make checks`` passed 5 of 5 on this layout. Run r015 is the release run of the commit that
 renews the record.
 
+Other placement draws
+---------------------
+
+The flow pins its placement, and the figure above is that of its own draw: with the channel roots, the
+placement at 6 or 4 threads in place of 8 gave the same spread and slacks, and so did global
+placement with ``-random_seed`` 1. Seeds 2 and 3 gave other draws. On each draw the channel roots lower the spread,
+but on two of the three it stays above the bound.
+
+.. list-table:: clk spread at ss with maximum RC (targets check) by placement draw
+   :header-rows: 1
+
+   * - draw
+     - flow of r012
+     - channel roots
+   * - the flow's own
+     - 0.368 ns
+     - 0.237 ns
+   * - seed 2
+     - 0.625 ns
+     - 0.430 ns
+   * - seed 3
+     - 0.424 ns
+     - 0.347 ns
+
+On seed 2 the column sinks as a group came out 0.17 ns later than the rest (median), with 0.271
+ns among themselves. The main tree reaches ``clkroot_channel_0`` down the column gap at 3.207 ns,
+and the channel's subtree adds four more levels. On seed 3 the latest sink is the ``clk1`` pin of
+``u_est1`` at (44.2, 1,854.6) um, on the west side of the macro midway between two channels,
+which a leaf of the north channel reaches by a single long wire. Branches in the channels and in
+the column gap still come out later than the builder's estimate, so the roots remove the detours
+round macros but not that error. A non-default rule on every net below the roots made the flow's
+own draw worse (0.317 ns) and was not kept.
+
 What was not checked
 --------------------
 
-The fix was judged on one placement draw at the flow's pinned thread count, as every earlier
-attempt was. The spread is 13 ps inside the specification's bound, and run r007 saw the figure
-move by 0.05 to 0.1 ns between draws, so a netlist change can take it over the bound again.
+The spread meets the bound on the flow's draw only. A netlist or flow change that moves the
+placement can take it over the bound again, as seeds 2 and 3 show. The roots' channels and the
+column gap were not given estimates of their own, and the SRAM clock pins on the macros' sides
+were not given roots of their own.
