@@ -10,10 +10,9 @@ Two revisions are delivered. The base runs ``clk`` at 72 MHz and ships in the cu
 The ECO revision runs it at 75 MHz for the next stepping. It is the routed base after one timing
 ECO round, with the same netlist function, outline, pins, macro places, power grid and clock tree.
 
-Figures are those of run r012 (commit 62a52b3, the netlist with the change of design review S4),
-which signed off both revisions; its layouts are byte for byte those of run r011. The release run
-r013 (commit 3efe729) built the same layouts and signed both off again under the release bars with
-the same figures. Coordinates are in um from the lower left corner of the block.
+Figures are those of run r015, the release run of commit 8617e89: the netlist with the change of
+design review S4 and the clock tree with a root per macro channel (run r014). Coordinates are in um
+from the lower left corner of the block.
 
 .. list-table:: Revisions
    :header-rows: 1
@@ -32,21 +31,21 @@ the same figures. Coordinates are in um from the lower left corner of the block.
      - ``build/handoff/base``
      - ``build/handoff/eco``
    * - sign-off
-     - SIGNOFF PASS (r012, record run; r013, release bars)
-     - SIGNOFF PASS (r012, record run; r013, release bars)
+     - SIGNOFF PASS (r015, release bars)
+     - SIGNOFF PASS (r015, release bars)
    * - worst setup slack, ss
-     - +1.998 ns (r012)
-     - +1.444 ns (r012)
+     - +1.377 ns (r015)
+     - +0.822 ns (r015)
    * - worst hold slack, ff
-     - +0.068 ns (r012)
-     - +0.068 ns (r012)
+     - +0.085 ns (r015)
+     - +0.085 ns (r015)
    * - standard cells changed by the ECO round
      -
-     - none in r012 (no path failed at 13.333 ns); 9 resized and 41 moved in r010 on the previous
+     - none in r015 (no path failed at 13.333 ns); 9 resized and 41 moved in r010 on the previous
        netlist (0.066%, limit 3%)
 
-In run r012 no path failed at 13.333 ns (+0.505 ns at ss in the flow) and the round changed no
-cell. Its antenna repair after the incremental global route rerouted 694 nets and added 4
+In run r015 no path failed at 13.333 ns (+0.713 ns at ss in the flow) and the round changed no
+cell. Its antenna repair after the incremental global route rerouted 647 nets and added 9
 antenna diodes, so the ECO revision's wires differ from the base's in places; its pins, outline,
 macros, grid and clock tree do not (``frozen``). In run r010, on the previous netlist, the round
 resized 9 cells and moved 35 by its own count on the paths from ``scan_en`` into the
@@ -165,17 +164,17 @@ points adds to it, and the chip's budget must cover the sum.
      - power
      - ``VDD``
      - ``VSS``
-   * - base, r012
-     - 153.5 mW
-     - 0.298% (5.36 mV)
-     - 0.303% (5.45 mV), the worse rail
-   * - ECO revision, r012
-     - 158.5 mW
-     - 0.306% (5.51 mV)
-     - 0.312% (5.61 mV), the worse rail
+   * - base, r015
+     - 154.2 mW
+     - 0.300% (5.39 mV)
+     - 0.304% (5.47 mV), the worse rail
+   * - ECO revision, r015
+     - 159.3 mW
+     - 0.309% (5.55 mV)
+     - 0.313% (5.63 mV), the worse rail
 
 The SRAMs are counted at the 4 mW each that the sign-off limits set, with what their typical-only
-view adds (64.0 mW for the eight in the base, 65.4 mW in the ECO revision, both of r012). These drops are
+view adds (64.0 mW for the eight in the base, 65.4 mW in the ECO revision, both of r015). These drops are
 therefore estimates.
 
 Clocks and resets
@@ -207,12 +206,12 @@ Insertion delay
 
 The table gives the arrival of the rising edge at the clock pins of the rising-edge registers
 and of the SRAMs (``clk0`` and ``clk1``, 16 pins), after the edge at the block's clock pin. It
-was measured in run r012 by ``make clock-insertion`` (``scripts/clock_insertion.tcl``), one corner
+was measured in run r015 by ``make clock-insertion`` (``scripts/clock_insertion.tcl``), one corner
 to a session with only that corner's library loaded, on the routed DEF and the hand-off SPEF of
 that corner. The constraints of ``func`` are applied, with the clock pins driven by
 ``sky130_fd_sc_hd__buf_2``, but without their 5% derate, which raises every late arrival by 5%.
 
-.. list-table:: Clock insertion delay in ns, r012
+.. list-table:: Clock insertion delay in ns, r015
    :header-rows: 1
    :widths: 14 12 12 10 10 10 10 10 10
 
@@ -228,116 +227,116 @@ that corner. The constraints of ``func`` are applied, with the clock pins driven
    * - base
      - ``clk``
      - ss
-     - 4.578
-     - 4.826
-     - 4.666
-     - 4.606
-     - 4.750
-     - 4.680
+     - 4.068
+     - 4.297
+     - 4.156
+     - 4.140
+     - 4.241
+     - 4.181
    * - base
      - ``clk``
      - tt
-     - 2.494
-     - 2.676
-     - 2.556
-     - 2.531
-     - 2.637
-     - 2.592
+     - 2.243
+     - 2.389
+     - 2.284
+     - 2.293
+     - 2.353
+     - 2.315
    * - base
      - ``clk``
      - ff
-     - 1.661
-     - 1.791
-     - 1.710
-     - 1.690
-     - 1.768
-     - 1.739
+     - 1.503
+     - 1.612
+     - 1.539
+     - 1.545
+     - 1.584
+     - 1.562
    * - base
      - ``pclk``
      - ss
-     - 0.913
-     - 0.929
+     - 0.914
      - 0.920
+     - 0.918
      -
      -
      -
    * - base
      - ``pclk``
      - tt
-     - 0.517
-     - 0.529
-     - 0.522
+     - 0.518
+     - 0.523
+     - 0.521
      -
      -
      -
    * - base
      - ``pclk``
      - ff
-     - 0.357
-     - 0.366
-     - 0.361
+     - 0.358
+     - 0.362
+     - 0.360
      -
      -
      -
    * - ECO revision
      - ``clk``
      - ss
-     - 4.578
-     - 4.826
-     - 4.667
-     - 4.607
-     - 4.751
-     - 4.680
+     - 4.068
+     - 4.297
+     - 4.156
+     - 4.140
+     - 4.241
+     - 4.182
    * - ECO revision
      - ``clk``
      - tt
-     - 2.494
-     - 2.676
-     - 2.556
-     - 2.531
-     - 2.637
-     - 2.592
+     - 2.243
+     - 2.389
+     - 2.284
+     - 2.293
+     - 2.353
+     - 2.315
    * - ECO revision
      - ``clk``
      - ff
-     - 1.661
-     - 1.791
-     - 1.711
-     - 1.690
-     - 1.768
-     - 1.739
+     - 1.503
+     - 1.611
+     - 1.539
+     - 1.545
+     - 1.584
+     - 1.562
    * - ECO revision
      - ``pclk``
      - ss
-     - 0.913
-     - 0.929
+     - 0.914
      - 0.920
+     - 0.918
      -
      -
      -
    * - ECO revision
      - ``pclk``
      - tt
-     - 0.517
-     - 0.529
-     - 0.522
+     - 0.518
+     - 0.523
+     - 0.521
      -
      -
      -
    * - ECO revision
      - ``pclk``
      - ff
-     - 0.357
-     - 0.366
-     - 0.361
+     - 0.358
+     - 0.362
+     - 0.360
      -
      -
      -
 
 All ``clk`` registers and SRAMs hang on one tree, and so do the ``pclk`` registers on theirs. The
 ECO round changes no cell of either tree, so the two revisions differ only by the cells that the
-round resized and moved and the nets that it routed again (in run r012 none resized or moved,
-694 nets routed again and 4 diodes added). The SRAM clock pins' load comes from the SRAM's typical-only view, so their arrivals
+round resized and moved and the nets that it routed again (in run r015 none resized or moved,
+647 nets routed again and 9 diodes added). The SRAM clock pins' load comes from the SRAM's typical-only view, so their arrivals
 are estimates.
 
 Resets
@@ -417,7 +416,7 @@ The constraints round each share up to the picosecond. In ``shift`` every port h
 50 ns period. The budgets of an interface apply in both directions, its return signal included
 (``chip_ready``, ``chan_ready``, ``res_ready``).
 
-.. list-table:: Reference registers of the hand-off SDC, r012, arrival in ns
+.. list-table:: Reference registers of the hand-off SDC, r015, arrival in ns
    :header-rows: 1
    :widths: 12 10 38 10 10 10
 
@@ -429,38 +428,38 @@ The constraints round each share up to the picosecond. In ``shift`` every port h
      - ff
    * - base
      - ``clk``
-     - ``u_engine.u_builder.wr_data[0]$_DFFE_PP_/CLK``
-     - 4.687
-     - 2.578
-     - 1.724
+     - ``u_engine.g_lane[5].u_lane.imag_sum_q[9]$_DFF_P_/CLK``
+     - 4.149
+     - 2.271
+     - 1.530
    * - base
      - ``pclk``
-     - ``u_bridge.prdata_q[26]$_DFFE_PN0P_/CLK``
-     - 0.920
-     - 0.522
+     - ``u_bridge.prdata_q[28]$_DFFE_PN0P_/CLK``
+     - 0.918
+     - 0.521
      - 0.361
    * - ECO revision
      - ``clk``
-     - ``u_engine.u_builder.wr_data[19]$_DFFE_PP_/CLK``
-     - 4.687
-     - 2.578
-     - 1.724
+     - ``u_engine.g_lane[5].u_lane.imag_carry_q[10]$_DFF_P_/CLK``
+     - 4.149
+     - 2.271
+     - 1.530
    * - ECO revision
      - ``pclk``
-     - ``u_bridge.prdata_q[26]$_DFFE_PN0P_/CLK``
-     - 0.920
-     - 0.522
+     - ``u_bridge.prdata_q[28]$_DFFE_PN0P_/CLK``
+     - 0.918
+     - 0.521
      - 0.361
 
 To turn a budget into a time after the edge at the block's clock pin, add the reference
 register's arrival at the corner. For example, a chip stream input of the base must be valid at the
-pin by 10.243 ns (5.556 + 4.687 ns) after the ``clk`` pin's edge at ss.
+pin by 9.705 ns (5.556 + 4.149 ns) after the ``clk`` pin's edge at ss.
 
 Layout timing
 -------------
 
 Sign-off times each revision in ``func`` and ``shift`` at ss, tt and ff with its own extraction,
-5% OCV and 10% on the SRAMs. The worst slacks of r012 are in the table of revisions. Memory
+5% OCV and 10% on the SRAMs. The worst slacks of r015 are in the table of revisions. Memory
 paths are estimates, as the next section explains.
 
 Test
@@ -617,7 +616,7 @@ has 13.333 ns. It fails unless the check fails on each copy and names what was p
 The clock-to-output figures are each model's worst at its lightest load and sharpest clock, the
 clock tree included.
 
-.. list-table:: Clock-to-output of the models, r012, in ns
+.. list-table:: Clock-to-output of the models, r015, in ns
    :header-rows: 1
 
    * - revision
@@ -626,25 +625,25 @@ clock tree included.
      - ``res_valid``
    * - base
      - ss, 1.60 V, 100 C
-     - 7.580 (``scan_out[0]``)
-     - 5.871
+     - 7.400 (``scan_out[0]``)
+     - 5.417
    * - base
      - tt, 1.80 V, 25 C
-     - 4.047 (``scan_out[0]``)
-     - 3.120
+     - 3.928 (``scan_out[0]``)
+     - 2.893
    * - base
      - ff, 1.95 V, -40 C
-     - 2.624 (``scan_out[0]``)
-     - 2.037
+     - 2.546 (``scan_out[0]``)
+     - 1.891
    * - ECO revision
      - ss, 1.60 V, 100 C
-     - 7.580 (``scan_out[0]``)
-     - 5.871
+     - 7.401 (``scan_out[0]``)
+     - 5.417
    * - ECO revision
      - tt, 1.80 V, 25 C
-     - 4.047 (``scan_out[0]``)
-     - 3.120
+     - 3.928 (``scan_out[0]``)
+     - 2.893
    * - ECO revision
      - ff, 1.95 V, -40 C
-     - 2.624 (``scan_out[0]``)
-     - 2.037
+     - 2.546 (``scan_out[0]``)
+     - 1.891

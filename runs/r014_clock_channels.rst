@@ -197,8 +197,10 @@ and the channel's subtree adds four more levels. On seed 3 the latest sink is th
 ``u_est1`` at (44.2, 1,854.6) um, on the west side of the macro midway between two channels,
 which a leaf of the north channel reaches by a single long wire. Branches in the channels and in
 the column gap still come out later than the builder's estimate, so the roots remove the detours
-round macros but not that error. A non-default rule on every net below the roots made the flow's
-own draw worse (0.317 ns) and was not kept.
+round macros but not that error. A non-default rule on every net below the roots gave 0.317, 0.342 and 0.298 ns on the three
+draws, narrower over the draws but above the bound on each, and was not kept. Leaving the 16
+SRAM clock pins on the main tree, with the registers alone under the roots, gave 0.371, 0.385
+and 0.515 ns (0.365, 0.303 and 0.508 ns with the rule), so the pins stay with their channels.
 
 What was not checked
 --------------------

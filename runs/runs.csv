@@ -24,3 +24,5 @@ r013-eco-release,3efe729,sign-off,13.333,1.444,0.00,0.068,0,0,65538,966296,relea
 r014-channel-roots,b020b17,route,13.888,1.292,0.00,0.110,0,0,65538,977332,flow figures of the clk tree with a root per macro channel: clk spread 0.237 ns at ss with maximum RC by the targets check (0.368 before); failed attempts K M N P in the record
 r014-base-record,b020b17,sign-off (partial),13.888,1.377,0.00,0.085,0,,65538,977332,signoff run --only placement routing power slack exceptions constrained sdc clocks goals --record in the working build; all passed but goals for want of the bench figure; clock_skew_ns 0.246
 r014-eco-record,b020b17,sign-off (partial),13.333,0.822,0.00,0.085,0,,65538,977355,the same on the 75 MHz revision with frozen 8 of 8; 0 added resized or moved; antenna repair rerouted 647 nets and added 9 diodes
+r015-release,8617e89,sign-off,13.888,1.377,0.00,0.085,0,0,65538,977332,release run from a clean checkout by make signoff SIGNOFF_FLAGS=--release: SIGNOFF PASS with 30 checks (record compared with the renewal of r014); layout that of r014; make checks 5 of 5 and make signoff exit 0
+r015-eco-release,8617e89,sign-off,13.333,0.822,0.00,0.085,0,0,65538,977355,release run of the 75 MHz revision: SIGNOFF PASS with 31 checks; frozen 8 of 8; 0 added resized or moved; 647 nets rerouted and 9 diodes by the round's antenna repair
