@@ -200,7 +200,9 @@ the column gap still come out later than the builder's estimate, so the roots re
 round macros but not that error. A non-default rule on every net below the roots gave 0.317, 0.342 and 0.298 ns on the three
 draws, narrower over the draws but above the bound on each, and was not kept. Leaving the 16
 SRAM clock pins on the main tree, with the registers alone under the roots, gave 0.371, 0.385
-and 0.515 ns (0.365, 0.303 and 0.508 ns with the rule), so the pins stay with their channels.
+and 0.515 ns (0.365, 0.303 and 0.508 ns with the rule), so the pins stay with their channels. A root for each column half of each channel (10 roots) gave
+0.344, 0.372 and 0.363 ns, and the builder's bound at 0.10 ns in place of 0.15 ns left all three
+figures as they were.
 
 What was not checked
 --------------------
