@@ -1,3 +1,13 @@
+# Steps that the router runs its own way are procs of the tools' hook file (FLOW_HOOKS). Without it
+# the stock commands run.
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+  source $::env(FLOW_HOOKS)
+}
+
+proc has_hook {name} {
+  return [llength [info procs ::$name]]
+}
+
 proc read_libraries {} {
   read_liberty $::cell_lib
   read_liberty $::sram_lib
@@ -25,7 +35,9 @@ proc read_timed_stage {name {tree_built 1}} {
   set ::clock_tree_built $tree_built
   read_sdc $::sdc_file
   source $::platform_dir/setRC.tcl
-  set_extraction_rules_file $::rcx_rules
+  if {[has_hook estimate_with_rules]} {
+    estimate_with_rules $::rcx_rules
+  }
   set_dont_use $::dont_use
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }

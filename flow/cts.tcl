@@ -86,8 +86,11 @@ set_dont_touch [get_cells clkroot_channel_*]
 # The memory clock pins are sinks of the register tree from the start. Their view has no internal clock
 # delay, so each is balanced at its pin like a register.
 set_cts_config -buf_list $clock_cells
-clock_tree_synthesis -max_skew $clock_tree_bound
-repair_clock_tree -max_skew $clock_tree_bound
+if {[has_hook build_clock_tree]} {
+  build_clock_tree
+} else {
+  clock_tree_synthesis
+}
 
 # port budgets follow the tree's mean arrival, so the constraints are read again behind it
 set clock_tree_built 1

@@ -117,14 +117,15 @@ if {$view eq "abstract"} {
   write_verilog -remove_cells [concat $decap_cells $fill_cells $tap_cell] $handoff_dir/$design.v
   write_verilog -include_pwr_gnd -remove_cells $fill_cells $handoff_dir/${design}_power.v
 
-  # constraints by mode, as sign-off reads them on the built tree
+} elseif {$view in {func shift}} {
+  # each mode's constraints in a session of their own, as sign-off reads them on the built tree
+  read_libraries
+  read_db $results_dir/final.odb
   read_spef $results_dir/final.spef
   set clock_tree_built 1
-  foreach mode {func shift} {
-    set ::env(SIGNOFF_MODE) $mode
-    read_sdc -mode $mode $sdc_file
-    write_sdc -mode $mode $handoff_dir/${design}_$mode.sdc
-  }
+  set ::env(SIGNOFF_MODE) $view
+  read_sdc $sdc_file
+  write_sdc $handoff_dir/${design}_$view.sdc
 
 } elseif {[dict exists $corner_rc $view]} {
   set corner $view

@@ -15,7 +15,9 @@ report_corners route
 # The clock tree is evened out again on its global routes, which go round the macros where the
 # placement's estimate went straight.
 report_clock_skew -digits 3
-repair_clock_tree -max_skew $clock_tree_bound -judge_by skew
+if {[has_hook even_out_clock_tree]} {
+  even_out_clock_tree
+}
 estimate_parasitics -global_routing
 report_clock_skew -digits 3
 

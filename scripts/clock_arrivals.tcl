@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/common.tcl
 
 set def_file $::env(DEF_FILE)
 set out_file $::env(OUT_FILE)
@@ -14,8 +15,12 @@ set ::env(SIGNOFF_MODE) func
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
+# estimates from extraction rules need the router's hook
 if {[info exists ::env(RULES_FILE)]} {
-  set_extraction_rules_file $::env(RULES_FILE)
+  if {![has_hook estimate_with_rules]} {
+    error "clock_arrivals: RULES_FILE needs the router's hook file in FLOW_HOOKS"
+  }
+  estimate_with_rules $::env(RULES_FILE)
 }
 if {[info exists ::env(SPEF_FILE)]} {
   read_spef $::env(SPEF_FILE)

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/common.tcl
 
 set def_file $::env(DEF_FILE)
 set out_file $::env(OUT_FILE)
@@ -24,12 +25,12 @@ if {[info exists ::env(SPEF_FILE)]} {
   extract_parasitics -ext_model_file $::env(EXTRACT_RULES)
   write_spef $::env(OUT_SPEF)
   read_spef $::env(OUT_SPEF)
-} elseif {[info exists ::env(RULES_FILE)]} {
-  set_extraction_rules_file $::env(RULES_FILE)
+} elseif {[info exists ::env(RULES_FILE)] && [has_hook estimate_with_rules]} {
+  estimate_with_rules $::env(RULES_FILE)
   set_routing_layers -signal $signal_layers -clock $clock_layers
   estimate_parasitics -placement
 } else {
-  error "clock_stages: give SPEF_FILE, EXTRACT_RULES or RULES_FILE"
+  error "clock_stages: give SPEF_FILE, EXTRACT_RULES, or RULES_FILE with the router's hook file in FLOW_HOOKS"
 }
 unset_timing_derate
 
