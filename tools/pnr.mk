@@ -6,7 +6,10 @@ SDC_FILE ?= constraints/bcd.sdc
 export NETLIST SDC_FILE
 export RESULTS_DIR = $(PNR_DIR)
 
-PNR_COMMON = flow/settings.tcl flow/common.tcl
+# laypnr's own commands and options, which the layout scripts call through procs of this file
+export FLOW_HOOKS = tools/pnr_hooks.tcl
+
+PNR_COMMON = flow/settings.tcl flow/common.tcl $(FLOW_HOOKS)
 
 include stamps.mk
 PNR_STAMPS = $(STAMPS)/$(notdir $(PNR_DIR))
@@ -197,8 +200,11 @@ $(3)/bcd.gds: $(2)/final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(3)/bcd.lef $(3)/bcd.v $(3)/bcd_power.v $(3)/bcd_func.sdc $(3)/bcd_shift.sdc &: $$($(1)_HANDOFF_INPUTS)
+$(3)/bcd.lef $(3)/bcd.v $(3)/bcd_power.v &: $$($(1)_HANDOFF_INPUTS)
 	$$(call handoff_session,abstract,$(3),$(2),$(4))
+
+$(3)/bcd_func.sdc $(3)/bcd_shift.sdc: $(3)/bcd_%.sdc: $$($(1)_HANDOFF_INPUTS)
+	$$(call handoff_session,$$*,$(3),$(2),$(4))
 
 # the timing models are written without the ports' drive and load, whose cell belongs to the slow library
 $(3)/bcd_model.sdc: $(SDC_FILE)
