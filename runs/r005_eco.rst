@@ -5,13 +5,11 @@ The ECO stage (``make -f tools/pnr.mk eco``, commit 0e20c74) read the routed bas
 timed it at 13.333 ns and ran setup and hold repair. The router's timing found no setup or hold
 miss, so no cell was added, resized or moved::
 
-    RSZ-0098 No setup violations found
-    RSZ-0033 No hold violations found.
     eco: 0 added, 0 resized, 0 moved of 75033 standard cells (0.00%, limit 3.0%), 0 nets rerouted
     final: slow setup worst slack 1.238
     final: fast hold worst slack 0.101
 
-The first attempt stopped in legalization (DPL-0038, 4,732 sites short) when every unchanged cell
+The first attempt stopped in legalization (4,732 sites short) when every unchanged cell
 was locked, the decap and tap cells among them. The stage now legalizes only when a cell changed,
 and counts only logic cells.
 

@@ -97,7 +97,7 @@ is the router's extraction with the platform's rules, and maximum RC that of the
 Dropped: buffers at most 150 um apart (insertion delay 6.5 ns), H with strong cells only (0.392
 at maximum RC), strong cells with maximum RC estimates (0.462), sink clusters at most 50 um across
 (0.436), a non-default rule on every clock net (0.309), buffers at most 300 um apart (0.316), and
-evening out the routed tree (undone by a legalization failure, DPL-0038, or no gain).
+evening out the routed tree (undone by a legalization failure or no gain).
 
 The committed flow on the netlist of the S3 change (64,938 standard cells, run r008) gave 0.304
 ns at maximum RC, 5.376 to 5.680 ns after the pin. Two further attempts on that netlist judged the
@@ -123,7 +123,7 @@ In X1 the builder's round on the global routes judged at maximum RC (237.5 ps be
 the tree worse (246.7 ps) and was undone, so the tree kept its clock-tree stage form, and the
 routed spread rose to 0.358 ns. The flow's round at nominal RC therefore gains 0.054 ns at maximum
 RC too. In X2 the routed round read 315.9 ps on the maximum RC extraction, and its changes were
-undone when legalization found no room for them (DPL-0038), so the layout is the committed one.
+undone when legalization found no room for them, so the layout is the committed one.
 Neither was kept.
 
 Before and after

@@ -109,7 +109,7 @@ check on its routed layout.
 
 In M the router fought the met5 straps (7,911 violations in its first pass, cleared in the
 end), and the route stage's round on the global routes read 304.6 ps and left 294.2 ps. In N the builder reported no skew on purpose
-(CTS-0922) and the columns stayed 0.08 ns late, with a wider spread among them and 0.65 ns more
+and the columns stayed 0.08 ns late, with a wider spread among them and 0.65 ns more
 insertion delay.
 
 Fix
@@ -140,7 +140,7 @@ Before and after
    * - arrivals at ss, maximum RC
      - 4.729 to 5.097 ns
      - 4.230 to 4.467 ns
-   * - builder's estimate after the tree (CTS-0901)
+   * - builder's estimate after the tree
      - 4.260 to 4.431 ns, 170.9 ps
      - 3.761 to 3.891 ns, 130.3 ps
    * - builder's estimate on the global routes, after its round
