@@ -1,13 +1,3 @@
-# Steps that the router runs its own way are procs of the tools' hook file (FLOW_HOOKS). Without it
-# the stock commands run.
-if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
-  source $::env(FLOW_HOOKS)
-}
-
-proc has_hook {name} {
-  return [llength [info procs ::$name]]
-}
-
 proc read_libraries {} {
   read_liberty $::cell_lib
   read_liberty $::sram_lib
@@ -106,4 +96,14 @@ proc read_nets {} {
     }
   }
   return $nets
+}
+
+# Steps that the router runs its own way are procs of the tools' hook file (FLOW_HOOKS). Without it
+# the stock commands run.
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+  source $::env(FLOW_HOOKS)
+}
+
+proc has_hook {name} {
+  return [llength [info procs ::$name]]
 }

@@ -85,6 +85,7 @@ set_dont_touch [get_cells clkroot_channel_*]
 
 # The memory clock pins are sinks of the register tree from the start. Their view has no internal clock
 # delay, so each is balanced at its pin like a register.
+# The router's hook bounds the builder's skew (settings) and evens the tree out after its cells are legalized.
 set_cts_config -buf_list $clock_cells
 if {[has_hook build_clock_tree]} {
   build_clock_tree

@@ -57,12 +57,13 @@ set standard_cells [llength [lsearch -all -not -exact [lmap {name entry} $before
 # Fill and decap make way for the new cells and come back at the end. Only sizes and buffers are
 # allowed: no logic is rebuilt, no pins swapped and the clock tree is left as it is, since the
 # netlist's function and the tree are frozen.
-# The router's hook adds options that keep the repair to the cells of failing paths.
-set repair_options [expr {[has_hook eco_repair_options] ? [eco_repair_options] : {}}]
+# The router's hook keeps the repair to sizing and buffering on the cells of failing paths.
+set setup_options [expr {[has_hook eco_setup_options] ? [eco_setup_options] : {}}]
+set hold_options [expr {[has_hook eco_hold_options] ? [eco_hold_options] : {}}]
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin $eco_setup_margin -sequence {size buffer} -skip_last_gasp -skip_pin_swap {*}$repair_options
-repair_timing -hold -hold_margin $eco_hold_margin -skip_last_gasp -skip_pin_swap {*}$repair_options
+repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_pin_swap {*}$setup_options
+repair_timing -hold -hold_margin $eco_hold_margin -skip_last_gasp -skip_pin_swap {*}$hold_options
 
 # New and resized cells are legalized while every cell further than a few rows from them stays where
 # it stood. With all others held, one upsized cell in the decision unit found no free site.

@@ -164,9 +164,7 @@ soft_blockage $core_llx [expr {$top + $band}] $east_x $core_ury
 soft_blockage $core_llx $bottom [expr {$west_x - $macro_halo}] $top
 soft_blockage [expr {$west_x + $macro_width + $macro_halo}] $bottom [expr {$bank_x - $macro_halo}] $top
 
-# The banks' east faces carry port 1 address pins, and every channel turns there toward the lanes.
-# With 30 um kept free, met2 overflowed beside bank 2 by 158 tracks where the read data of four ports
-# turn north and south toward every lane; 60 um left 21.
+# Every channel turns toward the lanes at the banks' east faces, where 30 um left met2 overflowed.
 soft_blockage $east_x $bottom [expr {$bank_x + $macro_width + 2 * $edge_channel}] $top
 
 write_stage 2_2_macros

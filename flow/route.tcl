@@ -12,8 +12,8 @@ global_route -allow_congestion -verbose -congestion_report_file $results_dir/5_r
 estimate_parasitics -global_routing
 report_corners route
 
-# The clock tree is evened out again on its global routes, which go round the macros where the
-# placement's estimate went straight.
+# The router's hook evens the clock tree out again on its global routes, which go round the macros
+# where the placement's estimate went straight.
 report_clock_skew -digits 3
 if {[has_hook even_out_clock_tree]} {
   even_out_clock_tree

@@ -60,15 +60,7 @@ set edge_channel 30.0
 set channel_min 60.0
 set channel_max 200.0
 
-# A channel's signals run east along it on met3, the one horizontal layer that is free there: 0.68 um
-# pitch, so 1.47 tracks per um, and 0.8 of them are taken for these signals (0.1 goes to the global-route
-# adjustment and the rest to the face rows' own wiring). met1 is left to the rails and the face rows'
-# cells. met2 and met4 (0.46 and 0.92 um pitch) only carry pins off the faces, 72 on 683 um at most, so
-# they bind nowhere. That gives 1.18 signals per um. Counted as nets, the two port 0 faces of each column
-# carry 209 and the column gap adds 14 address and control nets from the rows on either side, so that
-# channel wants 190 um; four port 1 faces, 136 + 14 nets, want 128 um; the north channel, 68 nets, wants
-# 58 um. The receive buffers' port 0 is written by the input stage from the south, so the channel between
-# them carries 139 + 14 nets along it and wants 130 um.
+# channel width from the signals that run along it on met3, at 0.8 of its tracks
 set input_stage u_input
 set channel_signals_per_um [expr {0.8 / 0.68}]
 set gcell_pitch 6.9
@@ -104,7 +96,6 @@ set strap5_width 1.6
 set strap5_pitch 27.2
 set strap5_offset 13.6
 set sram_power_mw 4.0
-set ir_drop_limit_pct 3.0
 
 # scan
 set scan_chains 20
@@ -126,7 +117,6 @@ set route_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 # The builder is bounded well inside the specification's 0.25 ns, because the routed tree came out up
 # to 0.1 ns wider than its estimate. Weak buffers driving long wires made branches follow the wires'
 # RC corner, so the tree takes strong clock cells only.
-set clock_max_skew 0.25
 set clock_tree_bound 0.15
 set channel_root_cell sky130_fd_sc_hd__clkbuf_16
 set clock_cells {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}

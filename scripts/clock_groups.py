@@ -1,9 +1,4 @@
 #!/usr/bin/env python3
-"""clk arrivals by region and along the paths of the earliest and latest sinks.
-
-Reads the sink and cell tables of scripts/clock_stages.tcl, one pair for every way of taking the
-wires (for example est, nom and max), given as NAME=SINKS.csv:CELLS.csv.
-"""
 import argparse
 import csv
 import statistics
@@ -21,7 +16,7 @@ def quantile(values, share):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="clk arrivals by region and along the paths of the earliest and latest sinks, from clock_stages.tcl's tables given as NAME=SINKS.csv:CELLS.csv")
     parser.add_argument("tables", nargs="+", help="NAME=SINKS.csv:CELLS.csv")
     parser.add_argument("--column-east", type=float, default=1480.0,
                         help="sinks west of this x (um) lie in the macro columns")

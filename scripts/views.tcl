@@ -1,5 +1,4 @@
 #!/usr/bin/env tclsh
-# run-time copies of the SRAM views, written into the folder given as the only argument
 
 set macro sky130_sram_2kbyte_1rw1r_32x512_8
 set kit $env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
