@@ -1,5 +1,3 @@
-# the router's own steps and options, sourced by the layout scripts through FLOW_HOOKS
-
 # estimates follow the kit's extraction rules
 proc estimate_with_rules {rules} {
   set_extraction_rules_file $rules
@@ -19,6 +17,10 @@ proc even_out_clock_tree {} {
 
 # Only cells on failing paths change (-few_cells): without it, the repair resized 5,826 cells on paths
 # that met. -skip_remap keeps the frozen netlist's logic.
-proc eco_repair_options {} {
+proc eco_setup_options {} {
+  return {-sequence {size buffer} -skip_remap -few_cells}
+}
+
+proc eco_hold_options {} {
   return {-skip_remap -few_cells}
 }

@@ -1,4 +1,3 @@
-# arguments: the netlist, its copy, the top module and the output that becomes a plain wire
 lassign $argv source target top port
 
 set channel [open $source r]

@@ -1,4 +1,3 @@
-# arguments: the output folder, the modules built apart (or flat), the RTL files
 set out [lindex $argv 0]
 set hierarchy [lindex $argv 1]
 set rtl_files [lrange $argv 2 end]
