@@ -38,9 +38,9 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 
-# the SRAM view limits its address and mask pins to 0.04 ns, which no cell meets at ss; the flow reads a
-# copy of the view without that limit, so those pins keep the view's default of 0.5 ns, and sign-off holds
-# them to this design limit, the cell library's own default
+# The SRAM view limits its address and mask pins to 0.04 ns, which no cell meets at ss. The flow reads a
+# copy of the view without that limit, where those pins fall back to the view's default of 0.5 ns. Sign-off
+# reads the pins as listed macro pins and holds them to this design limit, the cell library's own default.
 set_max_transition 1.5 [current_design]
 
 # drive and load at every port
@@ -114,15 +114,17 @@ set_output_delay {*}$pclk_outside -min 0.0 [get_ports scan_out[19]]
 
 # resets
 # rst_n and presetn are asserted at any time and released through synchronizers, so their ports
-# get a bound of one clk period in place of an input delay
+# get a bound in place of an input delay, one period of clk, the faster of the two clocks
 set_max_delay -ignore_clock_latency -from [get_ports {rst_n presetn}] $clk_period
 
 # a reset has no hold relation to either clock, since the synchronizers retime its release
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # crossings between clk and pclk
-# the clocks are asynchronous, and every crossing from clk ends in a two-flop synchronizer or in a
-# register that a synchronized handshake enables, so its delay is bounded by one clk period
+# The clocks are asynchronous, and every crossing from clk ends in a two-flop synchronizer or in a
+# register that a synchronized handshake enables, so its delay is bounded by one clk period. Sign-off's
+# crossing check proves each scheme (the crossings listed with the sign-off configuration), and the bench's
+# apb_regs and reset_apb runs check the handshake at the ports.
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] $clk_period
 
 # every crossing from pclk ends in the same way, and gets the same bound of one clk period
