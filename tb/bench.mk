@@ -1,5 +1,3 @@
-# testbench: every run at LANES 6 (bench), at 6, 8 and 10 (bench-lanes), planted faults (bench-faults) and a
-# four-state run (xcheck)
 include tools/sim.mk
 
 VERILATOR ?= verilator

@@ -1,7 +1,4 @@
 #!/bin/bash
-# usage: run_bench.sh PERIOD_NS "RUN ..." BINARY ...   (BENCH_PLUSARGS adds plusargs to every run)
-# Runs every plusarg set on every binary. A run passes when it exits 0, prints no failure and its last
-# line, apart from the simulator's own closing lines and the bound checkers' counts, is BENCH PASS.
 period=$1
 runs=$2
 shift 2
@@ -17,6 +14,8 @@ for binary in "$@"; do
     code=$?
     seconds=$(awk -v a="$start" -v b="$(date +%s.%N)" 'BEGIN { printf "%.1f", b - a }')
     total=$(awk -v a="$total" -v b="$seconds" 'BEGIN { printf "%.1f", a + b }')
+    # The last line must be BENCH PASS, apart from the simulator's own closing lines and the bound
+    # checkers' counts.
     last=$(grep -v -e '^- ' -e '^[[:space:]]*$' -e '^bound ' "$log" | tail -n 1)
     first_error=$(grep -m 1 -e 'BENCH FAIL' -e '%Error' "$log")
     if [ "$code" -eq 0 ] && [ "$last" = "BENCH PASS" ] && [ -z "$first_error" ]; then
