@@ -761,7 +761,7 @@ within 0.25 ns of each other at ss with maximum RC. The bound protects three bud
 * Port registers. The port budgets count from the mean clock arrival at the port registers, so
   a port register can be off its budget by up to the spread. At 0.25 ns that is under 2% of the
   75 MHz period (0.267 ns) and half of sign-off's 0.5 ns bound on port-register skew.
-* Bank read. A late memory clock pin or an early read flop takes the skew from the 5.685 ns that
+* Bank read. A late memory clock pin or an early read flop takes the skew from the 5.668 ns that
   the bank read leaves for wire and setup at 75 MHz. At 0.25 ns that is 4.4%.
 
 The insertion delay of each clock at ss, tt and ff is given in the integration notes, since the
@@ -792,8 +792,8 @@ ns, so these figures are estimates.
    * - 75 MHz
      - 6.667 ns
      - 0.582 ns
-     - 0.400 ns
-     - 5.685 ns
+     - 0.417 ns
+     - 5.668 ns
 
 The read flop stands in the row along the macro's data face, so that the ``dout`` net stays within
 the macro's 27.56 fF output limit. Address and mask pins carry a 0.04 ns transition limit in the
