@@ -756,8 +756,8 @@ within 0.25 ns of each other at ss with maximum RC. The bound protects three bud
   At ff the clock-to-output delay of ``sdfxtp_1`` is 0.167 ns and its hold requirement is about
   -0.04 ns, and the hold uncertainty takes 0.05 ns, which leaves 0.157 ns for the skew between two
   flops. The spread at ff is about half of that at ss (0.125 ns against 0.250 ns over the
-  registers on the hand-off SPEF in run r009), so 0.25 ns at ss is about 0.125 ns at ff and leaves
-  some 0.03 ns for the derates, before any hold buffer.
+  registers on the hand-off SPEF, by the clock-insertion script in run r009), so 0.25 ns at ss
+  is about 0.125 ns at ff and leaves some 0.03 ns for the derates, before any hold buffer.
 * Port registers. The port budgets count from the mean clock arrival at the port registers, so
   a port register can be off its budget by up to the spread. At 0.25 ns that is under 2% of the
   75 MHz period (0.267 ns) and half of sign-off's 0.5 ns bound on port-register skew.
@@ -806,7 +806,8 @@ Port budgets
 
 Every port of an interface is timed from one rule, its return signal included (``chip_ready``,
 ``chan_ready``, ``res_ready``). Each port is driven by ``sky130_fd_sc_hd__buf_2`` and each output
-carries 20 fF. The delays count from the mean clock arrival at the port registers.
+carries 20 fF. The delays count from the mean clock arrival at the port registers. Each share is
+rounded up to the picosecond, as the constraints write it.
 
 .. list-table:: Port budgets in ``func``
    :header-rows: 1
@@ -817,8 +818,8 @@ carries 20 fF. The delays count from the mean clock arrival at the port register
      - at 75 MHz
    * - chip and channel streams
      - 40%
-     - 5.555 ns
-     - 5.333 ns
+     - 5.556 ns
+     - 5.334 ns
    * - result stream
      - 45%
      - 6.250 ns
