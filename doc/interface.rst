@@ -24,7 +24,7 @@ Ports
      - in
      - 1
      -
-     - west
+     - north
      - detector clock
    * - ``rst_n``
      - in
