@@ -357,8 +357,10 @@ x = 14.8 and x = 3,024.42 on each strap, 170 points on each rail. The static dro
 3% per rail with 4 mW in each SRAM. The placement stage's analysis uses these feed points, 4 mW in
 each SRAM and the cells at the timer's default activity, 121 mW in all at the slow corner. It
 gives 7.85 mV (0.49%) on VDD and 8.11 mV (0.51%) on VSS. Sign-off takes the same feed points and
-the workload's activity, 155 mW at the typical corner, and finds 5.58 mV (0.310%) on VDD and
-5.65 mV (0.314%) on VSS. Both rest on the 4 mW assumed for each SRAM, so they are estimates.
+the workload's activity. In run r015 it found 154.2 mW at the typical corner, 5.39 mV (0.300%) on
+VDD and 5.47 mV (0.304%) on VSS. Sign-off counts each SRAM at about 8.0 mW (64.0 mW for the
+eight), the 4 mW of the limits added to about 4.0 mW from the power tables of the typical-only
+view. Both analyses rest on assumed SRAM power, so they are estimates.
 
 Clock tree
 ----------
@@ -434,6 +436,13 @@ the kit's maximum RC rules and without derates, as the targets check (``make che
    * - ``pclk`` registers, 88
      - 0.927 ns to 0.933 ns
      - 0.005 ns
+
+The targets check extracts the routed DEF itself with the kit's maximum rules, which gives the
+wire capacitance of sign-off's own extraction (1,060 pF in run r015). The clock-insertion script of
+the integration notes times the same DEF from the same ``clk`` pin with the same constraints,
+libraries and measure, but reads the hand-off SPEF that the router's extraction wrote from the same
+rules (1,149 pF), and its arrivals come out about 0.16 ns earlier (4.068 ns to 4.297 ns over the
+registers in r015).
 
 The spread of ``clk`` is within the specification's 0.25 ns by 13 ps. Before the channel roots it
 was 0.368 ns on the same netlist (run r012), with the column sinks 0.13 ns later than the rest. On
