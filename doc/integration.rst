@@ -41,18 +41,25 @@ from the lower left corner of the block.
      - +0.085 ns (r015)
    * - standard cells changed by the ECO round
      -
-     - none in r015 (no path failed at 13.333 ns); 9 resized and 41 moved in r010 on the previous
-       netlist (0.066%, limit 3%)
+     - none in r015, where no path failed at 13.333 ns. In r010, on the previous netlist, 9
+       resized and 41 moved (0.066%, limit 3%)
 
 In run r015 no path failed at 13.333 ns (+0.713 ns at ss in the flow) and the round changed no
-cell. Its antenna repair after the incremental global route rerouted 647 nets and added 9
-antenna diodes, so the ECO revision's wires differ from the base's in places; its pins, outline,
-macros, grid and clock tree do not (``frozen``). In run r010, on the previous netlist, the round
-resized 9 cells and moved 35 by its own count on the paths from ``scan_en`` into the
+cell. Its antenna repair after the incremental global route added 9 antenna diodes, and sign-off
+counts 647 nets rerouted, so the ECO revision's wires differ from the base's in places. Its pins,
+outline, macros, grid and clock tree do not (``frozen``). In run r010, on the previous netlist,
+the round resized 9 cells and moved 41 by sign-off's count on the paths from ``scan_en`` into the
 APB bridge, which only the flow's constraints time at 13.333 ns. Cells that drive a clock net stay
 where they stand, since the tree is frozen (in run r009 the legalization moved a leaf buffer and
 the ``frozen`` check failed). Sign-off holds the revision to the specification's ECO limit as the
 goal ``eco_change_pct``.
+
+The ECO revision is proved equal to the frozen netlist by two checks of its own sign-off. The
+equivalence check compares the revision's netlist with the base's synthesized netlist.
+In run r015 it proved 70 of 70 outputs, the next states, clocks and resets of 15,611 of 15,611
+registers and 472 of 472 macro inputs equal, with ``scan_en`` at 0 and the scan outputs left out.
+The ``frozen`` check compares the revision's DEF with the base's final DEF and found no change to
+the logic (8 of 8 items passed).
 
 Outline and pins
 ----------------
@@ -173,9 +180,11 @@ points adds to it, and the chip's budget must cover the sum.
      - 0.309% (5.55 mV)
      - 0.313% (5.63 mV), the worse rail
 
-The SRAMs are counted at the 4 mW each that the sign-off limits set, with what their typical-only
-view adds (64.0 mW for the eight in the base, 65.4 mW in the ECO revision, both of r015). These drops are
-therefore estimates.
+The drop analysis takes each SRAM at about 8.0 mW, the 4 mW that the sign-off limits set added to
+about 4.0 mW from the power tables of the typical-only view at the workload's activity. That is
+64.0 mW for the eight in the base and 65.4 mW in the ECO revision (run r015), twice the 32 mW that
+the specification assumes, so the drops above cover the assumed SRAM power. The SRAMs' own power
+rests on their typical-only view, so these drops are estimates.
 
 Clocks and resets
 -----------------
@@ -210,6 +219,10 @@ was measured in run r015 by ``make clock-insertion`` (``scripts/clock_insertion.
 to a session with only that corner's library loaded, on the routed DEF and the hand-off SPEF of
 that corner. The constraints of ``func`` are applied, with the clock pins driven by
 ``sky130_fd_sc_hd__buf_2``, but without their 5% derate, which raises every late arrival by 5%.
+The floorplan document's arrivals of the same layout (4.230 ns to 4.467 ns at ss) come from the
+targets check, which extracts the DEF itself as sign-off does, while this table rests on the
+router's extraction in the hand-off SPEF, and that difference in parasitics puts these arrivals
+about 0.16 ns earlier.
 
 .. list-table:: Clock insertion delay in ns, r015
    :header-rows: 1
@@ -470,7 +483,7 @@ are stitched by location after the first placement. Chains 0 to 18 each hold the
 one stripe of the core, numbered from west to east, and chain 19 holds the ``pclk`` flops. The flow
 writes the order of each chain beside the layout.
 
-.. list-table:: Scan chains
+.. list-table:: Scan chains of the r015 layout
    :header-rows: 1
 
    * - chains
@@ -479,7 +492,7 @@ writes the order of each chain beside the layout.
      - ports
    * - 0 to 18
      - clk
-     - 801 or 802
+     - 817
      - ``scan_in[i]``, ``scan_out[i]``
    * - 19
      - pclk
@@ -506,8 +519,9 @@ In ``shift`` the scan flops take their scan inputs and the clock gates are open.
 passes ``rst_n`` and ``presetn`` straight to the flops past their synchronizers, so that the
 tester holds the resets. Only these two modes are constrained, and sign-off times these two.
 ``test_mode`` is a constant of its mode there and must not change while ``clk`` runs in
-``func``. ``scan_en`` reaches its 15,468 pins through a tree of 864 buffers, inverters and delay
-cells, with no net driving more than 64 pins. ``scan_out`` carries no function in ``func``.
+``func``. In the final DEF of run r015, ``scan_en`` reaches the scan enables of 15,611 flops and
+141 clock gates (15,752 pins) through a tree of 900 buffers and inverters, with no net driving more
+than 64 pins. ``scan_out`` carries no function in ``func``.
 
 SRAM view and estimates
 -----------------------
@@ -526,7 +540,7 @@ These figures rest on that view and are therefore estimates:
   the memories' inputs
 * the SRAM clock pins' insertion delays
 * the SRAM arcs of the three Liberty models
-* power and the static IR drop, which take each SRAM at 4 mW
+* power and the static IR drop, which take each SRAM at about 8.0 mW
 
 Hand-off views
 --------------
