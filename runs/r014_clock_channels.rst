@@ -92,8 +92,8 @@ check on its routed layout.
    * - K
      - routed tree evened out by the builder on an extraction with the maximum RC rules, with
        the fill cells placed after it so that the rows had room
-     - no change: the builder's routed round read 321.5 ps and changed no cell, with
-       ``-judge_by skew`` and with ``-no_timing`` over four rounds
+     - no change: the builder's routed round read 321.5 ps and changed no cell, judged by skew
+       alone and again without timing, over four rounds
    * - M
      - the tree's nets above the leaves on met4 and met5, which no signal uses
      - 0.499 ns
@@ -172,8 +172,8 @@ Other placement draws
 
 The flow pins its placement, and the figure above is that of its own draw: with the channel roots, the
 placement at 6 or 4 threads in place of 8 gave the same spread and slacks, and so did global
-placement with ``-random_seed`` 1. Seeds 2 and 3 gave other draws. On each draw the channel roots lower the spread,
-but on two of the three it stays above the bound.
+placement with the placer's random seed at 1. Seeds 2 and 3 gave other draws. On each draw the
+channel roots lower the spread, but on two of the three it stays above the bound.
 
 .. list-table:: clk spread at ss with maximum RC (targets check) by placement draw
    :header-rows: 1
