@@ -84,7 +84,8 @@ The ``dynamic_range`` run sends code 9 on shift 5 and code 0 on shift 2 and rais
 in 2 dB steps up to 50 dB. Code 9's energy stays within 1% of the stimulus's up to 24.5 dB and is
 5.2% low at 26.4 dB, where ``G_9`` falls to 487 at ``Q_9`` = 8 and ``RECIP_9`` saturates. At 28.6
 dB it is 77% low, and from 35.9 dB code 9 is pruned. The reciprocal limits the range before the
-correlation words saturate. ``doc/interface.rst`` states the range with this table::
+correlation words saturate. The Dalton-BCD interface states the range (Dynamic range), and the
+run reported::
 
     interferer 24 dB above: 24.5 dB by the stimulus, mask 0201, code 9 energy 271358 against 270540 (0.30%), RS 3, Q 8, G 803, RECIP 41786
     interferer 26 dB above: 26.4 dB by the stimulus, mask 0201, code 9 energy 155184 against 163680 (-5.19%), RS 3, Q 8, G 487, RECIP 65535

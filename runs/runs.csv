@@ -10,7 +10,7 @@ r004-signoff,0157ab5,sign-off,13.888,2.226,0.00,0.082,0,0,64244,946735,whole sig
 r005-eco,0e20c74,GDS,13.333,1.238,0.00,0.101,0,0,64244,,timing ECO round on the r004 base changed no cell; slack by the router's extraction; sign-off of the ECO database not landed
 r006-signoff,49bf1d6,sign-off,13.888,1.882,0.00,0.087,0,0,64244,959572,whole sign-off of the base by the command: SIGNOFF PASS with 29 checks; slack and hold are the command's (ss setup; ff hold); area is cell area alone; utilization 47.5%
 r006-eco-signoff,49bf1d6,sign-off,13.333,1.329,0.00,0.087,0,0,64244,959590,whole sign-off of the 75 MHz ECO revision by the command: SIGNOFF PASS with 30 checks; the round changed no cell and its antenna step rewired 680 nets
-r007-clock-tree,af1bcd9,GDS,13.888,,,,,,64244,,clock-tree attempts on the frozen netlist; clk arrival spread at ss 0.202 ns nominal and 0.271 ns with maximum RC (r006 0.481 and 0.493); attempts and figures in r007_clock_tree.rst
+r007-clock-tree,af1bcd9,GDS,13.888,,,,,,64244,,clock-tree attempts on the frozen netlist; clk arrival spread at ss 0.202 ns nominal and 0.271 ns with maximum RC (r006 0.481 and 0.493); attempts and figures in run record r007
 r008-review-cases,9f5a374,bench,13.888,,,,,,64938,,S3 noise-corrected SF1 test: model 1 of 100 QPSK pairs flagged (80 before) and 72 of 100 SF1 bursts; bench sf1 0 of 12 and 9 of 12; symbol_21 fails (S4 open); dynamic range 26.4 dB
 r009-signoff,67dbd70,sign-off,13.888,1.599,0.00,0.112,0,0,64938,962244,whole sign-off of the base from a clean checkout by make signoff: SIGNOFF PASS with 29 checks; slack and hold are the command's (ss setup; ff hold); area is cell area alone; utilization 47.5%; clk spread 0.304 ns by the targets check (open)
 r009-eco-signoff,67dbd70,sign-off,13.333,1.045,0.00,0.112,0,0,64938,962324,whole sign-off of the 75 MHz revision: SIGNOFF FAIL with 29 checks passed and frozen failed (the round's legalization moved one clock-tree leaf buffer); the round resized 9 cells and moved 35; fixed in 8b561c6
