@@ -58,12 +58,14 @@ Figures
      - the same
    * - ECO change
      -
-     - 0 added, resized or moved (``eco_change_pct`` 0); 647 nets rerouted, 1,721 more vias
+     - 0 added, resized or moved (``eco_change_pct`` 0), 647 nets rerouted by sign-off's count
+       (``nets_rerouted``), 1,721 more vias
 
 The ECO round found no failing path at 13.333 ns (+0.713 ns at ss in the flow before it). Its
 antenna repair after the incremental global route inserted 750 jumpers on 741 nets and 9 diodes
-(794 jumpers on 773 nets and 4 diodes in r012), on wires that the base's own antenna checks had passed. ``frozen`` found no change to
-logic, ports, pins, outline, clock tree or the met5 and via4 grid.
+(794 jumpers on 773 nets and 4 diodes in r012), on wires that the base's own antenna checks had
+passed. Sign-off's own count of rerouted nets is 647 (``nets_rerouted``). ``frozen`` found no
+change to logic, ports, pins, outline, clock tree or the met5 and via4 grid.
 
 Not done
 --------
