@@ -40,6 +40,8 @@ if {$dropped != 3} {
 spill $out/${macro}_TT_1p8V_25C.lib [join $lines \n]
 
 # lef: a gate area on every input pin, so that antenna repair sees the macro's inputs
+# The view gives its pins none. 0.06 um2 is about the gate of one minimum transistor (0.42 by 0.15 um),
+# a stand-in for the macro's own input gates, whose area the kit does not give.
 set lines {}
 set added 0
 foreach line [split [slurp $kit/lef/$macro.lef] \n] {
