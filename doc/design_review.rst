@@ -24,7 +24,7 @@ specification carry the fixes. The status column records the latest run of each 
      - ``last`` on all three streams. After a reset each input stream discards through its next
        ``last``, and a misplaced ``last`` sets a sticky status bit and realigns.
      - ``+test=reset_rst_mid``
-     - passed in the bench check of sign-off runs r011, r012 and r015
+     - passed in the bench check of sign-off runs r011, r012, r015 and r016
    * - R2
      - With ``rst_n`` low for a few ns during an APB write, the clk side still samples the request
        and writes after the master has been given an error. Resetting the holding flops with
@@ -34,7 +34,7 @@ specification carry the fixes. The status column records the latest run of each 
        ended, a pending access ends with an error when ``rst_n`` asserts, and no request is raised
        until that reset is released and the acknowledge is low. The holding flops have no reset.
      - ``+test=reset_apb``
-     - passed in the bench check of sign-off runs r011, r012 and r015
+     - passed in the bench check of sign-off runs r011, r012, r015 and r016
    * - R3
      - The fixed lane to bank map works only at 8 lanes. At 6 lanes four codes have no lane, or one
        lane takes 12 cycles an update and a slot needs about 59,200 of its 48,600 cycles. At 10
@@ -44,14 +44,14 @@ specification carry the fixes. The status column records the latest run of each 
        takes max(6, ceil(48 / L)) cycles with L = min(``LANES``, 8).
      - ``make bench-lanes`` (6, 8 and 10 lanes), ``+test=workload`` at the chosen ``LANES``
      - passed: ``make bench-lanes`` in run r011, every run but ``symbol_21`` (S4) at 6, 8 and 10
-       lanes; the workload in sign-off runs r011, r012 and r015
+       lanes; the workload in sign-off runs r011, r012, r015 and r016
    * - R4
      - A threshold written during round 2 prunes against a value that round 1 did not use, and a
        remapped shift makes the SF1 test read codes that were never candidates.
      - serious
      - Each slot runs on a copy of the configuration taken when its processing starts.
      - ``+test=cfg_during_slot``
-     - passed in the bench check of sign-off runs r011, r012 and r015
+     - passed in the bench check of sign-off runs r011, r012, r015 and r016
    * - R5
      - An access in the first cycle after ``presetn`` is released falls in the synchronizer's
        tail. The bridge misses the setup phase and either hangs with ``apb_pready`` low or ends an
@@ -60,7 +60,7 @@ specification carry the fixes. The status column records the latest run of each 
      - ``apb_pready`` from a flop reset low, and the bridge starts on ``apb_psel`` in its idle
        state whatever ``apb_penable`` is.
      - ``+test=reset_first_access``
-     - passed in the bench check of sign-off runs r011, r012 and r015
+     - passed in the bench check of sign-off runs r011, r012, r015 and r016
    * - O1
      - Computing R(0, 15) needs a word of code 0 from B0 while both ports of B0 serve lanes 0 and
        1. Such a third read arises in 192 of the 256 code pairs, and Hermitian halving adds writes
@@ -79,28 +79,28 @@ specification carry the fixes. The status column records the latest run of each 
      - In the first sweep an estimate not yet computed reads as zero, and terms of codes outside the
        current set are zero.
      - ``make xcheck``, ``+test=edge_sets``
-     - passed in the bench check of sign-off runs r011, r012 and r015
+     - passed in the bench check of sign-off runs r011, r012, r015 and r016
    * - O3
      - The SF1 flag had no defined test, so neither the model nor the testbench could check it.
      - serious
      - A kept shift is flagged when every candidate mapped to it passes and their energies lie
        within SF1_RATIO (with the test of S3).
      - ``+test=sf1``
-     - passed in the bench check of sign-off runs r011, r012 and r015
+     - passed in the bench check of sign-off runs r011, r012, r015 and r016
    * - O4
      - Result writes share port 0 with lane reads, so the matched filter and correlation take longer
        than the plan's first figures.
      - minor
      - Phase figures restated, and every result write has a port cycle in the schedule.
      - ``+test=workload`` (``slot_cycles``)
-     - passed in the bench check of sign-off runs r011, r012 and r015
+     - passed in the bench check of sign-off runs r011, r012, r015 and r016
    * - O5
      - The matched filter of symbol 21 ran into the first 15 chips of field 1, adding a term that
        the sweep of field 0 never cancels.
      - minor
      - Symbols 21 and 43 stop at their field's last chip, in the model too.
      - ``+test=edge_sets``
-     - passed in the bench check of sign-off runs r011, r012 and r015
+     - passed in the bench check of sign-off runs r011, r012, r015 and r016
    * - B1
      - At 6 lanes with a fixed two-lane bank map the slot exceeds its cycle budget, as in R3.
      - serious
@@ -116,7 +116,7 @@ specification carry the fixes. The status column records the latest run of each 
        that facing data ports share a channel.
      - ``make check-floorplan`` (orientation), floorplan fault in ``tests/faults/``, sign-off
        ``grid`` and ``ir``
-     - grid and ir passed in sign-off runs r011, r012 and r015 (0.30% to 0.31% drop on the worse rail)
+     - grid and ir passed in sign-off runs r011, r012, r015 and r016 (0.30% to 0.31% drop on the worse rail)
    * - B3
      - No cell meets the SRAM view's 0.04 ns transition limit on address and mask pins at ss
        (buf_12 gives 0.042 ns into 6.89 fF with no wire), so 176 pins fail in both revisions.
@@ -124,7 +124,7 @@ specification carry the fixes. The status column records the latest run of each 
      - A strong buffer beside each such pin, listed as a macro pin exception with the reason. The
        flow reads a run-time copy of the view without the limit.
      - sign-off ``electrical``
-     - electrical passed in sign-off runs r011, r012 and r015
+     - electrical passed in sign-off runs r011, r012, r015 and r016
    * - B4
      - Read pins of turned banks lie up to 590 um along soft-blocked channels, which gives about
        46 fF on ``dout`` against its 27.56 fF limit. The plan also placed the pin faces wrongly.
@@ -132,7 +132,7 @@ specification carry the fixes. The status column records the latest run of each 
      - R0 and MX only (B2), read flops placed by script in open rows along each data face, pin
        faces corrected.
      - sign-off ``electrical``
-     - electrical passed in sign-off runs r011, r012 and r015
+     - electrical passed in sign-off runs r011, r012, r015 and r016
    * - S1
      - After a reset the two streams can restart one slot apart. Chips of slot N + 1 then pair with
        the channel estimates of slot N + 2 for good, since both counts stay in step afterwards.
@@ -141,14 +141,14 @@ specification carry the fixes. The status column records the latest run of each 
        older slot when the tags differ.
      - ``+test=reset_rst_mid``, cut at chip beat 200 after the last channel beat, once with both
        sources running on and once with both held
-     - passed in sign-off runs r011, r012 and r015, and fails on its planted fault (``make bench-faults``)
+     - passed in sign-off runs r011, r012, r015 and r016, and fails on its planted fault (``make bench-faults``)
    * - S2
      - The code energy test compared a normalized estimate with the absolute noise power, so a code
        on a weak channel passed or failed whatever its received energy.
      - serious
      - Energy is the code's own correlation times its estimate power, on the noise's scale.
      - ``+test=edge_sets``, the same slot at twice the receive gain gives the same decisions
-     - passed in sign-off runs r011, r012 and r015, and fails on its planted fault (``make bench-faults``)
+     - passed in sign-off runs r011, r012, r015 and r016, and fails on its planted fault (``make bench-faults``)
    * - S3
      - Ordinary SF16 codes of equal power on one shift met the energy ratio test and were flagged
        as SF1. With the fourth-moment test added, its ratio was not corrected for noise, so at a
@@ -159,7 +159,7 @@ specification carry the fixes. The status column records the latest run of each 
        126 N) at which it holds for most slots.
      - ``+test=sf1``, sixteen and then two QPSK codes of equal power on one shift, and at the
        low-SNR point twelve QPSK pairs (none may be flagged) and twelve SF1 bursts (at least 9)
-     - passed in the bench check of sign-off runs r011, r012 and r015, and fails on its planted faults
+     - passed in the bench check of sign-off runs r011, r012, r015 and r016, and fails on its planted faults
        ``no_fourth_moment`` and ``no_noise_correction`` (``make bench-faults``, run r008)
    * - S4
      - The last symbol of each field used correlations that do not match its truncated matched
@@ -190,7 +190,7 @@ specification carry the fixes. The status column records the latest run of each 
      - ``rst_n`` reaches the ``pclk`` domain through a reset synchronizer that it clears
        asynchronously, so every pulse is seen.
      - ``+test=reset_apb``, a two-cycle pulse in every ``pclk`` cycle of a write
-     - passed in sign-off runs r011, r012 and r015, and fails on its planted fault (``make bench-faults``)
+     - passed in sign-off runs r011, r012, r015 and r016, and fails on its planted fault (``make bench-faults``)
    * - S6
      - 16-bit correlations under one scale could not hold strong and weak shifts together. A weak
        code's own correlation kept too few bits, or a strong code's words saturated.
@@ -200,7 +200,7 @@ specification carry the fixes. The status column records the latest run of each 
        above it, where ``RECIP_k`` saturates.
      - ``+test=edge_sets``, a code on a shift 24 to 26 dB below a shift near full scale;
        ``+test=dynamic_range`` (``make bench``), the interferer raised in 2 dB steps to 50 dB
-     - ``edge_sets`` passed in sign-off runs r011, r012 and r015 and fails on its planted fault.
+     - ``edge_sets`` passed in sign-off runs r011, r012, r015 and r016 and fails on its planted fault.
        ``dynamic_range`` passed (run r008): within 1% up to 24.5 dB, 5.2% low at 26.4 dB, 77%
        low at 28.6 dB, pruned from 35.9 dB
 
@@ -213,11 +213,11 @@ The review also recomputed the budgets below and found them to hold.
    * - budget
      - covered by
      - status
-   * - cycles of a worst-case slot at 8 lanes
+   * - cycles of a worst-case slot
      - ``+test=workload`` (``slot_cycles``)
-     - 41,961 cycles at 6 lanes in sign-off runs r011, r012 and r015
+     - 41,961 cycles at 6 lanes in sign-off runs r011, r012, r015 and r016
    * - five-cycle estimate loop
      - assertion ``a_loop_5`` on the operand at every lane's input
-     - passes in ``make checks`` (``bound``, on the sign-off bench's runs) in runs r012 and r015, and fails
+     - passes in ``make checks`` (``bound``, on the sign-off bench's runs) in runs r012, r015 and r016, and fails
        on a planted late broadcast (``make check-faults``) and on a window without its bypass
        (``make bench-faults``)

@@ -26,3 +26,6 @@ r014-base-record,b020b17,sign-off (partial),13.888,1.377,0.00,0.085,0,,65538,977
 r014-eco-record,b020b17,sign-off (partial),13.333,0.822,0.00,0.085,0,,65538,977355,the same on the 75 MHz revision with frozen 8 of 8; 0 added resized or moved; antenna repair rerouted 647 nets and added 9 diodes
 r015-release,8617e89,sign-off,13.888,1.377,0.00,0.085,0,0,65538,977332,release run from a clean checkout by make signoff SIGNOFF_FLAGS=--release: SIGNOFF PASS with 30 checks (record compared with the renewal of r014); layout that of r014; make checks 5 of 5 and make signoff exit 0
 r015-eco-release,8617e89,sign-off,13.333,0.822,0.00,0.085,0,0,65538,977355,release run of the 75 MHz revision: SIGNOFF PASS with 31 checks; frozen 8 of 8; 0 added resized or moved; 647 nets rerouted and 9 diodes by the round's antenna repair
+r016-release,8b3480b,sign-off,13.888,1.377,0.00,0.085,0,0,65538,977332,release run from a clean checkout by make signoff SIGNOFF_FLAGS=--release with the router's commands behind hooks: SIGNOFF PASS with 30 checks; final DEF byte for byte that of r015; make checks 5 of 5 and make signoff exit 0
+r016-eco-release,8b3480b,sign-off,13.333,0.822,0.00,0.085,0,0,65538,977355,release run of the 75 MHz revision: SIGNOFF PASS with 31 checks; frozen 8 of 8; 0 added resized or moved; 647 nets rerouted and 9 diodes by the round's antenna repair; final DEF that of r015
+r016-leaves,fed9314,route,13.888,,,,,,65538,,probe not kept: leaf buffers under each channel root; clk spread 0.338 0.318 0.373 ns on the flow's draw and seeds 2 and 3 (targets check) against 0.237 0.430 0.347 with the committed tree
