@@ -156,14 +156,15 @@ The builder balances the columns against the logic as its estimate asks, and the
 wires then make them 0.05 to 0.17 ns late. Routing also widens the register tree by 0.06 to 0.09
 ns on every draw.
 
-The global routes foresee this only in part. Timed on the route stage's global routes after the
-builder's round there (a probe script that repeats the stage up to that point), the columns lay
-+0.031 ns after the logic on the flow's draw and +0.058 ns on seed 2, against +0.070 and +0.169 ns
-routed, and the spread read 0.199 and 0.213 ns against 0.237 and 0.430 ns. A sink's routed
-arrival followed its global-route arrival with a correlation of 0.55 and 0.70. A latency trim of
-the channel subtrees judged on the global routes would therefore correct a third to a half of
-their lateness at most, and was not built. A trim that acts on the routed tree would need a round
-of its own on the routed database with an extraction, like the ECO stage.
+The global routes foresee this only in part. ``scripts/clock_stages.tcl`` with ``GLOBAL_ROUTE``
+set times the clock-tree stage's DEF on the route stage's global routes, after the builder's
+round there, as the route stage runs them. On the flow's draw the columns lay +0.032 ns after the
+logic and on seed 2 +0.054 ns, against +0.070 and +0.169 ns routed, and the spread read 0.199 and
+0.204 ns against 0.237 and 0.430 ns. A sink's routed arrival followed its global-route arrival
+with a correlation of 0.50 and 0.69. A latency trim of the channel subtrees judged on the global
+routes would therefore correct a third to a half of their lateness at most, and was not built. A
+trim that acts on the routed tree would need a round of its own on the routed database with an
+extraction, like the ECO stage.
 
 One more probe tried to shorten the channel subtrees: each channel root drove leaf buffers
 (``clkbuf_16``, at most 24 sinks over at most 150 um of the channel each, kept from the builder),

@@ -29,8 +29,21 @@ if {[info exists ::env(SPEF_FILE)]} {
   estimate_with_rules $::env(RULES_FILE)
   set_routing_layers -signal $signal_layers -clock $clock_layers
   estimate_parasitics -placement
+} elseif {[info exists ::env(GLOBAL_ROUTE)] && [has_hook estimate_with_rules]} {
+  # the route stage's global routes, with the builder's round on them as that stage runs it
+  estimate_with_rules $rcx_rules
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+  if {[has_hook even_out_clock_tree]} {
+    even_out_clock_tree
+  }
+  estimate_parasitics -global_routing
 } else {
-  error "clock_stages: give SPEF_FILE, EXTRACT_RULES, or RULES_FILE with the router's hook file in FLOW_HOOKS"
+  error "clock_stages: give SPEF_FILE, EXTRACT_RULES, or RULES_FILE or GLOBAL_ROUTE with the router's hook file in FLOW_HOOKS"
 }
 unset_timing_derate
 
