@@ -37,7 +37,7 @@ Release run
 Run r016 is ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of commit 8b3480b (tag
 ``v1.1``) with an empty build folder, from 03:07 to 05:06 (119 minutes). Both final DEFs have the
 MD5 of r015's (base ``287276b5...``, ECO revision ``3a8b42e0...``), and every figure of both
-sign-off reports equals r015's.
+sign-off reports (86 and 92) equals r015's but the RTL simulation's run time.
 
 ::
 
