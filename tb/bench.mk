@@ -37,6 +37,17 @@ bench-model: $(BENCH_BUILD)/model/Vbcd_model_test
 	  tail_line=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(<D)/run.log); \
 	  echo "$${tail_line:-0 passed, 1 failed}"; [ $$code -eq 0 ] && [ -n "$$tail_line" ] && ! grep -q FAIL $(<D)/run.log
 
+# Sweep schedules other than the specification's, on the model alone (run r017). Not part of any check.
+$(BENCH_BUILD)/sweep_variants/Vbcd_sweep_variants: model/bcd_model.sv tb/bcd_slots.sv model/bcd_sweep_variants.sv
+	@mkdir -p $(@D)
+	$(VERILATOR) $(BENCH_FLAGS:bcd_tb=bcd_sweep_variants) --Mdir $(@D) -o Vbcd_sweep_variants $^ \
+	  > $(@D)/build.log 2>&1 || { tail -n 30 $(@D)/build.log; exit 1; }
+
+sweep-variants: $(BENCH_BUILD)/sweep_variants/Vbcd_sweep_variants
+	@$< > $(<D)/run.log 2>&1; code=$$?; grep '^schedule ' $(<D)/run.log; \
+	  [ $$code -eq 0 ] && [ $$(grep -c '^schedule [A-Z_0-9]* *symbol_21' $(<D)/run.log) -eq 10 ] && \
+	  grep -q "^schedule SPECIFIED gives the model's own frame" $(<D)/run.log || { tail -n 5 $(<D)/run.log; exit 1; }
+
 # Each bench fault, applied to a copy of the RTL, must make one run fail on what it names: a bound assertion,
 # or a failure line of the bench that names a directed test's slot or check. A fault may name the LANES it
 # is built with. The run goes on past its first
@@ -84,4 +95,4 @@ xcheck:
 	  echo "0 passed, 1 failed"; exit 1; \
 	fi
 
-.PHONY: bench bench-lanes bench-model bench-faults xcheck
+.PHONY: bench bench-lanes bench-model bench-faults xcheck sweep-variants
