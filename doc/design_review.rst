@@ -156,8 +156,9 @@ latest runs in which it passed or failed.
      - Energy and SF1 statistics use symbols 0 to 20 of each field only, and symbol 21 uses
        truncated offset-0 correlations (taps 0 to 15) with their own reciprocals (specification,
        Correlations and Sweeps). ``symbol_21`` still fails because the two sweeps of a round that
-       the specification fixes leave too much of code 0 (15.6 dB above the others), and in the
-       model the mask is right only after 5 sweeps.
+       the specification fixes leave too much of code 0 (15.6 dB above the others). In the model
+       the mask is right only after 5 sweeps, and six other two-sweep schedules resolved at most
+       13 of 30 such slots (run r017).
      - ``+test=edge_sets`` (code 0 on a path at delay 8, with code 8 enabled and absent) passed in
        sign-off runs r015 and r016, and bench fault ``full_correlation_21`` puts symbol 21 back on
        full-length correlations. ``+test=symbol_21`` (``make bench``) fails in run r011, where at
