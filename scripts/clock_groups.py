@@ -47,6 +47,37 @@ def main():
                   f"{statistics.median(values):.3f}  {quantile(values, 0.99):.3f}  {max(values):.3f}  "
                   f"{max(values) - min(values):.3f}")
 
+    # sinks behind a clock gate and the rest, and each gate's input arrival and delay to its sinks
+    print("\nview  sinks behind  count  min    max    spread  gates  gate input     gate to sinks  one gate p50 max")
+    for name, (sinks, cells) in views.items():
+        net_driver = {cell["output_net"]: cell_name for cell_name, cell in cells.items()}
+        gated = {}
+        free = []
+        for sink in sinks:
+            cell = net_driver.get(sink["net"])
+            while cell and "dlclkp" not in cells[cell]["master"]:
+                cell = cells[cell]["driver"] if cells[cell]["driver"] in cells else ""
+            if cell:
+                gated.setdefault(cell, []).append(float(sink["arrival"]))
+            else:
+                free.append(float(sink["arrival"]))
+        if not free or not gated:
+            sys.exit(f"clock_groups: {name} has no sinks behind a gate, or none without one")
+        behind = [value for values in gated.values() for value in values]
+        inputs = [float(cells[gate]["input_arrival"]) for gate in gated]
+        delays = [statistics.mean(values) - float(cells[gate]["input_arrival"]) for gate, values in gated.items()]
+        inside = [max(values) - min(values) for values in gated.values()]
+        leaves = {}
+        for sink in sinks:
+            leaves.setdefault(sink["net"], []).append(float(sink["arrival"]))
+        inside_leaf = [max(values) - min(values) for values in leaves.values()]
+        print(f"{name:5s} {len(leaves)} leaf nets, spread inside one net p50 {statistics.median(inside_leaf):.3f} "
+              f"max {max(inside_leaf):.3f}")
+        print(f"{name:5s} no gate       {len(free):6d} {min(free):.3f}  {max(free):.3f}  {max(free) - min(free):.3f}")
+        print(f"{name:5s} a gate        {len(behind):6d} {min(behind):.3f}  {max(behind):.3f}  "
+              f"{max(behind) - min(behind):.3f}   {len(gated):5d}  {min(inputs):.3f}-{max(inputs):.3f}  "
+              f"{min(delays):.3f}-{max(delays):.3f}    {statistics.median(inside):.3f} {max(inside):.3f}")
+
     # the paths are those of the first view's earliest and latest sinks
     first_sinks, first_cells = next(iter(views.values()))
     net_driver = {cell["output_net"]: name for name, cell in first_cells.items()}
