@@ -107,7 +107,15 @@ make the miss worse. At delay 0 the specified schedule resolves all 30 slots, so
 path at delay 8 as well as the strong code.
 
 The specified schedule leaves 19 of 30 such slots unresolved in the model, more than the one slot in
-three that the bench's own three slots showed in run r011. Three slots are a small sample.
+three that the bench's own three slots show. Three slots are a small sample.
+
+``make bench`` at commit 5dbe131, whose RTL is that of run r011, passed 10 of its 11 runs and
+failed ``symbol_21`` on the same slot as r011. The two slots that pass run two rounds, because
+round 0 prunes code 8, and the failing slot stops after one::
+
+    frame of slot 9 (path at delay 8, chip noise 0.3, trial 1) matches: mask 0387 flags 00 rounds 1 realign 0, 8992 cycles
+    path at delay 8, chip noise 0.3, trial 1: mask 0387, largest energy error 39.73% (code 1), code 8 energy 33556, threshold 6000
+    BENCH FAIL symbol 21: 2 misses, the first: path at delay 8, chip noise 0.3, trial 1: mask 0387, the stimulus sends 0287
 
 Decision
 --------
