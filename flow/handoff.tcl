@@ -7,14 +7,9 @@ if {[info exists ::env(HANDOFF_DIR)]} {
 }
 file mkdir $handoff_dir
 
-# extraction rules of the sign-off corners
+# the sign-off corners
 set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-set extraction_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-set corner_rc {
-  ss_100C_1v60 max
-  tt_025C_1v80 nom
-  ff_n40C_1v95 min
-}
+set corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
 
 # worst clock-to-output of a timing model at its lightest load and sharpest clock, with its pin
 proc clock_to_output {liberty {only ""}} {
@@ -127,7 +122,7 @@ if {$view eq "abstract"} {
   read_sdc $sdc_file
   write_sdc $handoff_dir/${design}_$view.sdc
 
-} elseif {[dict exists $corner_rc $view]} {
+} elseif {$view in $corners} {
   set corner $view
   read_liberty $cell_lib_dir/sky130_fd_sc_hd__$corner.lib
   read_liberty $sram_lib
@@ -140,9 +135,9 @@ if {$view eq "abstract"} {
   read_sdc $handoff_dir/${design}_model.sdc
   set_propagated_clock [all_clocks]
 
-  # parasitics
-  extract_parasitics -ext_model_file $extraction_dir/rules.openrcx.sky130A.[dict get $corner_rc $corner].calibre
-  write_spef $handoff_dir/${design}_$corner.spef
+  # The corner's parasitics come from the open extraction of the routed DEF (flow/extract.tcl), as
+  # sign-off's do. The router's own extraction of the same rules put the clk arrivals up to 0.16 ns
+  # earlier (run r019).
   read_spef $handoff_dir/${design}_$corner.spef
 
   # timing model
@@ -150,7 +145,7 @@ if {$view eq "abstract"} {
 
 } elseif {$view eq "check"} {
   set views [list $design.gds $design.lef $design.v ${design}_power.v ${design}_func.sdc ${design}_shift.sdc]
-  foreach corner [dict keys $corner_rc] {
+  foreach corner $corners {
     lappend views ${design}_$corner.lib ${design}_$corner.spef
   }
   set gaps 0
@@ -199,7 +194,7 @@ if {$view eq "abstract"} {
   puts "handoff: keep-out open on [join $open_layers {, }]"
 
   # the fast model must launch its outputs earlier than the slow one
-  foreach corner [dict keys $corner_rc] {
+  foreach corner $corners {
     set liberty $handoff_dir/${design}_$corner.lib
     lassign [clock_to_output $liberty] delay($corner) pin
     set result [lindex [clock_to_output $liberty res_valid] 0]

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/via_resistance.tcl
 
 set start_def $results_dir/2_6_scan.def
 if {[info exists ::env(START_DEF)]} {
@@ -202,11 +203,13 @@ if {[catch {
   check [expr {[dict exists $grid_shapes "met4 stripe"] && [dict exists $grid_shapes "met5 stripe"] && ![llength $stray]}] \
     power_grid_layers [join $counts ", "] "met4 and met5"
 
-  # clock trees at the slow corner with maximum RC, as sign-off extracts it, without the on-chip variation
+  # clock trees at the slow corner with maximum RC and the kit's via resistances, as sign-off extracts
+  # them, without the on-chip variation
   set ::clock_tree_built 1
   set ::env(SIGNOFF_MODE) func
   read_sdc $sdc_file
   set_propagated_clock [all_clocks]
+  set_via_resistance
   extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
   write_spef $spef_file
   read_spef $spef_file
