@@ -193,7 +193,7 @@ $(1)_HANDOFF_VIEWS = $(addprefix $(3)/bcd,.gds .lef .v _power.v _func.sdc _shift
 	$(foreach corner,$(HANDOFF_CORNERS),$(3)/bcd_$(corner).lib $(3)/bcd_$(corner).spef)
 
 # a change of period alone rewrites the views
-$(STAMPS)/handoff-$(1).sha: HASHED = flow/handoff.tcl
+$(STAMPS)/handoff-$(1).sha: HASHED = flow/handoff.tcl flow/extract.tcl flow/via_resistance.tcl
 $(STAMPS)/handoff-$(1).sha: private SETTINGS = $(2) $(3) $(4)
 
 $(3)/bcd.gds: $(2)/final.gds
@@ -211,7 +211,18 @@ $(3)/bcd_model.sdc: $(SDC_FILE)
 	@mkdir -p $$(@D)
 	sed -e '/^set_driving_cell /d' -e '/^set_load /d' $$< > $$@
 
-$(3)/bcd_%.lib $(3)/bcd_%.spef: $$($(1)_HANDOFF_INPUTS) $(3)/bcd_model.sdc
+# Each corner's parasitics come from OpenROAD's extraction of the routed DEF, which sign-off uses too;
+# laypnr's own extraction of the same rules put the clk arrivals up to 0.16 ns earlier. laypnr then
+# writes the corner's timing model on them.
+$(3)/bcd_%.spef: $(2)/final.def $(STAMPS)/handoff-$(1).sha
+	@mkdir -p $$(@D)/logs
+	@start=$$$$(date +%s); \
+	EXTRACT_CORNER=$$* DEF_FILE=$(2)/final.def SPEF_FILE=$$@ \
+	  openroad -threads $(PNR_THREADS) -no_splash -exit flow/extract.tcl > $$(@D)/logs/extract_$$*.log 2>&1 || \
+	  { tail -20 $$(@D)/logs/extract_$$*.log; rm -f $$@; exit 1; }; \
+	echo "handoff $$(notdir $$(@D)) extract $$*: $$$$(( $$$$(date +%s) - start )) s"
+
+$(3)/bcd_%.lib: $$($(1)_HANDOFF_INPUTS) $(3)/bcd_model.sdc $(3)/bcd_%.spef
 	$$(call handoff_session,$$*,$(3),$(2),$(4))
 
 handoff-$(1): $$($(1)_HANDOFF_VIEWS)
