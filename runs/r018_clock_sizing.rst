@@ -6,7 +6,7 @@ ns), and global placement seeds 2 and 3 give 0.430 and 0.347 ns with the same sc
 and r016). Run r016 named a round on the routed tree, with its own extraction, as the remaining
 way to correct what routing adds to the builder's estimate. This run measured where the spread
 lies on the three routed layouts and tried the cheapest such round, a sizing of clock buffers,
-before building any stage.
+before building any stage, and one change of the tree builder's own.
 
 Where the spread lies
 ---------------------
@@ -56,7 +56,7 @@ wires stay as routed, so new pin positions and routes are not seen.
      - 3
      - behind a window gate
    * - seed 2
-     - 0.429
+     - 0.430
      - 0.355
      - 3
      - in the channel 0 subtree
@@ -66,7 +66,11 @@ wires stay as routed, so new pin positions and routes are not seen.
      - 9
      - SRAM ``u_est1`` ``clk1``, channel 4 subtree
 
-The round gains 14 ps on the flow's draw and leaves seeds 2 and 3 over the bound. The late end on
+One more probe let the tree builder copy clock gates where it saw fit (14 copies), which should
+shorten the deepest gated subtrees. On the flow's draw the routed spread rose to 0.256 ns, and it
+was not tried on the other draws.
+
+The sizing round gains 14 ps on the flow's draw and leaves seeds 2 and 3 over the bound. The late end on
 each draw is a subtree that sizing cannot move as a whole: a window gate with two inverter levels
 below it, or a channel subtree behind its root. The probe was not made a stage of the flow.
 
