@@ -109,21 +109,22 @@ $(PNR_DIR)/final.png: flow/picture.tcl $(PNR_DIR)/final.def
 	PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit flow/picture.tcl > $(PNR_DIR)/logs/final_picture.log 2>&1
 	@test -s $@
 
-# picture and checks use the open tools
+# laypnr draws no picture, so OpenROAD does
 $(PNR_DIR)/place.png: flow/picture.tcl $(PNR_DIR)/3_place.odb
 	QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit $< > $(PNR_DIR)/logs/picture.log 2>&1
 	@test -s $@
 
-CHECK_FLOORPLAN = openroad -no_splash -exit scripts/check_floorplan.tcl
+# the floorplan and scan check reads the placed DEF in laypnr
+CHECK_FLOORPLAN = laypnr -threads 4 -no_splash -exit scripts/check_floorplan.tcl
 
 # each fault must make the check fail
 check-floorplan-faults: $(PNR_DIR)/3_place.odb
 	@mkdir -p $(PNR_DIR)/faults
 	sed -f tests/faults/macro_r90.sed $(PNR_DIR)/3_place.def > $(PNR_DIR)/faults/macro_r90.def
 	DEF_FILE=$(PNR_DIR)/3_place.def FAULT_DEF=$(PNR_DIR)/faults/cell_in_keepout.def \
-	  openroad -no_splash -exit tests/faults/cell_in_keepout.tcl > $(PNR_DIR)/faults/cell_in_keepout.log 2>&1
+	  laypnr -no_splash -exit tests/faults/cell_in_keepout.tcl > $(PNR_DIR)/faults/cell_in_keepout.log 2>&1
 	@for fault in macro_r90 cell_in_keepout; do \
-	  if DEF_FILE=$(PNR_DIR)/faults/$$fault.def openroad -no_splash -exit scripts/check_floorplan.tcl \
+	  if DEF_FILE=$(PNR_DIR)/faults/$$fault.def $(CHECK_FLOORPLAN) \
 	       > $(PNR_DIR)/faults/$$fault.check.log 2>&1; then \
 	    echo "fault $$fault passed the floorplan check"; exit 1; \
 	  fi; \
