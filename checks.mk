@@ -23,7 +23,7 @@ CHECK_COMMAND_targets = START_DEF=$(START_DEF) DEF_FILE=$(FINAL_DEF) SPEF_FILE=$
   $(CHECK_OPENROAD) scripts/check_targets.tcl
 CHECK_CLOSING_targets = ^[1-9][0-9]* passed, 0 failed$$
 
-CHECK_COMMAND_floorplan = DEF_FILE=$(PLACED_DEF) $(CHECK_OPENROAD) scripts/check_floorplan.tcl
+CHECK_COMMAND_floorplan = DEF_FILE=$(PLACED_DEF) $(CHECK_FLOORPLAN)
 CHECK_CLOSING_floorplan = ^check_floorplan: 0 failures
 
 # The bound checkers of the testbench reach inside the design, which the sign-off bench may not, so they run
