@@ -1,7 +1,7 @@
 Dalton-BCD design review
 ========================
 
-The plan was reviewed from the requirements and the plan alone, by working concrete slots, resets
+The plan was reviewed against its targets alone, by working concrete slots, resets
 and budgets through it. Findings are grouped as ordinary operation (O), limits, errors and mode
 changes (R) and budgets (B). A second review of the amended plan added S1 to S6. The specification
 and the interface specification carry the fixes. The last column names the covering test and the

@@ -30,12 +30,12 @@ um2 of cells, run r009).
 
    * - quantity
      - value
-   * - standard cells, flops as scan flops
+   * - standard cells, flops as scan flops, without the scan ports' tie cell
      - 862,860 um2
    * - macros, 8 x 683.10 um x 416.54 um
      - 2,276,308 um2
    * - core area at 45%
-     - 6,975,929 um2
+     - 6,975,929 um2 (6,975,938 um2 with the tie cell, as the specification counts)
    * - width and height at 1.3
      - 3,011.43 um x 2,316.48 um
    * - on the grid of 0.46 um sites and 2.72 um rows
@@ -231,7 +231,7 @@ mouths are not enforced. The units' places were measured in r003 alone, on its o
 are kept as a guide. There the units came to stand as below, each given by the mean place of its
 cells.
 
-.. list-table:: Unit centres after placement (r003)
+.. list-table:: Unit centers after placement (r003)
    :header-rows: 1
 
    * - unit
@@ -334,9 +334,9 @@ Signals route on met1 to met4 and clocks on met3 and met4. The grid uses met1, m
      - width (um)
      - pitch per rail (um)
    * - met1
-     - rails along the rows
+     - rails along the rows, VDD and VSS in turn
      - 0.48
-     - 2.72 (the row)
+     - 5.44 (two rows)
    * - met4
      - straps north to south, stopped at the macros' 5 um halo and outside the keep-out
      - 1.6
@@ -419,36 +419,35 @@ evened out again on its global routes before detailed routing.
 
 The builder expects routing to add up to 183 ps to the ``clk`` tree, and its round on the global
 routes leaves 227.8 ps. The routed layout gives the arrivals below, timed at the slow corner with
-the kit's maximum RC rules and without derates, as the targets check (``make checks``) does.
+the kit's maximum RC rules and via resistances and without derates, as the targets check (``make
+checks``) does. That is sign-off's extraction, and the spread equals sign-off's ``clock_skew_ns``.
 
-.. list-table:: Clock arrival in the routed layout, slow corner, maximum RC, run r014
+.. list-table:: Clock arrival in the routed layout, slow corner, maximum RC, run r019
    :header-rows: 1
 
    * - sinks
      - arrival after the clock pin
      - spread
    * - ``clk`` registers and SRAM clock pins, 15,539
-     - 4.230 ns to 4.467 ns
-     - 0.237 ns
+     - 4.231 ns to 4.477 ns
+     - 0.246 ns
    * - SRAM clock pins, 16
-     - 4.287 ns to 4.414 ns
-     - 0.127 ns
+     - 4.299 ns to 4.423 ns
+     - 0.124 ns
    * - ``pclk`` registers, 88
-     - 0.927 ns to 0.933 ns
-     - 0.005 ns
+     - 0.927 ns to 0.934 ns
+     - 0.006 ns
 
-The targets check extracts the routed DEF itself with the kit's maximum rules, which gives the
-wire capacitance of sign-off's own extraction (1,060 pF in run r015). The clock-insertion script of
-the integration notes times the same DEF from the same ``clk`` pin with the same constraints,
-libraries and measure, but reads the hand-off SPEF that the router's extraction wrote from the same
-rules (1,149 pF), and its arrivals come out about 0.16 ns earlier (4.068 ns to 4.297 ns over the
-registers in r015).
+Until run r019 the targets check extracted without the via resistances and read 0.237 ns on the
+same layout, and the hand-off SPEF came from the router's own extraction, whose arrivals were up to
+0.16 ns earlier. Both now follow sign-off's extraction.
 
-The spread of ``clk`` is within the specification's 0.25 ns by 13 ps. Before the channel roots it
-was 0.368 ns on the same netlist (run r012), with the column sinks 0.13 ns later than the rest. On
-two other placement draws (seeds 2 and 3) the roots lower the spread but leave it at 0.430 ns and
-0.347 ns, so the figure holds for the flow's own draw and is checked on every layout by the
-targets check.
+The spread of ``clk`` is within the specification's 0.25 ns by 4 ps. Before the channel roots it
+was 0.368 ns on the same netlist (run r012, without via resistances), with the column sinks 0.13 ns
+later than the rest. On two other placement draws (seeds 2 and 3) the roots lower the spread but
+leave it at 0.430 ns and 0.347 ns (without via resistances), so the figure holds for the flow's
+own draw and is checked on every layout by the targets check. Run r018 splits the spread by clock
+gate and tried a sizing round on the routed tree.
 
 Routing
 -------

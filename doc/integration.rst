@@ -11,7 +11,10 @@ The ECO revision runs it at 75 MHz for the next stepping. It is the routed base 
 ECO round, with the same netlist function, outline, pins, macro places, power grid and clock tree.
 
 Figures are those of run r015, the release run of commit 8617e89: the netlist with the change of
-design review S4 and the clock tree with a root per macro channel (run r014). Coordinates are in um
+design review S4 and the clock tree with a root per macro channel (run r014). Run r016, the release
+run of release 1.1, built the same layout byte for byte and gave the same sign-off figures. The
+clock insertion delays, the reference registers' arrivals and the timing models' figures are those
+of run r019, which took the hand-off parasitics from sign-off's extraction. Coordinates are in um
 from the lower left corner of the block.
 
 .. list-table:: Revisions
@@ -109,11 +112,11 @@ Outline and pins
      - 42
      - met2
      - x = 88.09 to 2,951.13
-   * - east
+   * - west and east
      - ``VDD`` and ``VSS`` only
      -
      - met5
-     - the met5 straps
+     - the ends of the met5 straps
 
 The DEF gives the place of each pin. Both revisions have the same outline and pin places.
 
@@ -150,7 +153,7 @@ x = 13.80 to 3,025.42.
 
    * - net
      - straps
-     - y of the strap centres
+     - y of the strap centers
    * - ``VDD``
      - 85
      - 40.8 to 2,325.6, every 27.2 um
@@ -162,7 +165,9 @@ The SoC must feed each strap at both ends, at the west and east core edges (x = 
 x = 3,024.42), which gives 170 feed points on each rail. The block's drop analysis, in the flow
 and at sign-off, takes its sources at these points. The block is held to a static drop of 3% per
 rail (54 mV), counted from those points, with 4 mW in each SRAM. The SoC's drop up to the feed
-points adds to it, and the chip's budget must cover the sum.
+points adds to it, so the 3% is shared out: the block takes at most 0.313% (5.63 mV, the ECO
+revision's worse rail in run r015), and the SoC's grid may drop at most 2.687% (48.4 mV) up to the
+feed points.
 
 .. list-table:: Static IR drop at sign-off, typical corner, workload activity
    :header-rows: 1
@@ -215,16 +220,16 @@ Insertion delay
 
 The table gives the arrival of the rising edge at the clock pins of the rising-edge registers
 and of the SRAMs (``clk0`` and ``clk1``, 16 pins), after the edge at the block's clock pin. It
-was measured in run r015 by ``make clock-insertion`` (``scripts/clock_insertion.tcl``), one corner
+was measured in run r019 by ``make clock-insertion`` (``scripts/clock_insertion.tcl``), one corner
 to a session with only that corner's library loaded, on the routed DEF and the hand-off SPEF of
 that corner. The constraints of ``func`` are applied, with the clock pins driven by
 ``sky130_fd_sc_hd__buf_2``, but without their 5% derate, which raises every late arrival by 5%.
-The floorplan document's arrivals of the same layout (4.230 ns to 4.467 ns at ss) come from the
-targets check, which extracts the DEF itself as sign-off does, while this table rests on the
-router's extraction in the hand-off SPEF, and that difference in parasitics puts these arrivals
-about 0.16 ns earlier.
+The hand-off SPEF is OpenROAD's extraction with the kit's rules and via resistances, as sign-off
+extracts, and the mean arrivals equal sign-off's ``clock_arrival`` figures of run r016 at every
+corner. The SoC balances its tree to these figures, and the timing models carry the same
+latency.
 
-.. list-table:: Clock insertion delay in ns, r015
+.. list-table:: Clock insertion delay in ns, r019
    :header-rows: 1
    :widths: 14 12 12 10 10 10 10 10 10
 
@@ -240,108 +245,108 @@ about 0.16 ns earlier.
    * - base
      - ``clk``
      - ss
-     - 4.068
-     - 4.297
-     - 4.156
-     - 4.140
-     - 4.241
-     - 4.181
+     - 4.231
+     - 4.477
+     - 4.317
+     - 4.299
+     - 4.423
+     - 4.361
    * - base
      - ``clk``
      - tt
-     - 2.243
-     - 2.389
-     - 2.284
-     - 2.293
-     - 2.353
-     - 2.315
+     - 2.357
+     - 2.501
+     - 2.406
+     - 2.416
+     - 2.484
+     - 2.450
    * - base
      - ``clk``
      - ff
-     - 1.503
-     - 1.612
-     - 1.539
-     - 1.545
-     - 1.584
-     - 1.562
+     - 1.581
+     - 1.693
+     - 1.622
+     - 1.630
+     - 1.667
+     - 1.652
    * - base
      - ``pclk``
      - ss
-     - 0.914
-     - 0.920
-     - 0.918
+     - 0.927
+     - 0.934
+     - 0.931
      -
      -
      -
    * - base
      - ``pclk``
      - tt
-     - 0.518
-     - 0.523
-     - 0.521
+     - 0.529
+     - 0.534
+     - 0.532
      -
      -
      -
    * - base
      - ``pclk``
      - ff
-     - 0.358
-     - 0.362
-     - 0.360
+     - 0.366
+     - 0.370
+     - 0.368
      -
      -
      -
    * - ECO revision
      - ``clk``
      - ss
-     - 4.068
-     - 4.297
-     - 4.156
-     - 4.140
-     - 4.241
-     - 4.182
+     - 4.231
+     - 4.476
+     - 4.317
+     - 4.299
+     - 4.423
+     - 4.364
    * - ECO revision
      - ``clk``
      - tt
-     - 2.243
-     - 2.389
-     - 2.284
-     - 2.293
-     - 2.353
-     - 2.315
+     - 2.357
+     - 2.506
+     - 2.406
+     - 2.416
+     - 2.484
+     - 2.453
    * - ECO revision
      - ``clk``
      - ff
-     - 1.503
-     - 1.611
-     - 1.539
-     - 1.545
-     - 1.584
-     - 1.562
+     - 1.580
+     - 1.696
+     - 1.622
+     - 1.631
+     - 1.668
+     - 1.654
    * - ECO revision
      - ``pclk``
      - ss
-     - 0.914
-     - 0.920
-     - 0.918
+     - 0.927
+     - 0.934
+     - 0.931
      -
      -
      -
    * - ECO revision
      - ``pclk``
      - tt
-     - 0.518
-     - 0.523
-     - 0.521
+     - 0.529
+     - 0.534
+     - 0.532
      -
      -
      -
    * - ECO revision
      - ``pclk``
      - ff
-     - 0.358
-     - 0.362
-     - 0.360
+     - 0.366
+     - 0.370
+     - 0.368
      -
      -
      -
@@ -349,8 +354,8 @@ about 0.16 ns earlier.
 All ``clk`` registers and SRAMs hang on one tree, and so do the ``pclk`` registers on theirs. The
 ECO round changes no cell of either tree, so the two revisions differ only by the cells that the
 round resized and moved and the nets that it routed again (in run r015 none resized or moved,
-647 nets routed again and 9 diodes added). The SRAM clock pins' load comes from the SRAM's typical-only view, so their arrivals
-are estimates.
+647 nets routed again and 9 diodes added). The SRAM clock pins' load comes from the SRAM's
+typical-only view, so their arrivals are estimates.
 
 Resets
 ~~~~~~
@@ -429,7 +434,7 @@ The constraints round each share up to the picosecond. In ``shift`` every port h
 50 ns period. The budgets of an interface apply in both directions, its return signal included
 (``chip_ready``, ``chan_ready``, ``res_ready``).
 
-.. list-table:: Reference registers of the hand-off SDC, r015, arrival in ns
+.. list-table:: Reference registers of the hand-off SDC, r019, arrival in ns
    :header-rows: 1
    :widths: 12 10 38 10 10 10
 
@@ -442,31 +447,33 @@ The constraints round each share up to the picosecond. In ``shift`` every port h
    * - base
      - ``clk``
      - ``u_engine.g_lane[5].u_lane.imag_sum_q[9]$_DFF_P_/CLK``
-     - 4.149
-     - 2.271
-     - 1.530
+     - 4.316
+     - 2.396
+     - 1.618
    * - base
      - ``pclk``
      - ``u_bridge.prdata_q[28]$_DFFE_PN0P_/CLK``
-     - 0.918
-     - 0.521
-     - 0.361
+     - 0.932
+     - 0.532
+     - 0.368
    * - ECO revision
      - ``clk``
      - ``u_engine.g_lane[5].u_lane.imag_carry_q[10]$_DFF_P_/CLK``
-     - 4.149
-     - 2.271
-     - 1.530
+     - 4.316
+     - 2.396
+     - 1.618
    * - ECO revision
      - ``pclk``
      - ``u_bridge.prdata_q[28]$_DFFE_PN0P_/CLK``
-     - 0.918
-     - 0.521
-     - 0.361
+     - 0.932
+     - 0.532
+     - 0.368
 
 To turn a budget into a time after the edge at the block's clock pin, add the reference
 register's arrival at the corner. For example, a chip stream input of the base must be valid at the
-pin by 9.705 ns (5.556 + 4.149 ns) after the ``clk`` pin's edge at ss.
+pin by 9.872 ns (5.556 + 4.316 ns) after the ``clk`` pin's edge at ss. A chip-level run that
+reads the timing models has no such register to refer to, and applies each budget in this way
+from the block's clock pin.
 
 Layout timing
 -------------
@@ -587,8 +594,9 @@ The layout database is read by the project's flow alone, and other tools take th
      - all
    * - SPEF
      - ``bcd_ss_100C_1v60.spef``, ``bcd_tt_025C_1v80.spef``, ``bcd_ff_n40C_1v95.spef``
-     - extraction of the routed database with the kit's maximum, nominal and minimum rules
-       (``rules.openrcx.sky130A.*.calibre``)
+     - OpenROAD's extraction of the routed DEF with the kit's maximum, nominal and minimum rules
+       (``rules.openrcx.sky130A.*.calibre``) and the via resistances of the kit's Magic
+       technology file, as sign-off extracts
      - ss max, tt nom, ff min
    * - SDC
      - ``bcd_func.sdc``, ``bcd_shift.sdc``
@@ -630,7 +638,7 @@ has 13.333 ns. It fails unless the check fails on each copy and names what was p
 The clock-to-output figures are each model's worst at its lightest load and sharpest clock, the
 clock tree included.
 
-.. list-table:: Clock-to-output of the models, r015, in ns
+.. list-table:: Clock-to-output of the models, r019, in ns
    :header-rows: 1
 
    * - revision
@@ -639,25 +647,25 @@ clock tree included.
      - ``res_valid``
    * - base
      - ss, 1.60 V, 100 C
-     - 7.400 (``scan_out[0]``)
-     - 5.417
+     - 7.565 (``scan_out[0]``)
+     - 5.538
    * - base
      - tt, 1.80 V, 25 C
-     - 3.928 (``scan_out[0]``)
-     - 2.893
+     - 4.112 (``scan_out[0]``)
+     - 3.008
    * - base
      - ff, 1.95 V, -40 C
-     - 2.546 (``scan_out[0]``)
-     - 1.891
+     - 2.672 (``scan_out[0]``)
+     - 1.971
    * - ECO revision
      - ss, 1.60 V, 100 C
-     - 7.401 (``scan_out[0]``)
-     - 5.417
+     - 7.565 (``scan_out[0]``)
+     - 5.538
    * - ECO revision
      - tt, 1.80 V, 25 C
-     - 3.928 (``scan_out[0]``)
-     - 2.893
+     - 4.112 (``scan_out[0]``)
+     - 3.008
    * - ECO revision
      - ff, 1.95 V, -40 C
-     - 2.546 (``scan_out[0]``)
-     - 1.891
+     - 2.672 (``scan_out[0]``)
+     - 1.971

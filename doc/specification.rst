@@ -732,8 +732,8 @@ clock tree) and the macros fill 45% of it, with a width to height ratio of 1.3.
 
 * Macros: 8 x 683.1 um x 416.54 um = 8 x 284,538 um2 = 2,276,308 um2.
 * Cells: 862,864 um2, measured on the scan-inserted netlist of the RTL freeze before repair and
-  the clock tree (64,245 cells, run r006; the plan's estimate was 500,000 um2, see the planned
-  size).
+  the clock tree (64,245 cells, run r006, the synthesized 64,244 and the tie cell of the scan
+  ports). The plan's estimate was 500,000 um2 (see the planned size).
 * Core area: (2,276,308 + 862,864) / 0.45 = 6,975,938 um2.
 * Height: sqrt(6,975,938 / 1.3) = 2,316.5 um, width 1.3 x 2,316.5 = 3,011.4 um.
 * On the row and site grid (2.72 um rows, 0.46 um sites): 852 rows and 6,547 sites, a core of
@@ -839,6 +839,6 @@ The static drop on each rail must stay within 3% of 1.8 V, 54 mV, at the typical
 is taken at 4 mW, 32 mW for the eight or 17.8 mA, and the cells at the power of the workload run.
 The grid is fed at its met5 pins on the west and east edges, so the worst point lies near the
 middle of the die. As a first-order estimate, a met5 strap 1.6 um wide (0.0285 ohm a square) across
-the die, about 2,850 um, has 50.8 ohm. The floorplan gives each rail 40 such straps, and fed from
-both ends they drop 50.8 / (8 x 40) = 0.16 mV for every mA drawn evenly along them. The SRAMs' current then costs under 3 mV, and the
-budget would allow about 340 mA in all.
+the core, 3,011.6 um, has 53.6 ohm. The floorplan gives each rail 85 such straps, and fed from
+both ends they drop 53.6 / (8 x 85) = 0.079 mV for every mA drawn evenly along them. The SRAMs'
+current then costs about 1.4 mV, and the budget would allow about 680 mA in all.

@@ -91,6 +91,23 @@ timing models' clock-to-output at ``scan_out[0]`` read 7.400, 3.928 and 2.546 ns
 planted faults. The project's CI script (``.ci/run``) passed its five steps on a clean clone of
 commit fed9314 with an empty home folder, from 05:07 to 05:17.
 
+The targets table of the README also takes these figures of the same run, from sign-off's timing
+tables (``timing/func/*/sta.tsv`` and the ``slack`` check) and from the targets and floorplan
+checks of ``make checks``::
+
+    ss: slack max setup 0 11.441551 u_bridge.prdata_q[4]$_DFFE_PN0P_/D u_bridge.ret_rdata_q[4]$_DFFE_PP_/Q
+    ff: slack min hold 0 0.143786 u_bridge.hold_addr_q[5]$_DFFE_PP_/D apb_paddr[7]
+    setup_slack_shift_ss_100C_1v60_ns 22.155334
+    hold_slack_shift_ff_n40C_1v95_ns 0.084669
+    PASS start_utilization      45.22%, 65539 cells of 879407 um2, macros 2276308 um2, core 6979249 um2 45 +-0.5
+    PASS power_grid_layers      met1 followpin 2109, met2 drcfill 61992, met3 drcfill 61992, met4 stripe 646, met5 stripe 170 met4 and met5
+    pass  pins_west                    75 ports
+    pass  pins_north                   119 ports
+    pass  pins_south                   42 ports
+
+The two slack lines are the worst of the ``pclk`` registers, picked from the tables by the clock
+of each end's ``sink`` line.
+
 Clock tree on three placement draws
 -----------------------------------
 

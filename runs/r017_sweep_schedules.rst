@@ -6,7 +6,8 @@ chip noise 0.3, code 0 is sent 15.6 dB above the other codes, and absent code 8,
 first eight chips with code 0, keeps enough of it to pass the energy test. The truncated offset-0
 correlations of design review S4 (run r011) did not change that. The model gives the same mask as
 the RTL, and continuing round 0 in the model puts the mask right after 5 sweeps. Round 0 keeps
-code 8, so the set holds and no second round runs. The requirements fix a round at two sweeps.
+code 8, so the set holds and no second round runs. The specification (Sweeps) fixes a round at
+two sweeps.
 
 This run asked whether another order or start of the two sweeps resolves the slot. Each schedule
 below is a standard way to speed up Gauss-Seidel iteration, and none needs more memory or more
@@ -122,7 +123,7 @@ Decision
 
 No schedule was changed. The ``symbol-21`` row stays in ``signoff/pending`` as a listed miss: the
 truncated correlations of case S4 and the six two-sweep schedules above are the attempts, and the
-cause is the two sweeps a round of the requirements against a code 15.6 dB above a code that
+cause is the two sweeps a round of the specification against a code 15.6 dB above a code that
 shares half its chips. The bench keeps the run unchanged.
 
 Not run

@@ -31,3 +31,4 @@ r016-eco-release,8b3480b,sign-off,13.333,0.822,0.00,0.085,0,0,65538,977355,relea
 r016-leaves,fed9314,route,13.888,,,,,,65538,,probe not kept: leaf buffers under each channel root; clk spread 0.338 0.318 0.373 ns on the flow's draw and seeds 2 and 3 (targets check) against 0.237 0.430 0.347 with the committed tree
 r017-sweeps,27c9de5,model,,,,,,,,,make sweep-variants: six two-sweep schedules resolve at most 13 of 30 symbol_21 slots at delay 8 and chip noise 0.3 (specified 11) and five sweeps a round 30; no schedule changed
 r018-sizing,fcc71b7,route,13.888,,,,,,65538,,probe not kept: greedy sizing of clock buffers on the routed tree; clk spread 0.223 0.355 0.309 ns on the flow's draw and seeds 2 and 3 against 0.237 0.430 0.347 routed
+r019-handoff,df9a887,hand-off,13.888,,,,,,65538,,hand-off SPEFs by OpenROAD extraction with the kit's via resistances and timing models on them: mean clk arrival 4.317 2.406 1.622 ns at ss tt ff equal to sign-off's (4.156 2.284 1.539 before); targets check clk spread 0.246 ns (0.237 before)

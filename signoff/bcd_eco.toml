@@ -20,7 +20,8 @@ max = 13.333
 
 # The specification's ECO limit: at most 3% of the base's standard cells added, resized or moved.
 # Removed cells count as changes too. The base's count is the ECO layout's placed cells less those
-# added plus those removed, and fill, tap and decap cells are in neither count.
+# added plus those removed. Fill, tap and decap cells are in neither count, and sign-off's frozen
+# check counts no antenna diode as added, so the round's own count leaves them out too.
 [[goal]]
 figure = "eco_change_pct"
 value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
