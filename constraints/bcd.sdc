@@ -58,8 +58,8 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
     # test mode drives the resets straight from their ports, as the tester holds them
     set_case_analysis $test_level [get_ports test_mode]
 } else {
-    # the flow times test mode off: its only paths run through the reset bypass into every reset pin,
-    # which shift mode times at 50 ns, and repairing them at the functional period bloats the reset tree
+    # The flow times test mode off. Its only paths run through the reset bypass into every reset pin,
+    # which shift mode times at 50 ns, and repair at the functional period buffered the whole reset tree.
     set_case_analysis 0 [get_ports test_mode]
 }
 

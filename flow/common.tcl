@@ -11,10 +11,9 @@ proc read_stage {name} {
   set_dont_use $::dont_use
 }
 
-# both corners, for the clock tree and the stages behind it: the memory has a typical view only, used at both
-# From the tree on, estimates follow the extraction rules. With the platform's plain wire values the
-# tree was balanced on clock wires that came out 0.1 to 0.3 ns faster after routing, the more so the
-# longer the branch, and the far branches ended up early.
+# both corners, for the clock tree and the stages behind it
+# The memory has a typical view only, which serves both. Estimates follow the extraction rules from
+# the tree on, because with the platform's plain wire values the far branches came out early.
 proc read_timed_stage {name {tree_built 1}} {
   define_corners slow fast
   read_liberty -corner slow $::cell_lib
@@ -57,8 +56,8 @@ proc dbu {microns} {
   return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-# scan twin of a flop master: dfxtp_2 -> sdfxtp_2, edfxtp_1 -> sedfxtp_1
-proc scan_twin {master_name} {
+# scan equivalent of a flop master: dfxtp_2 -> sdfxtp_2, edfxtp_1 -> sedfxtp_1
+proc scan_equivalent {master_name} {
   if {![regexp {^sky130_fd_sc_hd__(e?df[a-z]+)_([0-9]+)$} $master_name -> base drive]} {
     return ""
   }

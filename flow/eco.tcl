@@ -54,10 +54,8 @@ foreach inst [$block getInsts] {
 }
 set standard_cells [llength [lsearch -all -not -exact [lmap {name entry} $before {lindex $entry 0}] $sram_master]]
 
-# Fill and decap make way for the new cells and come back at the end. Only sizes and buffers are
-# allowed: no logic is rebuilt, no pins swapped and the clock tree is left as it is, since the
-# netlist's function and the tree are frozen.
-# The router's hook keeps the repair to sizing and buffering on the cells of failing paths.
+# Only sizes and buffers, on the cells of failing paths, since the netlist's function and the
+# clock tree are frozen
 set setup_options [expr {[has_hook eco_setup_options] ? [eco_setup_options] : {}}]
 set hold_options [expr {[has_hook eco_hold_options] ? [eco_hold_options] : {}}]
 remove_fillers
@@ -67,7 +65,7 @@ repair_timing -hold -hold_margin $eco_hold_margin -skip_last_gasp -skip_pin_swap
 
 # New and resized cells are legalized while every cell further than a few rows from them stays where
 # it stood. With all others held, one upsized cell in the decision unit found no free site.
-set eco_neighbourhood 15.0
+set eco_neighborhood 15.0
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -80,7 +78,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {[llength $changed] > 0} {
-  set reach [dbu $eco_neighbourhood]
+  set reach [dbu $eco_neighborhood]
   set windows [lmap inst $changed {
     set box [$inst getBBox]
     list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]

@@ -9,13 +9,13 @@ read_verilog $netlist
 link_design $design
 read_sdc $sdc_file
 
-# cell and macro area, flops counted at their scan twin
+# cell and macro area, flops counted at their scan equivalent
 set block [ord::get_db_block]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set twin [scan_twin [$master getName]]
+  set twin [scan_equivalent [$master getName]]
   if {$twin ne ""} {
     set master $twin
   }

@@ -54,8 +54,8 @@ proc sdc_clock_period {sdc clock} {
   return $period
 }
 
-# area of the abstract's obstructions over the keep-out square, by layer; the square is found from
-# the macro's size as the keep-out stage places it, against the middle of the east edge
+# area of the abstract's obstructions over the keep-out square, by layer, with the square placed
+# from its size as the keep-out stage places it, against the middle of the east edge
 proc keepout_obstructions {lef size grid} {
   set channel [open $lef]
   set inside 0

@@ -16,7 +16,7 @@ gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Blockages/*" visible true
 
-# the whole die; without an area the image is not written
+# the whole die, since without an area no image is written
 set die [[ord::get_db_block] getDieArea]
 set micron [[ord::get_db_block] getDbUnitsPerMicron]
 save_image -area [list 0 0 [expr {[$die xMax] / $micron}] [expr {[$die yMax] / $micron}]] -width 1600 $results_dir/$stage.png

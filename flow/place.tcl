@@ -62,8 +62,8 @@ proc macro_inputs {net} {
   return $count
 }
 
-# The mask pins of all memories share one tie net across the die; each memory gets a tie cell of
-# its own beside its pins instead.
+# The mask pins of all memories share one tie net across the die, so each memory gets a tie cell
+# of its own beside its pins.
 proc tie_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] && [[$iterm getInst] getMaster] eq [[ord::get_db] findMaster $::scan_tie_cell]} {
@@ -185,12 +185,12 @@ foreach row $macro_rows {
 puts "place: $fenced cells fenced along the data faces"
 
 # port buffers and electrical repair, then legal places
-# Each load of a tie cell gets a tie cell of its own beside it: one conb_1 tied the first stages of
-# three reset synchronizers and two sum registers 2.3 mm apart, 2.28 ns of slew at the slow corner.
+# Each load of a tie cell gets a tie cell of its own beside it. One conb_1 had tied the first stages
+# of three reset synchronizers and two sum registers 2.3 mm apart, with 2.28 ns of slew at ss.
 repair_tie_fanout -separation 1.0 $scan_tie_cell/HI
 repair_tie_fanout -separation 1.0 $scan_tie_cell/LO
-# test_mode is held at 0 in the flow's constraints, so neither buffer_ports nor repair touches its net;
-# unbuffered, its 2.3 mm wire to the reset bypass muxes reached 3.25 ns of slew at the slow corner.
+# test_mode is held at 0 in the flow's constraints, so neither buffer_ports nor repair touches its
+# net. Unbuffered, its 2.3 mm wire to the reset bypass muxes reached 3.25 ns of slew at ss.
 set test_pin [lindex [[$block findBTerm test_mode] getBPins] 0]
 set test_box [lindex [$test_pin getBoxes] 0]
 set test_buffer [insert_buffer -buffer_cell $pin_buffer -net test_mode -buffer_name test_mode_buffer \

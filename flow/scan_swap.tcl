@@ -10,10 +10,10 @@ set tie [odb::dbInst_create $block [[ord::get_db] findMaster $scan_tie_cell] sca
 set tie_low [odb::dbNet_create $block scan_tie_low]
 [$tie findITerm LO] connect $tie_low
 
-# swap each flop for its scan twin under the same name
+# swap each flop for its scan equivalent under the same name
 set swapped 0
 foreach inst [$block getInsts] {
-  set twin [scan_twin [[$inst getMaster] getName]]
+  set twin [scan_equivalent [[$inst getMaster] getName]]
   if {$twin eq ""} {
     continue
   }

@@ -106,8 +106,8 @@ set scan_out_buffer sky130_fd_sc_hd__buf_2
 set sync_first_stages {sync1_q stage1_q}
 
 # placement
-# At 0.5 the logic packed against the macro column left single tracks short in a few dense spots while
-# the south east of the core stayed empty; 0.45 spreads it into that room.
+# At 0.5 the logic packed against the macro column left single tracks short in a few dense spots
+# while the south east of the core stayed empty, and 0.45 spreads it into that room.
 set place_density 0.45
 set signal_layers met1-met4
 set clock_layers met3-met4
