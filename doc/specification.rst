@@ -743,7 +743,7 @@ clock tree) and the macros fill 45% of it, with a width to height ratio of 1.3.
 
 The outline was computed by this rule at RTL freeze and is fixed from then on. The floorplan stage
 takes the core's width and height from its settings, so a later netlist does not move the die, and
-the project's own targets check (``make checks``) measures the starting utilization against that
+the project's targets check (``make checks``) measures the starting utilization against that
 core, within 0.5% of 45%. The ECO revision keeps the same outline.
 
 Clock tree
