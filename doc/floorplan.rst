@@ -357,7 +357,7 @@ x = 14.8 and x = 3,024.42 on each strap, 170 points on each rail. The static dro
 3% per rail with 4 mW in each SRAM. The placement stage's analysis uses these feed points, 4 mW in
 each SRAM and the cells at the timer's default activity, 121 mW in all at the slow corner. It
 gives 7.85 mV (0.49%) on VDD and 8.11 mV (0.51%) on VSS. Sign-off takes the same feed points and
-the workload's activity. In run r015 it found 154.2 mW at the typical corner, 5.39 mV (0.300%) on
+the workload's activity. In run r020 it found 154.2 mW at the typical corner, 5.39 mV (0.300%) on
 VDD and 5.47 mV (0.304%) on VSS. Sign-off counts each SRAM at about 8.0 mW (64.0 mW for the
 eight), the 4 mW of the limits added to about 4.0 mW from the power tables of the typical-only
 view. Both analyses rest on assumed SRAM power, so they are estimates.

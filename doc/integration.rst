@@ -10,12 +10,13 @@ Two revisions are delivered. The base runs ``clk`` at 72 MHz and ships in the cu
 The ECO revision runs it at 75 MHz for the next stepping. It is the routed base after one timing
 ECO round, with the same netlist function, outline, pins, macro places, power grid and clock tree.
 
-Figures are those of run r015, the release run of commit 8617e89: the netlist with the change of
-design review S4 and the clock tree with a root per macro channel (run r014). Run r016, the release
-run of release 1.1, built the same layout byte for byte and gave the same sign-off figures. The
-clock insertion delays, the reference registers' arrivals and the timing models' figures are those
-of run r019, which took the hand-off parasitics from sign-off's extraction. Coordinates are in um
-from the lower left corner of the block.
+Figures are those of run r020, the release run of release 1.2 (commit 638aeca): the netlist with
+the change of design review S4 and the clock tree with a root per macro channel (run r014). Runs
+r015 and r016, the release runs of commit 8617e89 and of release 1.1, built the same layout byte for
+byte and gave the same sign-off figures. The clock insertion delays, the reference registers'
+arrivals and the timing models' figures are those of run r019, which took the hand-off parasitics
+from sign-off's extraction, and run r020's hand-off views gave the same clock-to-output.
+Coordinates are in um from the lower left corner of the block.
 
 .. list-table:: Revisions
    :header-rows: 1
@@ -34,20 +35,20 @@ from the lower left corner of the block.
      - ``build/handoff/base``
      - ``build/handoff/eco``
    * - sign-off
-     - SIGNOFF PASS (r015, release bars)
-     - SIGNOFF PASS (r015, release bars)
+     - SIGNOFF PASS (r020, release bars)
+     - SIGNOFF PASS (r020, release bars)
    * - worst setup slack, ss
-     - +1.377 ns (r015)
-     - +0.822 ns (r015)
+     - +1.377 ns (r020)
+     - +0.822 ns (r020)
    * - worst hold slack, ff
-     - +0.085 ns (r015)
-     - +0.085 ns (r015)
+     - +0.085 ns (r020)
+     - +0.085 ns (r020)
    * - standard cells changed by the ECO round
      -
-     - none in r015, where no path failed at 13.333 ns. In r010, on the previous netlist, 9
+     - none in r020, where no path failed at 13.333 ns. In r010, on the previous netlist, 9
        resized and 41 moved (0.066%, limit 3%)
 
-In run r015 no path failed at 13.333 ns (+0.713 ns at ss in the flow) and the round changed no
+In run r020 no path failed at 13.333 ns (+0.713 ns at ss in the flow) and the round changed no
 cell. Its antenna repair after the incremental global route added 9 antenna diodes, and sign-off
 counts 647 nets rerouted, so the ECO revision's wires differ from the base's in places. Its pins,
 outline, macros, grid and clock tree do not (``frozen``). In run r010, on the previous netlist,
@@ -59,7 +60,7 @@ goal ``eco_change_pct``.
 
 The ECO revision is proved equal to the frozen netlist by two checks of its own sign-off. The
 equivalence check compares the revision's netlist with the base's synthesized netlist.
-In run r015 it proved 70 of 70 outputs, the next states, clocks and resets of 15,611 of 15,611
+In run r020 it proved 70 of 70 outputs, the next states, clocks and resets of 15,611 of 15,611
 registers and 472 of 472 macro inputs equal, with ``scan_en`` at 0 and the scan outputs left out.
 The ``frozen`` check compares the revision's DEF with the base's final DEF and found no change to
 the logic (8 of 8 items passed).
@@ -166,7 +167,7 @@ x = 3,024.42), which gives 170 feed points on each rail. The block's drop analys
 and at sign-off, takes its sources at these points. The block is held to a static drop of 3% per
 rail (54 mV), counted from those points, with 4 mW in each SRAM. The SoC's drop up to the feed
 points adds to it, so the 3% is shared out: the block takes at most 0.313% (5.63 mV, the ECO
-revision's worse rail in run r015), and the SoC's grid may drop at most 2.687% (48.4 mV) up to the
+revision's worse rail in run r020), and the SoC's grid may drop at most 2.687% (48.4 mV) up to the
 feed points.
 
 .. list-table:: Static IR drop at sign-off, typical corner, workload activity
@@ -176,18 +177,18 @@ feed points.
      - power
      - ``VDD``
      - ``VSS``
-   * - base, r015
+   * - base, r020
      - 154.2 mW
      - 0.300% (5.39 mV)
      - 0.304% (5.47 mV), the worse rail
-   * - ECO revision, r015
+   * - ECO revision, r020
      - 159.3 mW
      - 0.309% (5.55 mV)
      - 0.313% (5.63 mV), the worse rail
 
 The drop analysis takes each SRAM at about 8.0 mW, the 4 mW that the sign-off limits set added to
 about 4.0 mW from the power tables of the typical-only view at the workload's activity. That is
-64.0 mW for the eight in the base and 65.4 mW in the ECO revision (run r015), twice the 32 mW that
+64.0 mW for the eight in the base and 65.4 mW in the ECO revision (run r020), twice the 32 mW that
 the specification assumes, so the drops above cover the assumed SRAM power. The SRAMs' own power
 rests on their typical-only view, so these drops are estimates.
 
@@ -225,8 +226,8 @@ to a session with only that corner's library loaded, on the routed DEF and the h
 that corner. The constraints of ``func`` are applied, with the clock pins driven by
 ``sky130_fd_sc_hd__buf_2``, but without their 5% derate, which raises every late arrival by 5%.
 The hand-off SPEF is OpenROAD's extraction with the kit's rules and via resistances, as sign-off
-extracts, and the mean arrivals equal sign-off's ``clock_arrival`` figures of run r016 at every
-corner. The SoC balances its tree to these figures, and the timing models carry the same
+extracts, and the mean arrivals equal sign-off's ``clock_arrival`` figures of runs r016 and r020 at
+every corner. The SoC balances its tree to these figures, and the timing models carry the same
 latency.
 
 .. list-table:: Clock insertion delay in ns, r019
@@ -353,7 +354,7 @@ latency.
 
 All ``clk`` registers and SRAMs hang on one tree, and so do the ``pclk`` registers on theirs. The
 ECO round changes no cell of either tree, so the two revisions differ only by the cells that the
-round resized and moved and the nets that it routed again (in run r015 none resized or moved,
+round resized and moved and the nets that it routed again (in run r020 none resized or moved,
 647 nets routed again and 9 diodes added). The SRAM clock pins' load comes from the SRAM's
 typical-only view, so their arrivals are estimates.
 
@@ -479,7 +480,7 @@ Layout timing
 -------------
 
 Sign-off times each revision in ``func`` and ``shift`` at ss, tt and ff with its own extraction,
-5% OCV and 10% on the SRAMs. The worst slacks of r015 are in the table of revisions. Memory
+5% OCV and 10% on the SRAMs. The worst slacks of r020 are in the table of revisions. Memory
 paths are estimates, as the next section explains.
 
 Test
@@ -490,7 +491,7 @@ are stitched by location after the first placement. Chains 0 to 18 each hold the
 one stripe of the core, numbered from west to east, and chain 19 holds the ``pclk`` flops. The flow
 writes the order of each chain beside the layout.
 
-.. list-table:: Scan chains of the r015 layout
+.. list-table:: Scan chains of the r020 layout
    :header-rows: 1
 
    * - chains
@@ -526,7 +527,7 @@ In ``shift`` the scan flops take their scan inputs and the clock gates are open.
 passes ``rst_n`` and ``presetn`` straight to the flops past their synchronizers, so that the
 tester holds the resets. Only these two modes are constrained, and sign-off times these two.
 ``test_mode`` is a constant of its mode there and must not change while ``clk`` runs in
-``func``. In the final DEF of run r015, ``scan_en`` reaches the scan enables of 15,611 flops and
+``func``. In the final DEF of run r020, ``scan_en`` reaches the scan enables of 15,611 flops and
 141 clock gates (15,752 pins) through a tree of 900 buffers and inverters, with no net driving more
 than 64 pins. ``scan_out`` carries no function in ``func``.
 

@@ -32,3 +32,5 @@ r016-leaves,fed9314,route,13.888,,,,,,65538,,probe not kept: leaf buffers under 
 r017-sweeps,27c9de5,model,,,,,,,,,make sweep-variants: six two-sweep schedules resolve at most 13 of 30 symbol_21 slots at delay 8 and chip noise 0.3 (specified 11) and five sweeps a round 30; no schedule changed
 r018-sizing,fcc71b7,route,13.888,,,,,,65538,,probe not kept: greedy sizing of clock buffers on the routed tree; clk spread 0.223 0.355 0.309 ns on the flow's draw and seeds 2 and 3 against 0.237 0.430 0.347 routed
 r019-handoff,df9a887,hand-off,13.888,,,,,,65538,,hand-off SPEFs by OpenROAD extraction with the kit's via resistances and timing models on them: mean clk arrival 4.317 2.406 1.622 ns at ss tt ff equal to sign-off's (4.156 2.284 1.539 before); targets check clk spread 0.246 ns (0.237 before)
+r020-release,638aeca,sign-off,13.888,1.377,0.00,0.085,0,0,65538,977332,release run from a clean checkout on a machine that had not built the project by make signoff SIGNOFF_FLAGS=--release (release 1.2): SIGNOFF PASS with 30 checks; final DEF byte for byte that of r015; hand-off SPEFs by OpenROAD extraction; make checks 5 of 5 and make check-faults 5 of 5
+r020-eco-release,638aeca,sign-off,13.333,0.822,0.00,0.085,0,0,65538,977355,release run of the 75 MHz revision: SIGNOFF PASS with 31 checks; frozen 8 of 8; 0 added resized or moved; 647 nets rerouted and 9 diodes by the round's antenna repair; final DEF that of r015
