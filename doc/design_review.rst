@@ -23,7 +23,8 @@ latest runs in which it passed or failed.
      - serious
      - Responses are also written to EST0 and broadcast from its port 1. Each lane computes the
        whole columns of its own codes into their bank, without Hermitian symmetry.
-     - Assertion ``a_bank_ports`` passes in ``make bench`` and fails on its two planted faults.
+     - Assertion ``a_bank_ports`` passes in ``make bench`` (run r021) and fails on its two planted
+       faults.
        The sign-off bench runs only the design's own bank port assertion.
    * - O2
      - Update (0, 0) of the first slot after reset reads an unwritten word of EST0, which is unknown
@@ -161,9 +162,10 @@ latest runs in which it passed or failed.
        13 of 30 such slots (run r017).
      - ``+test=edge_sets`` (code 0 on a path at delay 8, with code 8 enabled and absent) passed in
        sign-off runs r016 and r020, and bench fault ``full_correlation_21`` puts symbol 21 back on
-       full-length correlations. ``+test=symbol_21`` (``make bench``) fails in run r011, where at
-       delay 8 and chip noise 0.3 one slot in three keeps absent code 8 (ENERGY 33,556) and puts
-       code 1's energy 39.7% off, none at delay 0, and it is listed in ``signoff/pending``.
+       full-length correlations. ``+test=symbol_21`` (``make bench``) fails in runs r011, r017 and
+       r021, where at delay 8 and chip noise 0.3 one slot in three keeps absent code 8 (ENERGY
+       33,556) and puts code 1's energy 39.7% off, none at delay 0, and it is listed in
+       ``signoff/pending``.
    * - S5
      - A short ``rst_n`` pulse during an APB access could fall between ``pclk`` edges, so the
        bridge missed it while the clk side dropped the handshake, and the port hung.
@@ -181,8 +183,9 @@ latest runs in which it passed or failed.
        saturates.
      - ``+test=edge_sets`` (a code on a shift 24 to 26 dB below a shift near full scale) passed in
        sign-off runs r016 and r020 and fails on its planted fault. ``+test=dynamic_range``
-       (``make bench``, the interferer raised in 2 dB steps to 50 dB) passed in run r008, within
-       1% up to 24.5 dB, 5.2% low at 26.4 dB, 77% low at 28.6 dB and pruned from 35.9 dB.
+       (``make bench``, the interferer raised in 2 dB steps to 50 dB) passed in runs r008 and
+       r021, within 2.3% up to 24.5 dB in r021 (1% in r008), 5.2% low at 26.4 dB, 77% low at
+       28.6 dB and pruned from 35.9 dB.
 
 The review also recomputed the budgets below and found them to hold.
 

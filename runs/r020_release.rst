@@ -1,12 +1,14 @@
 r020: release run of commit 638aeca
 ===================================
 
-Commits after release 1.1 (tag ``v1.1``, run r016) changed two steps of ``make signoff``: the
+Commits after release 1.1 (tag ``v1.1``, run r016) changed three steps of ``make signoff``: the
 hand-off SPEFs come from OpenROAD's extraction with the kit's via resistances (run r019, commits
-a99940e and df9a887), and the floorplan check runs through the router, as ``make
-check-floorplan`` does (commit 7ac1d42). The targets check reads the same via resistances. The
-rest changed documents, comments, the clock diagnostic scripts and the model's sweep study (runs
-r017 and r018). This run is the release run of those steps.
+a99940e and df9a887), the targets check of ``make checks`` reads the same via resistances (commit
+a99940e, clk spread 0.246 ns where it read 0.237), and the floorplan check runs through the
+router, as ``make check-floorplan`` does (commit 7ac1d42). Commit ee8cbae renamed a proc and a
+variable in the ECO, placement and scan scripts, and its rebuild gave the same outputs byte for
+byte. The rest changed documents, comments, the clock diagnostic scripts and the model's sweep
+study (runs r017 and r018). This run is the release run of those steps.
 
 Run
 ---
@@ -16,7 +18,7 @@ folder a link to an empty folder under ``/var/cache``, on a machine that had nev
 project, from 06:47 to 08:28 UTC (101 minutes; r016 took 119). Synthesis, layout, the ECO round
 and both revisions' hand-off views took the first 13 minutes, and each sign-off's ``drc`` check
 most of the rest (2,372 s for the base and 2,291 s for the ECO revision). The log has no error
-line of make.
+line of make, which make writes when a recipe fails. The exit status itself was not captured.
 
 Results
 -------
@@ -56,9 +58,11 @@ Verdicts, as the log gives them::
     pass  bound       9 passed, 0 failed (build/checks/bound.log)
     checks: 5 passed, 0 failed
 
-Both ``record`` checks compared every figure with ``runs/signoff.csv`` and passed. The figures of
-the reports (86 for the base, 92 for the ECO revision) that the README and the integration notes
-quote are those of r016:
+Both ``record`` checks compared the recorded figures (14 for the base, 15 for the ECO revision)
+with ``runs/signoff.csv`` within their tolerance and passed. The figures below were read from the
+two reports (86 and 92 figures) and compared by hand with those that the README, the integration
+notes and run r016 quote, and they are equal. The RTL simulation's run time (14.278 s and 14.89
+s) was not compared, since r016 records no value for it:
 
 .. list-table::
    :header-rows: 1
@@ -132,5 +136,6 @@ Not run
 -------
 
 ``signoff/pending`` still lists ``symbol-21``, and the bench's ``symbol_21`` run, which sign-off's
-bench list does not hold, was not run here (its last run is r011's, and run r017's model study).
+bench list does not hold, was not run here. Run r021 ran ``make bench`` after it at commit 5d29e7a,
+with the same RTL, and it failed on the same slot as in runs r011 and r017.
 The placement seeds of runs r014 and r018 were not rebuilt.

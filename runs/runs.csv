@@ -18,9 +18,9 @@ r010-release,8ab335f,sign-off,13.888,1.599,0.00,0.112,0,0,64938,962244,release r
 r010-eco-release,8ab335f,sign-off,13.333,1.045,0.00,0.112,0,0,64938,962324,release run of the 75 MHz revision: SIGNOFF PASS with 31 checks; frozen clean; 9 resized and 41 moved (0.066%)
 r011-base-signoff,73e9655,sign-off,13.888,1.998,0.00,0.068,0,0,65538,966285,record run from a clean checkout by make signoff SIGNOFF_FLAGS=--record on the S4 netlist: base SIGNOFF PASS with 29 checks; the ECO revision's sign-off had not ended at landing
 r012-base-signoff,62a52b3,sign-off,13.888,1.998,0.00,0.068,0,0,65538,966285,record run from a clean checkout by make signoff SIGNOFF_FLAGS=--record: base SIGNOFF PASS with 29 checks; layout byte for byte that of r011
-r012-eco-signoff,62a52b3,sign-off,13.333,1.444,0.00,0.068,0,0,65538,966296,record run of the 75 MHz revision: SIGNOFF PASS with 30 checks; frozen 8 of 8; no failing path, 0 added, 0 resized, 0 moved; the round's antenna repair rerouted 694 nets and added 4 diodes
+r012-eco-signoff,62a52b3,sign-off,13.333,1.444,0.00,0.068,0,0,65538,966296,"record run of the 75 MHz revision: SIGNOFF PASS with 30 checks; frozen 8 of 8; no failing path, 0 added, 0 resized, 0 moved; the round's antenna repair rerouted 694 nets and added 4 diodes"
 r013-release,3efe729,sign-off,13.888,1.998,0.00,0.068,0,0,65538,966285,release run from a clean checkout by make signoff SIGNOFF_FLAGS=--release: SIGNOFF PASS with 30 checks (record compared with r012); layout identical to r012
-r013-eco-release,3efe729,sign-off,13.333,1.444,0.00,0.068,0,0,65538,966296,release run of the 75 MHz revision: SIGNOFF PASS with 31 checks; frozen 8 of 8; 0 added, resized or moved; make checks 4 of 5 (clk spread)
+r013-eco-release,3efe729,sign-off,13.333,1.444,0.00,0.068,0,0,65538,966296,"release run of the 75 MHz revision: SIGNOFF PASS with 31 checks; frozen 8 of 8; 0 added, resized or moved; make checks 4 of 5 (clk spread)"
 r014-channel-roots,b020b17,route,13.888,1.292,0.00,0.110,0,0,65538,977332,flow figures of the clk tree with a root per macro channel: clk spread 0.237 ns at ss with maximum RC by the targets check (0.368 before); failed attempts K M N P in the record
 r014-base-record,b020b17,sign-off (partial),13.888,1.377,0.00,0.085,0,,65538,977332,signoff run --only placement routing power slack exceptions constrained sdc clocks goals --record in the working build; all passed but goals for want of the bench figure; clock_skew_ns 0.246
 r014-eco-record,b020b17,sign-off (partial),13.333,0.822,0.00,0.085,0,,65538,977355,the same on the 75 MHz revision with frozen 8 of 8; 0 added resized or moved; antenna repair rerouted 647 nets and added 9 diodes
@@ -34,3 +34,4 @@ r018-sizing,fcc71b7,route,13.888,,,,,,65538,,probe not kept: greedy sizing of cl
 r019-handoff,df9a887,hand-off,13.888,,,,,,65538,,hand-off SPEFs by OpenROAD extraction with the kit's via resistances and timing models on them: mean clk arrival 4.317 2.406 1.622 ns at ss tt ff equal to sign-off's (4.156 2.284 1.539 before); targets check clk spread 0.246 ns (0.237 before)
 r020-release,638aeca,sign-off,13.888,1.377,0.00,0.085,0,0,65538,977332,release run from a clean checkout on a machine that had not built the project by make signoff SIGNOFF_FLAGS=--release (release 1.2): SIGNOFF PASS with 30 checks; final DEF byte for byte that of r015; hand-off SPEFs by OpenROAD extraction; make checks 5 of 5 and make check-faults 5 of 5
 r020-eco-release,638aeca,sign-off,13.333,0.822,0.00,0.085,0,0,65538,977355,release run of the 75 MHz revision: SIGNOFF PASS with 31 checks; frozen 8 of 8; 0 added resized or moved; 647 nets rerouted and 9 diodes by the round's antenna repair; final DEF that of r015
+r021-bench,5d29e7a,bench,13.888,,,,,,,,make bench at LANES 6: 10 of 11 runs pass; symbol_21 fails on the slot of r011 and r017 (mask 0387 code 8 energy 33556 code 1 39.73% off); dynamic_range 26.4 dB with errors up to 2.30% below 24.5 dB
