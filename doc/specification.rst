@@ -24,8 +24,8 @@ maps them to candidate codes through a table set over APB, and convolves each ca
 its shift's channel response. The lanes then compute the matched-filter outputs, the code
 correlations at symbol offsets -1, 0 and +1, and the Gauss-Seidel sweeps that cancel the
 interference between codes. The decision unit tests each code's energy against the noise, prunes
-weak codes and flags SF1 shifts. The loop controller repeats the sweeps until the code set holds,
-for at most three rounds. One result frame a slot leaves on the result stream.
+weak codes and flags SF1 shifts. The loop controller repeats the sweeps until the code set and
+its energies hold, for at most three rounds. One result frame a slot leaves on the result stream.
 
 .. list-table:: Units
    :header-rows: 1
@@ -93,7 +93,7 @@ A slot is processed in the phases below, while the input stage receives the next
 5. Reciprocals. The reciprocals of each code's own correlation and of its truncated one are
    computed as their words are written, overlapping phase 4.
 6. Rounds. A round is two sweeps over the 44 symbols followed by a decision. Rounds repeat while
-   the code set changes, at most three times.
+   the code set or a kept code's energy changes, at most three times.
 7. Result. The frame is handed to the result stage, which sends it.
 
 Each slot runs on a copy of the configuration registers taken when its processing starts, so a
@@ -340,9 +340,21 @@ the outcome holds for most slots rather than for every slot. The reference model
 Loop
 ~~~~
 
-If S' differs from S and fewer than three rounds have run, S takes the value S' and the next round
-runs. Otherwise processing ends with the last round's S' as the final mask, its energies and
-flags, and the number of rounds run (1 to 3). A round may start with an empty set. It then makes
+A round after round 0 has settled when every code k in S' meets::
+
+    4 * |ENERGY_k - E_k| <= ENERGY_k     exact, 35-bit compare
+
+where E_k is the code's ``ENERGY`` in the previous round with every bit below its eight leading
+ones cleared. Round 0 never settles, so a slot with candidates runs at least two rounds. If S'
+differs from S, or the round has not settled, and fewer than three rounds have run, S takes the value S' and the next
+round runs. Otherwise processing ends with the last round's S' as the final mask, its energies and
+flags, and the number of rounds run (1 to 3).
+
+The energy test is there because the estimates carry over from round to round, so a code that the
+sweeps have not yet cleared of a much stronger code keeps a falling energy. With a code 15.6 dB
+above an absent code that shares half its chips, round 0 passed the absent code at 5.6 times the
+threshold and the set held after one round. With the energy test its energy fell to 2,230 in the
+third round, below the threshold of 6,000, and the code was pruned (run r022). A round may start with an empty set. It then makes
 no update, changes nothing and counts as a round. If C is empty no round runs, and the frame holds
 mask 0, flags 0, energies 0 and rounds 0.
 

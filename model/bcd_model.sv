@@ -396,9 +396,27 @@ package bcd_model;
       end
     endfunction
 
+    // an energy with every bit below its eight leading ones cleared
+    function longint leading_bits(longint value);
+      int drop;
+      drop = 0;
+      while ((value >> drop) >= 256)
+        drop++;
+      return (value >> drop) << drop;
+    endfunction
+
+    // a kept code whose energy moved by more than a quarter since the last round
+    function logic settled(logic [15:0] next_set, longint previous [16]);
+      for (int k = 0; k < code_count; k++)
+        if (next_set[k] && 4 * (energy[k] > previous[k] ? energy[k] - previous[k] : previous[k] - energy[k]) > energy[k])
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
     function void sweeps();
       logic [15:0] set;
       logic [15:0] next_set;
+      longint      previous [16];
       for (int k = 0; k < code_count; k++)
         for (int n = 0; n < symbol_count; n++) begin
           est_re[k][n] = 0;
@@ -435,10 +453,12 @@ package bcd_model;
                 for (int f = 0; f < 2; f++)
                   update(k, 22 * f + local_n, set, sweep == 1);
         end
+        for (int k = 0; k < code_count; k++)
+          previous[k] = leading_bits(energy[k]);
         decide(set);
         next_set = pass;
         final_set = next_set;
-        if (next_set == set || r == 2)
+        if ((r > 0 && next_set == set && settled(next_set, previous)) || r == 2)
           break;
         set = next_set;
       end

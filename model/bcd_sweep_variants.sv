@@ -13,10 +13,14 @@ module bcd_sweep_variants;
     RELAXED_150,
     THREE_SWEEPS,
     FOUR_SWEEPS,
-    FIVE_SWEEPS
+    FIVE_SWEEPS,
+    SET_HOLDS,
+    SECOND_ROUND,
+    THREE_ROUNDS,
+    SETTLED_8
   } schedule_t;
 
-  localparam int SCHEDULES = 10;
+  localparam int SCHEDULES = 14;
   localparam int TRIALS = 30;
 
   class schedule_model extends bcd_slot_model;
@@ -65,6 +69,9 @@ module bcd_sweep_variants;
       logic [15:0] set;
       logic [15:0] next_set;
       int          symbol;
+      longint      previous [16];
+      logic        settled;
+      int          tolerance;
       sweep_count = 2;
       if (schedule == THREE_SWEEPS)
         sweep_count = 3;
@@ -134,10 +141,30 @@ module bcd_sweep_variants;
             end
           end
         end
+        for (int k = 0; k < code_count; k++)
+          previous[k] = leading_bits(energy[k]);
         decide(set);
         next_set = pass;
         final_set = next_set;
-        if (next_set == set || r == 2)
+
+        // Loop rules. The specified one runs on while the set or a kept code's energy moves by more
+        // than a quarter. SET_HOLDS stops once the set holds, SECOND_ROUND does so from round 1 on.
+        tolerance = schedule == SETTLED_8 ? 8 : 4;
+        settled = 1'b1;
+        for (int k = 0; k < code_count; k++)
+          if (next_set[k] && tolerance * (energy[k] > previous[k] ? energy[k] - previous[k] : previous[k] - energy[k]) > energy[k])
+            settled = 1'b0;
+        if (r == 2)
+          break;
+        if (schedule == THREE_ROUNDS)
+          ;
+        else if (schedule == SET_HOLDS) begin
+          if (next_set == set)
+            break;
+        end else if (schedule == SECOND_ROUND) begin
+          if (r >= 1 && next_set == set)
+            break;
+        end else if (r > 0 && next_set == set && settled)
           break;
         set = next_set;
       end
@@ -158,6 +185,7 @@ module bcd_sweep_variants;
   bcd_slot_gen   gen;
   schedule_model model;
   int            good [SCHEDULES][5];
+  int            round_sum [SCHEDULES][5];
   real           worst [SCHEDULES][5];
   int            slots [5];
   int            mismatches;
@@ -173,6 +201,7 @@ module bcd_sweep_variants;
     model.run(slot.chips, slot.chan, cfg, slot.tag, 1'b0, reference);
     for (int s = 0; s < SCHEDULES; s++) begin
       model.scheduled_run(slot, cfg, schedule_t'(s), words);
+      round_sum[s][group] += model.rounds;
       if (s == SPECIFIED && words != reference)
         mismatches++;
       largest = 0.0;
@@ -285,6 +314,9 @@ module bcd_sweep_variants;
       $display("schedule %-15s symbol_21 delay 8 noise 2.0: %2d of %0d (%5.1f%%), noise 0.3: %2d of %0d (%5.1f%%), delay 0 noise 0.3: %2d of %0d (%5.1f%%), ordinary: %2d of %0d, loaded: %2d of %0d",
                name.name(), good[s][0], slots[0], worst[s][0], good[s][1], slots[1], worst[s][1], good[s][2], slots[2],
                worst[s][2], good[s][3], slots[3], good[s][4], slots[4]);
+      $display("rounds   %-15s symbol_21 %4.2f %4.2f %4.2f, ordinary %4.2f, loaded %4.2f", name.name(),
+               real'(round_sum[s][0]) / slots[0], real'(round_sum[s][1]) / slots[1], real'(round_sum[s][2]) / slots[2],
+               real'(round_sum[s][3]) / slots[3], real'(round_sum[s][4]) / slots[4]);
     end
     // the specified schedule must reproduce the model, or the other schedules' figures mean nothing
     if (mismatches != 0)

@@ -60,6 +60,7 @@ module bcd_ctrl #(
   output logic                   round_end,
   input  logic                   decided,
   input  logic [15:0]            next_set,
+  input  logic                   settled,
   output logic                   finish,
   output logic [1:0]             rounds,
   output logic [1:0]             tag,
@@ -342,7 +343,7 @@ module bcd_ctrl #(
   assign later_pass = next_pass(codes_q, 3'(pass_q) + 3'd1);
   assign pass_end = (state_q == FILTER || state_q == CORR) && !stream_run_q && drain_q == 5'(DRAIN);
   assign start_round = (state_q == RECIP && recips_ready)
-                       || (state_q == DECIDE && decided && next_set != set_q && round_q != 2'd2);
+                       || (state_q == DECIDE && decided && (next_set != set_q || !settled || round_q == 2'd0) && round_q != 2'd2);
   assign round_set = (state_q == RECIP) ? codes_q : next_set;
 
   // both reciprocals of every candidate: of its own correlation and of its truncated one
@@ -448,7 +449,7 @@ module bcd_ctrl #(
         DECIDE: begin
           wait_q <= '0;
           if (decided) begin
-            if (next_set != set_q && round_q != 2'd2) begin
+            if ((next_set != set_q || !settled || round_q == 2'd0) && round_q != 2'd2) begin
               set_q <= next_set;
               round_q <= round_q + 2'd1;
               state_q <= SWEEP;

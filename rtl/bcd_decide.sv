@@ -17,6 +17,7 @@ module bcd_decide (
   input  logic              round_end,
   output logic              decided,
   output logic [15:0]       next_set,
+  output logic              settled,
   input  logic              finish,
   input  logic [1:0]        rounds,
   input  logic [1:0]        tag,
@@ -145,6 +146,14 @@ module bcd_decide (
   logic [7:0]         flags_q;
   logic [15:0]        next_set_q;
   logic               decided_q;
+  logic [12:0]        previous_q [16];
+  logic [4:0]         lead;
+  logic [4:0]         drop;
+  logic [31:0]        previous;
+  logic [32:0]        difference;
+  logic [31:0]        change;
+  logic               moved;
+  logic               settled_q;
 
   // result frame
   logic               frame_done_q;
@@ -520,6 +529,49 @@ module bcd_decide (
       end
     end
   end
+
+  // Energies of the previous round in code order, shifted once for every code decided. Each keeps
+  // its eight leading bits and the number of bits dropped below them, which is enough for a test
+  // at a quarter of the energy and saves 300 registers.
+  always_comb begin
+    lead = '0;
+    for (int i = 0; i < 32; i++) begin
+      if (energy_q[i]) begin
+        lead = 5'(i);
+      end
+    end
+  end
+
+  assign drop = (lead > 5'd7) ? lead - 5'd7 : 5'd0;
+
+  always_ff @(posedge clk) begin
+    if (state_q == ENERGY && phase == 3'd1 && slot != 5'd0 && slot <= 5'd16) begin
+      for (int k = 0; k < 15; k++) begin
+        previous_q[k] <= previous_q[k+1];
+      end
+      previous_q[15] <= {drop, 8'(energy_q >> drop)};
+    end
+  end
+
+  assign previous = 32'(previous_q[0][7:0]) << previous_q[0][12:8];
+  assign difference = {1'b0, energy_q} - {1'b0, previous};
+  assign change = difference[32] ? 32'(-difference) : difference[31:0];
+  assign moved = {change, 2'b00} > {2'b00, energy_q};
+
+  // a kept code whose energy moved by more than a quarter keeps the loop going, from round 1 on
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settled_q <= 1'b1;
+    end else if (state_q == WAIT) begin
+      settled_q <= 1'b1;
+    end else if (state_q == ENERGY && phase == 3'd1 && slot != 5'd0 && slot <= 5'd16) begin
+      if (back_member_q && energy_q > threshold_q && moved) begin
+        settled_q <= 1'b0;
+      end
+    end
+  end
+
+  assign settled = settled_q;
 
   // SF1 per shift: every candidate passes, and the energies and moments agree
   always_comb begin

@@ -79,6 +79,7 @@ module bcd_engine #(
   logic                    round_end;
   logic                    decided;
   logic [15:0]             next_set;
+  logic                    settled;
   logic                    finish;
   logic [1:0]              rounds;
   logic [1:0]              tag;
@@ -185,6 +186,7 @@ module bcd_engine #(
     .round_end     (round_end),
     .decided       (decided),
     .next_set      (next_set),
+    .settled       (settled),
     .finish        (finish),
     .rounds        (rounds),
     .tag           (tag),
@@ -274,6 +276,7 @@ module bcd_engine #(
     .round_end   (round_end),
     .decided     (decided),
     .next_set    (next_set),
+    .settled     (settled),
     .finish      (finish),
     .rounds      (rounds),
     .tag         (tag),

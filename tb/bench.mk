@@ -44,8 +44,8 @@ $(BENCH_BUILD)/sweep_variants/Vbcd_sweep_variants: model/bcd_model.sv tb/bcd_slo
 	  > $(@D)/build.log 2>&1 || { tail -n 30 $(@D)/build.log; exit 1; }
 
 sweep-variants: $(BENCH_BUILD)/sweep_variants/Vbcd_sweep_variants
-	@$< > $(<D)/run.log 2>&1; code=$$?; grep '^schedule ' $(<D)/run.log; \
-	  [ $$code -eq 0 ] && [ $$(grep -c '^schedule [A-Z_0-9]* *symbol_21' $(<D)/run.log) -eq 10 ] && \
+	@$< > $(<D)/run.log 2>&1; code=$$?; grep -E '^(schedule|rounds) ' $(<D)/run.log; \
+	  [ $$code -eq 0 ] && [ $$(grep -c '^schedule [A-Z_0-9]* *symbol_21' $(<D)/run.log) -eq 14 ] && \
 	  grep -q "^schedule SPECIFIED gives the model's own frame" $(<D)/run.log || { tail -n 5 $(<D)/run.log; exit 1; }
 
 # Each bench fault, applied to a copy of the RTL, must make one run fail on what it names: a bound assertion,
@@ -54,7 +54,7 @@ sweep-variants: $(BENCH_BUILD)/sweep_variants/Vbcd_sweep_variants
 # errors, because the design's own assertion of the same rule, or an earlier test, may fail first.
 BENCH_FAULT_RUN ?= cfg_during_slot
 BENCH_FAULTS := late_estimate shared_port read_write tags_ignored stale_acknowledge energy_scale one_exponent \
-                no_fourth_moment symbol_21 no_bypass no_noise_correction full_correlation_21
+                no_fourth_moment symbol_21 no_bypass no_noise_correction full_correlation_21 loop_set_only
 
 $(BENCH_BUILD)/faults/%/Vbcd_tb: tests/faults/bench_%.sed $(BENCH_RTL) $(BENCH_TB)
 	@rm -rf $(@D) && mkdir -p $(@D)/rtl
