@@ -156,16 +156,16 @@ latest runs in which it passed or failed.
      - minor
      - Energy and SF1 statistics use symbols 0 to 20 of each field only, and symbol 21 uses
        truncated offset-0 correlations (taps 0 to 15) with their own reciprocals (specification,
-       Correlations and Sweeps). ``symbol_21`` still fails because the two sweeps of a round that
-       the specification fixes leave too much of code 0 (15.6 dB above the others). In the model
-       the mask is right only after 5 sweeps, and six other two-sweep schedules resolved at most
-       13 of 30 such slots (run r017).
+       Correlations and Sweeps). The directed test then still kept an absent code, because the
+       loop stopped once round 0's set held while the code's energy was still falling. The loop
+       now also runs on while a kept code's energy moves by more than a quarter between rounds
+       (specification, Loop, run r022).
      - ``+test=edge_sets`` (code 0 on a path at delay 8, with code 8 enabled and absent) passed in
-       sign-off runs r016 and r020, and bench fault ``full_correlation_21`` puts symbol 21 back on
-       full-length correlations. ``+test=symbol_21`` (``make bench``) fails in runs r011, r017 and
-       r021, where at delay 8 and chip noise 0.3 one slot in three keeps absent code 8 (ENERGY
-       33,556) and puts code 1's energy 39.7% off, none at delay 0, and it is listed in
-       ``signoff/pending``.
+       sign-off runs r016, r020 and r022, and bench fault ``full_correlation_21`` puts symbol 21
+       back on full-length correlations. ``+test=symbol_21`` (``make bench``) failed in runs
+       r011, r017 and r021 and passes in run r022, where the slot that kept code 8 runs three
+       rounds and prunes it (ENERGY 2,230 against 6,000) with code 1's energy 8.31% off. Bench
+       fault ``loop_set_only`` plants the old loop rule.
    * - S5
      - A short ``rst_n`` pulse during an APB access could fall between ``pclk`` edges, so the
        bridge missed it while the clk side dropped the handshake, and the port hung.

@@ -318,7 +318,7 @@ codes is flagged. The ratio is a statistic of 42 symbols, and at this point its 
 the outcome holds for most slots rather than for every slot. The reference model's self-test
 (``make bench-model``) runs 100 slots of each kind at this point:
 
-.. list-table:: SF1 test at the low-SNR point, 100 slots each, two codes mapped to the shift, run r008
+.. list-table:: SF1 test at the low-SNR point, 100 slots each, two codes mapped to the shift, run r022
    :header-rows: 1
 
    * - slots
@@ -329,12 +329,12 @@ the outcome holds for most slots rather than for every slot. The reference model
    * - two QPSK codes of equal power
      - 126
      - 0.92
-     - 1
+     - 0
      - 80
    * - SF1 burst
      - 126
      - 1.89
-     - 72
+     - 73
      - 100
 
 Loop
@@ -569,7 +569,9 @@ A 675 us slot has 48,600 cycles at 72 MHz, so 8 lanes leave 33% of the slot spar
 10%. The work is about 260,000 lane-cycles at either size. The workload run of the testbench
 prints ``FIGURE slot_cycles N``, where N is the largest number of ``clk`` cycles that any slot of
 the run spends from the start of its processing to the acceptance of its last result word. N must
-not exceed 48,600.
+not exceed 48,600. At 6 lanes the workload's first slot, which keeps all 16 codes through three
+rounds, measures 44,082 cycles (run r022), 554 more than the table, so the other work takes about
+1,850 cycles. That leaves 9% of the slot spare.
 
 Memories
 --------
