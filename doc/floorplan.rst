@@ -357,8 +357,8 @@ x = 14.8 and x = 3,024.42 on each strap, 170 points on each rail. The static dro
 3% per rail with 4 mW in each SRAM. The placement stage's analysis uses these feed points, 4 mW in
 each SRAM and the cells at the timer's default activity, 121 mW in all at the slow corner. It
 gives 7.85 mV (0.49%) on VDD and 8.11 mV (0.51%) on VSS. Sign-off takes the same feed points and
-the workload's activity. In run r020 it found 154.2 mW at the typical corner, 5.39 mV (0.300%) on
-VDD and 5.47 mV (0.304%) on VSS. Sign-off counts each SRAM at about 8.0 mW (64.0 mW for the
+the workload's activity. In run r022 it found 155.1 mW at the typical corner, 5.47 mV (0.304%) on
+VDD and 5.52 mV (0.307%) on VSS. Sign-off counts each SRAM at about 8.0 mW (64.0 mW for the
 eight), the 4 mW of the limits added to about 4.0 mW from the power tables of the typical-only
 view. Both analyses rest on assumed SRAM power, so they are estimates.
 
@@ -420,34 +420,37 @@ evened out again on its global routes before detailed routing.
 The builder expects routing to add up to 183 ps to the ``clk`` tree, and its round on the global
 routes leaves 227.8 ps. The routed layout gives the arrivals below, timed at the slow corner with
 the kit's maximum RC rules and via resistances and without derates, as the targets check (``make
-checks``) does. That is sign-off's extraction, and the spread equals sign-off's ``clock_skew_ns``.
+checks``) does. That is sign-off's extraction. Sign-off's ``clock_skew_ns`` counts the registers
+alone, so it is lower where an SRAM clock pin is the latest sink.
 
-.. list-table:: Clock arrival in the routed layout, slow corner, maximum RC, run r019
+.. list-table:: Clock arrival in the routed layout, slow corner, maximum RC, run r022
    :header-rows: 1
 
    * - sinks
      - arrival after the clock pin
      - spread
-   * - ``clk`` registers and SRAM clock pins, 15,539
-     - 4.231 ns to 4.477 ns
-     - 0.246 ns
+   * - ``clk`` registers and SRAM clock pins, 15,748
+     - 4.133 ns to 4.432 ns
+     - 0.300 ns
    * - SRAM clock pins, 16
-     - 4.299 ns to 4.423 ns
-     - 0.124 ns
+     - 4.195 ns to 4.432 ns
+     - 0.237 ns
    * - ``pclk`` registers, 88
-     - 0.927 ns to 0.934 ns
-     - 0.006 ns
+     - 0.961 ns to 0.969 ns
+     - 0.008 ns
 
 Until run r019 the targets check extracted without the via resistances and read 0.237 ns on the
 same layout, and the hand-off SPEF came from the router's own extraction, whose arrivals were up to
 0.16 ns earlier. Both now follow sign-off's extraction.
 
-The spread of ``clk`` is within the specification's 0.25 ns by 4 ps. Before the channel roots it
-was 0.368 ns on the same netlist (run r012, without via resistances), with the column sinks 0.13 ns
-later than the rest. On two other placement draws (seeds 2 and 3) the roots lower the spread but
-leave it at 0.430 ns and 0.347 ns (without via resistances), so the figure holds for the flow's
-own draw and is checked on every layout by the targets check. Run r018 splits the spread by clock
-gate and tried a sizing round on the routed tree.
+The spread of ``clk`` misses the specification's 0.25 ns by 50 ps. The sinks of the channel above
+the last macro row, SRAM clock pins among them, arrive 4.380 ns to 4.432 ns, and every other sink
+within 0.237 ns. On the previous netlist the flow's draw gave 0.246 ns (run r019), and before the
+channel roots 0.368 ns (run r012, without via resistances), with the column sinks 0.13 ns later
+than the rest. On two other placement draws of that netlist (seeds 2 and 3) the roots lowered the
+spread but left it at 0.430 ns and 0.347 ns (without via resistances). The figure therefore
+depends on the draw, and the targets check measures it on every layout. Run r018 splits the
+spread by clock gate and tried a sizing round on the routed tree.
 
 Routing
 -------

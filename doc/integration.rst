@@ -10,12 +10,12 @@ Two revisions are delivered. The base runs ``clk`` at 72 MHz and ships in the cu
 The ECO revision runs it at 75 MHz for the next stepping. It is the routed base after one timing
 ECO round, with the same netlist function, outline, pins, macro places, power grid and clock tree.
 
-Figures are those of run r020, the release run of release 1.2 (commit 638aeca): the netlist with
-the change of design review S4 and the clock tree with a root per macro channel (run r014). Runs
-r015 and r016, the release runs of commit 8617e89 and of release 1.1, built the same layout byte for
-byte and gave the same sign-off figures. The clock insertion delays, the reference registers'
-arrivals and the timing models' figures are those of run r019, which took the hand-off parasitics
-from sign-off's extraction, and run r020's hand-off views gave the same clock-to-output.
+Figures are those of run r022 (commit 6f15ddb): the netlist with the loop rule of design review S4
+and the clock tree with a root per macro channel (run r014). The clock insertion delays, the
+reference registers' arrivals and the timing models' figures of both revisions are that run's.
+Its sign-off of the ECO revision was stopped before its end, so the ECO revision's sign-off
+figures below are those of run r020, the release run of release 1.2 (commit 638aeca) on the
+previous netlist.
 Coordinates are in um from the lower left corner of the block.
 
 .. list-table:: Revisions
@@ -35,22 +35,23 @@ Coordinates are in um from the lower left corner of the block.
      - ``build/handoff/base``
      - ``build/handoff/eco``
    * - sign-off
-     - SIGNOFF PASS (r020, release bars)
-     - SIGNOFF PASS (r020, release bars)
+     - SIGNOFF PASS (r022)
+     - SIGNOFF PASS on the previous netlist (r020, release bars), stopped in r022
    * - worst setup slack, ss
-     - +1.377 ns (r020)
-     - +0.822 ns (r020)
+     - +1.529 ns (r022)
+     - +0.822 ns (r020), +0.862 ns in the flow (r022)
    * - worst hold slack, ff
-     - +0.085 ns (r020)
-     - +0.085 ns (r020)
+     - +0.090 ns (r022)
+     - +0.085 ns (r020), +0.106 ns in the flow (r022)
    * - standard cells changed by the ECO round
      -
-     - none in r020, where no path failed at 13.333 ns. In r010, on the previous netlist, 9
-       resized and 41 moved (0.066%, limit 3%)
+     - none in r020 and r022, where no path failed at 13.333 ns. In r010, on an earlier
+       netlist, 9 resized and 41 moved (0.066%, limit 3%)
 
-In run r020 no path failed at 13.333 ns (+0.713 ns at ss in the flow) and the round changed no
-cell. Its antenna repair after the incremental global route added 9 antenna diodes, and sign-off
-counts 647 nets rerouted, so the ECO revision's wires differ from the base's in places. Its pins,
+In run r022 no path failed at 13.333 ns (+0.763 ns at ss in the flow) and the round changed no
+cell and rerouted no net. In run r020, on the previous netlist, its antenna repair after the
+incremental global route added 9 antenna diodes, and sign-off counted 647 nets rerouted, so that
+revision's wires differ from the base's in places. Its pins,
 outline, macros, grid and clock tree do not (``frozen``). In run r010, on the previous netlist,
 the round resized 9 cells and moved 41 by sign-off's count on the paths from ``scan_en`` into the
 APB bridge, which only the flow's constraints time at 13.333 ns. Cells that drive a clock net stay
@@ -177,18 +178,18 @@ feed points.
      - power
      - ``VDD``
      - ``VSS``
-   * - base, r020
-     - 154.2 mW
-     - 0.300% (5.39 mV)
-     - 0.304% (5.47 mV), the worse rail
-   * - ECO revision, r020
+   * - base, r022
+     - 155.1 mW
+     - 0.304% (5.47 mV)
+     - 0.307% (5.52 mV), the worse rail
+   * - ECO revision, r020 (previous netlist)
      - 159.3 mW
      - 0.309% (5.55 mV)
      - 0.313% (5.63 mV), the worse rail
 
 The drop analysis takes each SRAM at about 8.0 mW, the 4 mW that the sign-off limits set added to
 about 4.0 mW from the power tables of the typical-only view at the workload's activity. That is
-64.0 mW for the eight in the base and 65.4 mW in the ECO revision (run r020), twice the 32 mW that
+64.0 mW for the eight in the base (run r022) and 65.4 mW in the ECO revision (run r020), twice the 32 mW that
 the specification assumes, so the drops above cover the assumed SRAM power. The SRAMs' own power
 rests on their typical-only view, so these drops are estimates.
 
@@ -221,16 +222,16 @@ Insertion delay
 
 The table gives the arrival of the rising edge at the clock pins of the rising-edge registers
 and of the SRAMs (``clk0`` and ``clk1``, 16 pins), after the edge at the block's clock pin. It
-was measured in run r019 by ``make clock-insertion`` (``scripts/clock_insertion.tcl``), one corner
+was measured in run r022 by ``make clock-insertion`` (``scripts/clock_insertion.tcl``), one corner
 to a session with only that corner's library loaded, on the routed DEF and the hand-off SPEF of
 that corner. The constraints of ``func`` are applied, with the clock pins driven by
 ``sky130_fd_sc_hd__buf_2``, but without their 5% derate, which raises every late arrival by 5%.
 The hand-off SPEF is OpenROAD's extraction with the kit's rules and via resistances, as sign-off
-extracts, and the mean arrivals equal sign-off's ``clock_arrival`` figures of runs r016 and r020 at
+extracts, and the mean arrivals equal sign-off's ``clock_arrival`` figures of run r022 at
 every corner. The SoC balances its tree to these figures, and the timing models carry the same
 latency.
 
-.. list-table:: Clock insertion delay in ns, r019
+.. list-table:: Clock insertion delay in ns, r022
    :header-rows: 1
    :widths: 14 12 12 10 10 10 10 10 10
 
@@ -246,108 +247,108 @@ latency.
    * - base
      - ``clk``
      - ss
-     - 4.231
-     - 4.477
-     - 4.317
-     - 4.299
-     - 4.423
-     - 4.361
+     - 4.132
+     - 4.411
+     - 4.238
+     - 4.195
+     - 4.432
+     - 4.271
    * - base
      - ``clk``
      - tt
-     - 2.357
-     - 2.501
-     - 2.406
-     - 2.416
-     - 2.484
-     - 2.450
+     - 2.278
+     - 2.512
+     - 2.367
+     - 2.376
+     - 2.520
+     - 2.421
    * - base
      - ``clk``
      - ff
-     - 1.581
-     - 1.693
-     - 1.622
-     - 1.630
-     - 1.667
-     - 1.652
+     - 1.517
+     - 1.681
+     - 1.588
+     - 1.605
+     - 1.683
+     - 1.633
    * - base
      - ``pclk``
      - ss
-     - 0.927
-     - 0.934
-     - 0.931
+     - 0.961
+     - 0.969
+     - 0.965
      -
      -
      -
    * - base
      - ``pclk``
      - tt
-     - 0.529
-     - 0.534
-     - 0.532
+     - 0.547
+     - 0.553
+     - 0.550
      -
      -
      -
    * - base
      - ``pclk``
      - ff
-     - 0.366
-     - 0.370
-     - 0.368
+     - 0.383
+     - 0.388
+     - 0.386
      -
      -
      -
    * - ECO revision
      - ``clk``
      - ss
-     - 4.231
-     - 4.476
-     - 4.317
-     - 4.299
-     - 4.423
-     - 4.364
+     - 4.133
+     - 4.416
+     - 4.240
+     - 4.201
+     - 4.437
+     - 4.277
    * - ECO revision
      - ``clk``
      - tt
-     - 2.357
-     - 2.506
-     - 2.406
-     - 2.416
-     - 2.484
-     - 2.453
+     - 2.278
+     - 2.516
+     - 2.369
+     - 2.382
+     - 2.525
+     - 2.426
    * - ECO revision
      - ``clk``
      - ff
-     - 1.580
-     - 1.696
-     - 1.622
-     - 1.631
-     - 1.668
-     - 1.654
+     - 1.517
+     - 1.683
+     - 1.588
+     - 1.608
+     - 1.685
+     - 1.636
    * - ECO revision
      - ``pclk``
      - ss
-     - 0.927
-     - 0.934
-     - 0.931
+     - 0.961
+     - 0.969
+     - 0.965
      -
      -
      -
    * - ECO revision
      - ``pclk``
      - tt
-     - 0.529
-     - 0.534
-     - 0.532
+     - 0.547
+     - 0.553
+     - 0.550
      -
      -
      -
    * - ECO revision
      - ``pclk``
      - ff
-     - 0.366
-     - 0.370
-     - 0.368
+     - 0.383
+     - 0.388
+     - 0.386
      -
      -
      -
@@ -435,7 +436,7 @@ The constraints round each share up to the picosecond. In ``shift`` every port h
 50 ns period. The budgets of an interface apply in both directions, its return signal included
 (``chip_ready``, ``chan_ready``, ``res_ready``).
 
-.. list-table:: Reference registers of the hand-off SDC, r019, arrival in ns
+.. list-table:: Reference registers of the hand-off SDC, r022, arrival in ns
    :header-rows: 1
    :widths: 12 10 38 10 10 10
 
@@ -447,32 +448,32 @@ The constraints round each share up to the picosecond. In ``shift`` every port h
      - ff
    * - base
      - ``clk``
-     - ``u_engine.g_lane[5].u_lane.imag_sum_q[9]$_DFF_P_/CLK``
-     - 4.316
-     - 2.396
-     - 1.618
+     - ``u_engine.u_window.g_field[1].g_code[12].g_slot[3].word_q[5]$_DFF_P_/CLK``
+     - 4.194
+     - 2.310
+     - 1.542
    * - base
      - ``pclk``
-     - ``u_bridge.prdata_q[28]$_DFFE_PN0P_/CLK``
-     - 0.932
-     - 0.532
-     - 0.368
+     - ``u_bridge.hold_wdata_q[16]$_DFFE_PP_/CLK``
+     - 0.965
+     - 0.550
+     - 0.385
    * - ECO revision
      - ``clk``
-     - ``u_engine.g_lane[5].u_lane.imag_carry_q[10]$_DFF_P_/CLK``
-     - 4.316
-     - 2.396
-     - 1.618
+     - ``u_engine.u_window.g_field[0].g_code[12].g_slot[0].word_q[23]$_DFF_P_/CLK``
+     - 4.195
+     - 2.301
+     - 1.531
    * - ECO revision
      - ``pclk``
-     - ``u_bridge.prdata_q[28]$_DFFE_PN0P_/CLK``
-     - 0.932
-     - 0.532
-     - 0.368
+     - ``u_bridge.hold_wdata_q[16]$_DFFE_PP_/CLK``
+     - 0.965
+     - 0.550
+     - 0.385
 
 To turn a budget into a time after the edge at the block's clock pin, add the reference
 register's arrival at the corner. For example, a chip stream input of the base must be valid at the
-pin by 9.872 ns (5.556 + 4.316 ns) after the ``clk`` pin's edge at ss. A chip-level run that
+pin by 9.750 ns (5.556 + 4.194 ns) after the ``clk`` pin's edge at ss. A chip-level run that
 reads the timing models has no such register to refer to, and applies each budget in this way
 from the block's clock pin.
 
@@ -480,7 +481,7 @@ Layout timing
 -------------
 
 Sign-off times each revision in ``func`` and ``shift`` at ss, tt and ff with its own extraction,
-5% OCV and 10% on the SRAMs. The worst slacks of r020 are in the table of revisions. Memory
+5% OCV and 10% on the SRAMs. The worst slacks of r022 are in the table of revisions. Memory
 paths are estimates, as the next section explains.
 
 Test
@@ -491,7 +492,7 @@ are stitched by location after the first placement. Chains 0 to 18 each hold the
 one stripe of the core, numbered from west to east, and chain 19 holds the ``pclk`` flops. The flow
 writes the order of each chain beside the layout.
 
-.. list-table:: Scan chains of the r020 layout
+.. list-table:: Scan chains of the r022 layout
    :header-rows: 1
 
    * - chains
@@ -500,7 +501,7 @@ writes the order of each chain beside the layout.
      - ports
    * - 0 to 18
      - clk
-     - 817
+     - 828
      - ``scan_in[i]``, ``scan_out[i]``
    * - 19
      - pclk
@@ -527,7 +528,7 @@ In ``shift`` the scan flops take their scan inputs and the clock gates are open.
 passes ``rst_n`` and ``presetn`` straight to the flops past their synchronizers, so that the
 tester holds the resets. Only these two modes are constrained, and sign-off times these two.
 ``test_mode`` is a constant of its mode there and must not change while ``clk`` runs in
-``func``. In the final DEF of run r020, ``scan_en`` reaches the scan enables of 15,611 flops and
+``func``. In the final DEF of run r020, on the previous netlist, ``scan_en`` reaches the scan enables of 15,611 flops and
 141 clock gates (15,752 pins) through a tree of 900 buffers and inverters, with no net driving more
 than 64 pins. ``scan_out`` carries no function in ``func``.
 
@@ -639,7 +640,7 @@ has 13.333 ns. It fails unless the check fails on each copy and names what was p
 The clock-to-output figures are each model's worst at its lightest load and sharpest clock, the
 clock tree included.
 
-.. list-table:: Clock-to-output of the models, r019, in ns
+.. list-table:: Clock-to-output of the models, r022, in ns
    :header-rows: 1
 
    * - revision
@@ -648,25 +649,25 @@ clock tree included.
      - ``res_valid``
    * - base
      - ss, 1.60 V, 100 C
-     - 7.565 (``scan_out[0]``)
-     - 5.538
+     - 7.471 (``scan_out[0]``)
+     - 4.856
    * - base
      - tt, 1.80 V, 25 C
-     - 4.112 (``scan_out[0]``)
-     - 3.008
+     - 4.061 (``scan_out[0]``)
+     - 2.651
    * - base
      - ff, 1.95 V, -40 C
-     - 2.672 (``scan_out[0]``)
-     - 1.971
+     - 2.651 (``scan_out[0]``)
+     - 1.753
    * - ECO revision
      - ss, 1.60 V, 100 C
-     - 7.565 (``scan_out[0]``)
-     - 5.538
+     - 7.478 (``scan_out[0]``)
+     - 4.861
    * - ECO revision
      - tt, 1.80 V, 25 C
-     - 4.112 (``scan_out[0]``)
-     - 3.008
+     - 4.067 (``scan_out[0]``)
+     - 2.656
    * - ECO revision
      - ff, 1.95 V, -40 C
-     - 2.672 (``scan_out[0]``)
-     - 1.971
+     - 2.655 (``scan_out[0]``)
+     - 1.756
