@@ -33,32 +33,32 @@ latest runs in which it passed or failed.
      - serious
      - In the first sweep an estimate not yet computed reads as zero, and terms of codes outside the
        current set are zero.
-     - ``make xcheck`` and ``+test=edge_sets`` passed in sign-off runs r016 and r020.
+     - ``make xcheck`` and ``+test=edge_sets`` passed in sign-off runs r016, r020 and r022.
    * - O3
      - The SF1 flag had no defined test, so neither the model nor the testbench could check it.
      - serious
      - A kept shift is flagged when every candidate mapped to it passes and their energies lie
        within SF1_RATIO (with the test of S3).
-     - ``+test=sf1`` passed in sign-off runs r016 and r020.
+     - ``+test=sf1`` passed in sign-off runs r016, r020 and r022.
    * - O4
      - Result writes share port 0 with lane reads, so the matched filter and correlation take longer
        than the plan's first figures.
      - minor
      - The phase figures are restated, and each result write has a port cycle in the schedule.
-     - ``+test=workload`` (``slot_cycles``) passed in sign-off runs r016 and r020.
+     - ``+test=workload`` (``slot_cycles``) passed in sign-off runs r016, r020 and r022.
    * - O5
      - The matched filter of symbol 21 ran into the first 15 chips of field 1, adding a term that
        the sweep of field 0 never cancels.
      - minor
      - Symbols 21 and 43 stop at their field's last chip, in the model too.
-     - ``+test=edge_sets`` passed in sign-off runs r016 and r020.
+     - ``+test=edge_sets`` passed in sign-off runs r016, r020 and r022.
    * - R1
      - ``rst_n`` alone at chip beat 200 and channel beat 60 restarts both beat counts mid-slot.
        Every later slot mixes two slots and reads a tap as the noise word, and nothing is flagged.
      - serious
      - All three streams carry ``last``. After a reset each input stream discards through its next
        ``last``, and a misplaced ``last`` sets a sticky status bit and realigns.
-     - ``+test=reset_rst_mid`` passed in sign-off runs r016 and r020.
+     - ``+test=reset_rst_mid`` passed in sign-off runs r016, r020 and r022.
    * - R2
      - With ``rst_n`` low for a few ns during an APB write, the clk side still samples the request
        and writes after the master has been given an error. Resetting the holding flops with
@@ -68,7 +68,7 @@ latest runs in which it passed or failed.
        its reset ended, a pending access ends with an error when ``rst_n`` asserts, and no request
        is raised until that reset is released and the acknowledge is low. The holding flops have
        no reset.
-     - ``+test=reset_apb`` passed in sign-off runs r016 and r020.
+     - ``+test=reset_apb`` passed in sign-off runs r016, r020 and r022.
    * - R3
      - The fixed lane to bank map works only at 8 lanes. At 6 lanes four codes have no lane, or one
        lane takes 12 cycles an update and a slot needs about 59,200 of its 48,600 cycles, and at 10
@@ -77,13 +77,13 @@ latest runs in which it passed or failed.
      - A read crossbar from the eight bank ports to every lane, with a fixed term schedule. An
        update takes max(6, ceil(48 / L)) cycles with L = min(``LANES``, 8).
      - ``make bench-lanes`` at 6, 8 and 10 lanes passed every run but ``symbol_21`` (S4) in run
-       r011. ``+test=workload`` at the chosen ``LANES`` passed in sign-off runs r016 and r020.
+       r011. ``+test=workload`` at the chosen ``LANES`` passed in sign-off runs r016, r020 and r022.
    * - R4
      - A threshold written during round 2 prunes against a value that round 1 did not use, and a
        remapped shift makes the SF1 test read codes that were never candidates.
      - serious
      - Each slot runs on a copy of the configuration taken when its processing starts.
-     - ``+test=cfg_during_slot`` passed in sign-off runs r016 and r020.
+     - ``+test=cfg_during_slot`` passed in sign-off runs r016, r020 and r022.
    * - R5
      - An access in the first cycle after ``presetn`` is released falls in the synchronizer's
        tail. The bridge misses the setup phase and either hangs with ``apb_pready`` low or ends an
@@ -91,7 +91,7 @@ latest runs in which it passed or failed.
      - serious
      - ``apb_pready`` comes from a flop reset low, and the bridge starts on ``apb_psel`` in its
        idle state whatever ``apb_penable`` is.
-     - ``+test=reset_first_access`` passed in sign-off runs r016 and r020.
+     - ``+test=reset_first_access`` passed in sign-off runs r016, r020 and r022.
    * - B1
      - At 6 lanes with a fixed two-lane bank map the slot exceeds its cycle budget, as in R3.
      - serious
@@ -105,7 +105,7 @@ latest runs in which it passed or failed.
      - Macros stand in R0 or MX only. The banks form a second column, alternating R0 and MX so
        that facing data ports share a channel.
      - ``make check-floorplan`` (orientation), the floorplan fault in ``tests/faults/``, and the
-       sign-off ``grid`` and ``ir`` checks, which passed in sign-off runs r016 and r020 with 0.30%
+       sign-off ``grid`` and ``ir`` checks, which passed in sign-off runs r016, r020 and r022 with 0.30%
        to 0.31% drop on the worse rail.
    * - B3
      - No cell meets the SRAM view's 0.04 ns transition limit on address and mask pins at ss
@@ -113,14 +113,14 @@ latest runs in which it passed or failed.
      - serious
      - A strong buffer is placed beside each such pin and listed as a macro pin exception with
        the reason. The flow reads a run-time copy of the view without the limit.
-     - The sign-off ``electrical`` check passed in sign-off runs r016 and r020.
+     - The sign-off ``electrical`` check passed in sign-off runs r016, r020 and r022.
    * - B4
      - Read pins of turned banks lie up to 590 um along soft-blocked channels, which gives about
        46 fF on ``dout`` against its 27.56 fF limit. The plan also placed the pin faces wrongly.
      - minor
      - Macros stand in R0 and MX only (B2), read flops are placed by script in open rows along
        each data face, and the pin faces are corrected.
-     - The sign-off ``electrical`` check passed in sign-off runs r016 and r020.
+     - The sign-off ``electrical`` check passed in sign-off runs r016, r020 and r022.
    * - S1
      - After a reset the two streams can restart one slot apart. Chips of slot N + 1 then pair with
        the channel estimates of slot N + 2 for good, since both counts stay in step afterwards.
@@ -128,7 +128,7 @@ latest runs in which it passed or failed.
      - 2-bit slot tags (``chip_slot`` and ``chan_slot``) and a pairing rule that discards the
        older slot when the tags differ.
      - ``+test=reset_rst_mid``, cut at chip beat 200 after the last channel beat with both sources
-       running on and with both held. It passed in sign-off runs r016 and r020 and fails on its
+       running on and with both held. It passed in sign-off runs r016, r020 and r022 and fails on its
        planted fault (``make bench-faults``).
    * - S2
      - The code energy test compared a normalized estimate with the absolute noise power, so a code
@@ -136,7 +136,7 @@ latest runs in which it passed or failed.
      - serious
      - Energy is the code's own correlation times its estimate power, on the noise's scale.
      - ``+test=edge_sets``, in which the same slot at twice the receive gain gives the same
-       decisions. It passed in sign-off runs r016 and r020 and fails on its planted fault
+       decisions. It passed in sign-off runs r016, r020 and r022 and fails on its planted fault
        (``make bench-faults``).
    * - S3
      - Ordinary SF16 codes of equal power on one shift met the energy ratio test and were flagged
@@ -148,7 +148,7 @@ latest runs in which it passed or failed.
        states the point (``ENERGY_k`` about 126 N) at which it holds for most slots.
      - ``+test=sf1`` with sixteen and then two equal-power QPSK codes on one shift, and at the
        low-SNR point twelve QPSK pairs (none may be flagged) and twelve SF1 bursts (at least 9).
-       It passed in sign-off runs r016 and r020 and fails on its planted faults
+       It passed in sign-off runs r016, r020 and r022 and fails on its planted faults
        ``no_fourth_moment`` and ``no_noise_correction`` (``make bench-faults``, run r008).
    * - S4
      - The last symbol of each field used correlations that do not match its truncated matched
@@ -173,7 +173,7 @@ latest runs in which it passed or failed.
      - ``rst_n`` reaches the ``pclk`` domain through a reset synchronizer that it clears
        asynchronously, so that no pulse is missed.
      - ``+test=reset_apb`` with a two-cycle pulse in each ``pclk`` cycle of a write. It passed in
-       sign-off runs r016 and r020 and fails on its planted fault (``make bench-faults``).
+       sign-off runs r016, r020 and r022 and fails on its planted fault (``make bench-faults``).
    * - S6
      - 16-bit correlations under one scale could not hold strong and weak shifts together. A weak
        code's own correlation kept too few bits, or a strong code's words saturated.
@@ -182,7 +182,7 @@ latest runs in which it passed or failed.
        a code's energy stays within 15% up to an interferer 26 dB above it, where ``RECIP_k``
        saturates.
      - ``+test=edge_sets`` (a code on a shift 24 to 26 dB below a shift near full scale) passed in
-       sign-off runs r016 and r020 and fails on its planted fault. ``+test=dynamic_range``
+       sign-off runs r016, r020 and r022 and fails on its planted fault. ``+test=dynamic_range``
        (``make bench``, the interferer raised in 2 dB steps to 50 dB) passed in runs r008 and
        r021, within 2.3% up to 24.5 dB in r021 (1% in r008), 5.2% low at 26.4 dB, 77% low at
        28.6 dB and pruned from 35.9 dB.
@@ -197,8 +197,9 @@ The review also recomputed the budgets below and found them to hold.
      - covered by
    * - cycles of a worst-case slot
      - ``+test=workload`` (``slot_cycles``) gave 41,961 cycles at 6 lanes in sign-off runs r016 and
-       r020.
+       r020, and 44,082 in run r022, where the loop rule keeps the workload's first slot for three
+       rounds with all 16 codes.
    * - five-cycle estimate loop
      - Assertion ``a_loop_5`` on the operand at each lane's input passes in ``make checks``
-       (``bound``, on the sign-off bench's runs) in runs r016 and r020. It fails on a planted late
+       (``bound``, on the sign-off bench's runs) in runs r016, r020 and r022. It fails on a planted late
        broadcast (``make check-faults``) and on a window without its bypass (``make bench-faults``).
