@@ -223,3 +223,39 @@ Every check that had ended passed, ``equiv`` and ``frozen`` among them. The chec
 ended (``drc``, ``lvs``, ``routing``, ``rtl``, ``gatesim``, ``ir``, ``mutants``, ``goals``) and the
 verdict are not known from this run, and its record rows were not written. Two sign-off runs at
 once exceed this machine's memory.
+
+Release bars on the base
+------------------------
+
+``signoff run signoff/bcd.toml --release -j 6`` from a clone of commit 6f15ddb with the base's
+rows of the renewed record committed, on the same build, from 15:58 to 16:56::
+
+    PASS  drc          3 of 3 items passed, 3179 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS bcd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its 86 figures equal the record run's, apart from the RTL simulation's run time.
+
+Own checks
+----------
+
+``make checks`` at the end of the run::
+
+    pass  scan-shift  20 passed, 0 failed (build/checks/scan-shift.log)
+    pass  xcheck      1 passed, 0 failed (build/checks/xcheck.log)
+    FAIL  targets     6 passed, 1 failed (build/checks/targets.log)
+    pass  floorplan   check_floorplan: 0 failures in build/pnr/3_place.def (build/checks/floorplan.log)
+    pass  bound       9 passed, 0 failed (build/checks/bound.log)
+    checks: 4 passed, 1 failed
+
+``make signoff`` exited 2. ``make check-faults`` on the same build passed 4 of 5::
+
+    FAIL  fault targets: verdict FAIL, missing '^FAIL pclk_skew ' (build/checks/faults/targets.log)
+
+The planted fault puts ``clkinv_1`` in place of the ``clkinv_16`` of one pclk leaf. On this
+layout the leaf drives fewer sinks than on the previous one, and the pclk spread rose to 0.197 ns
+only, under the 0.25 ns bound. The fault now plants ``clkinvlp_2``, the slowest clock inverter of
+the library. ``make fault-targets`` with it on the same build read ``FAIL pclk_skew 0.397 ns`` and
+passed::
+
+    pass  fault targets: the check failed on 2_6_scan.def final.def
