@@ -13,9 +13,6 @@ ECO round, with the same netlist function, outline, pins, macro places, power gr
 Figures are those of run r022 (commit 6f15ddb): the netlist with the loop rule of design review S4
 and the clock tree with a root per macro channel (run r014). The clock insertion delays, the
 reference registers' arrivals and the timing models' figures of both revisions are that run's.
-Its sign-off of the ECO revision was stopped before its end, so the ECO revision's sign-off
-figures below are those of run r020, the release run of release 1.2 (commit 638aeca) on the
-previous netlist.
 Coordinates are in um from the lower left corner of the block.
 
 .. list-table:: Revisions
@@ -35,23 +32,24 @@ Coordinates are in um from the lower left corner of the block.
      - ``build/handoff/base``
      - ``build/handoff/eco``
    * - sign-off
+     - SIGNOFF PASS (r022, and under the release bars)
      - SIGNOFF PASS (r022)
-     - SIGNOFF PASS on the previous netlist (r020, release bars), stopped in r022
    * - worst setup slack, ss
      - +1.529 ns (r022)
-     - +0.822 ns (r020), +0.862 ns in the flow (r022)
+     - +0.974 ns (r022)
    * - worst hold slack, ff
      - +0.090 ns (r022)
-     - +0.085 ns (r020), +0.106 ns in the flow (r022)
+     - +0.090 ns (r022)
    * - standard cells changed by the ECO round
      -
      - none in r020 and r022, where no path failed at 13.333 ns. In r010, on an earlier
        netlist, 9 resized and 41 moved (0.066%, limit 3%)
 
 In run r022 no path failed at 13.333 ns (+0.763 ns at ss in the flow) and the round changed no
-cell and rerouted no net. In run r020, on the previous netlist, its antenna repair after the
-incremental global route added 9 antenna diodes, and sign-off counted 647 nets rerouted, so that
-revision's wires differ from the base's in places. Its pins,
+cell. Sign-off counts 668 nets rerouted, and the revision's cell area is 25 um2 larger than the
+base's, so its wires differ from the base's in places. In run r020, on the previous netlist, the
+round's antenna repair after the incremental global route added 9 antenna diodes and sign-off
+counted 647 nets rerouted. Its pins,
 outline, macros, grid and clock tree do not (``frozen``). In run r010, on the previous netlist,
 the round resized 9 cells and moved 41 by sign-off's count on the paths from ``scan_en`` into the
 APB bridge, which only the flow's constraints time at 13.333 ns. Cells that drive a clock net stay
@@ -61,7 +59,7 @@ goal ``eco_change_pct``.
 
 The ECO revision is proved equal to the frozen netlist by two checks of its own sign-off. The
 equivalence check compares the revision's netlist with the base's synthesized netlist.
-In run r020 it proved 70 of 70 outputs, the next states, clocks and resets of 15,611 of 15,611
+In run r022 it proved 70 of 70 outputs, the next states, clocks and resets of 15,820 of 15,820
 registers and 472 of 472 macro inputs equal, with ``scan_en`` at 0 and the scan outputs left out.
 The ``frozen`` check compares the revision's DEF with the base's final DEF and found no change to
 the logic (8 of 8 items passed).
@@ -167,8 +165,8 @@ The SoC must feed each strap at both ends, at the west and east core edges (x = 
 x = 3,024.42), which gives 170 feed points on each rail. The block's drop analysis, in the flow
 and at sign-off, takes its sources at these points. The block is held to a static drop of 3% per
 rail (54 mV), counted from those points, with 4 mW in each SRAM. The SoC's drop up to the feed
-points adds to it, so the 3% is shared out: the block takes at most 0.313% (5.63 mV, the ECO
-revision's worse rail in run r020), and the SoC's grid may drop at most 2.687% (48.4 mV) up to the
+points adds to it, so the 3% is shared out: the block takes at most 0.318% (5.72 mV, the ECO
+revision's worse rail in run r022), and the SoC's grid may drop at most 2.682% (48.3 mV) up to the
 feed points.
 
 .. list-table:: Static IR drop at sign-off, typical corner, workload activity
@@ -182,14 +180,14 @@ feed points.
      - 155.1 mW
      - 0.304% (5.47 mV)
      - 0.307% (5.52 mV), the worse rail
-   * - ECO revision, r020 (previous netlist)
-     - 159.3 mW
-     - 0.309% (5.55 mV)
-     - 0.313% (5.63 mV), the worse rail
+   * - ECO revision, r022
+     - 160.1 mW
+     - 0.315% (5.66 mV)
+     - 0.318% (5.72 mV), the worse rail
 
 The drop analysis takes each SRAM at about 8.0 mW, the 4 mW that the sign-off limits set added to
 about 4.0 mW from the power tables of the typical-only view at the workload's activity. That is
-64.0 mW for the eight in the base (run r022) and 65.4 mW in the ECO revision (run r020), twice the 32 mW that
+64.0 mW for the eight in the base and 65.4 mW in the ECO revision (run r022), twice the 32 mW that
 the specification assumes, so the drops above cover the assumed SRAM power. The SRAMs' own power
 rests on their typical-only view, so these drops are estimates.
 
@@ -355,8 +353,8 @@ latency.
 
 All ``clk`` registers and SRAMs hang on one tree, and so do the ``pclk`` registers on theirs. The
 ECO round changes no cell of either tree, so the two revisions differ only by the cells that the
-round resized and moved and the nets that it routed again (in run r020 none resized or moved,
-647 nets routed again and 9 diodes added). The SRAM clock pins' load comes from the SRAM's
+round resized and moved and the nets that it routed again (in run r022 none resized or moved,
+and sign-off counts 668 nets routed again). The SRAM clock pins' load comes from the SRAM's
 typical-only view, so their arrivals are estimates.
 
 Resets

@@ -259,3 +259,16 @@ the library. ``make fault-targets`` with it on the same build read ``FAIL pclk_s
 passed::
 
     pass  fault targets: the check failed on 2_6_scan.def final.def
+
+The ECO revision's sign-off was then run alone on the same build (``signoff run
+signoff/bcd_eco.toml -j 8 --record`` in the clone of the run, 16:56 to 17:48)::
+
+    PASS  frozen       8 of 8 items passed
+    PASS  drc          3 of 3 items passed, 3049 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS bcd_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Setup +0.974 ns at ss at 13.333 ns, hold +0.090 ns at ff, ``eco_change_pct`` 0, 668 nets
+rerouted by sign-off's count, 160.1 mW, IR drop 0.318%, 70 of 70 outputs and 15,820 of 15,820
+registers proved equal to the base's synthesized netlist. The release bars were not run on the
+ECO revision.

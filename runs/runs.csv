@@ -37,4 +37,5 @@ r020-eco-release,638aeca,sign-off,13.333,0.822,0.00,0.085,0,0,65538,977355,relea
 r021-bench,5d29e7a,bench,13.888,,,,,,,,make bench at LANES 6: 10 of 11 runs pass; symbol_21 fails on the slot of r011 and r017 (mask 0387 code 8 energy 33556 code 1 39.73% off); dynamic_range 26.4 dB with errors up to 2.30% below 24.5 dB
 r022-model,6f15ddb,model,,,,,,,,,"make sweep-variants: the loop rule on code energies resolves 30 of 30 symbol_21 slots at delay 8 and chip noise 0.3 (11 with the rule before); make bench 11 of 11"
 r022-base,6f15ddb,sign-off,13.888,1.529,0.00,0.090,308,0,66627,974659,"make signoff --record from a clean checkout: SIGNOFF PASS with 29 checks; global route 308 tracks over the adjusted capacity with free tracks on every edge; targets check fails on the clk spread 0.300 ns"
-r022-eco,6f15ddb,sign-off (stopped),13.333,,,,,,66627,,"ECO round changed no cell (+0.763 ns at ss before it); sign-off killed for lack of memory after its sdc check while a release run of the base ran beside it"
+r022-base-release,6f15ddb,sign-off,13.888,1.529,0.00,0.090,308,0,66627,974659,"signoff run --release on the base of r022's build with its record rows committed: SIGNOFF PASS with 30 checks, record 16 of 16, figures equal to the record run"
+r022-eco,6f15ddb,sign-off,13.333,0.974,0.00,0.090,,0,66627,974684,"ECO round changed no cell (+0.763 ns at ss before it); first sign-off killed for lack of memory beside a release run of the base; run again alone on the same build: SIGNOFF PASS with 30 checks, 668 nets rerouted by sign-off's count"
