@@ -39,3 +39,9 @@ r022-model,6f15ddb,model,,,,,,,,,"make sweep-variants: the loop rule on code ene
 r022-base,6f15ddb,sign-off,13.888,1.529,0.00,0.090,308,0,66627,974659,"make signoff --record from a clean checkout: SIGNOFF PASS with 29 checks; global route 308 tracks over the adjusted capacity with free tracks on every edge; targets check fails on the clk spread 0.300 ns"
 r022-base-release,6f15ddb,sign-off,13.888,1.529,0.00,0.090,308,0,66627,974659,"signoff run --release on the base of r022's build with its record rows committed: SIGNOFF PASS with 30 checks, record 16 of 16, figures equal to the record run"
 r022-eco,6f15ddb,sign-off,13.333,0.974,0.00,0.090,,0,66627,974684,"ECO round changed no cell (+0.763 ns at ss before it); first sign-off killed for lack of memory beside a release run of the base; run again alone on the same build: SIGNOFF PASS with 30 checks, 668 nets rerouted by sign-off's count"
+r023-clock-A,cc7e184,route,13.888,,,,,,66627,,"r022 placement, tree wires at most 600 um (-distance_between_buffers 600): 1,175 clock buffers, 0.6 ns more insertion; clk spread 0.351 ns at ss with maximum RC (targets check); not kept"
+r023-clock-B,cc7e184,route,13.888,,,,,,66627,,"r022 placement, clock nets over 600 um buffered after the tree and the tree evened out again: builder's skew 820 ps; clk spread 0.980 ns; not kept"
+r023-clock-C,cc7e184,route,13.888,,,,,,66627,,"r022 placement, clkbuf_16 and clkinv_16 only: builder's skew 225 ps over its bound; clk spread 0.298 ns; not kept"
+r023-clock-D,cc7e184,route,13.888,,,,,,66627,,"r022 placement, builder's bound 0.10 ns: the same tree as r022; clk spread 0.300 ns; not kept"
+r023-clock-E,cc7e184,route,13.888,,,,,,66627,,"r022 placement, no non-default rule on clock nets: route stage's round undone; clk spread 0.409 ns; not kept"
+r023-eco-release,cc7e184,sign-off,13.333,0.974,0.00,0.090,,0,66627,974684,"signoff run --release on the ECO revision of r022's build with its record rows committed: SIGNOFF PASS with 31 checks, record 17 of 17"
