@@ -18,8 +18,8 @@ Outline
 
 The core was sized at RTL freeze so that the standard cells and the macros fill 45% of it, at a
 width to height ratio of 1.3. The cells were counted from the synthesized netlist with each flop at
-the area of its scan equivalent, because the scan flops are swapped in after the floorplan. The outline
-has been fixed since. The floorplan stage takes the core's width and height from the flow's
+the area of its scan equivalent, because the scan flops are swapped in after the floorplan. The
+outline has been fixed since. The floorplan stage takes the core's width and height from the flow's
 settings, so a later netlist does not move the die, and the targets check holds the starting
 utilization on that core within 0.5% of 45%. The netlist of the S3 change starts at 45.01% (864,763
 um2 of cells, run r009).

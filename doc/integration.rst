@@ -523,12 +523,12 @@ writes the order of each chain beside the layout.
      - 50 ns on both
 
 In ``shift`` the scan flops take their scan inputs and the clock gates are open. ``test_mode``
-passes ``rst_n`` and ``presetn`` straight to the flops past their synchronizers, so that the
-tester holds the resets. Only these two modes are constrained, and sign-off times these two.
-``test_mode`` is a constant of its mode there and must not change while ``clk`` runs in
-``func``. In the final DEF of run r020, on the previous netlist, ``scan_en`` reaches the scan enables of 15,611 flops and
-141 clock gates (15,752 pins) through a tree of 900 buffers and inverters, with no net driving more
-than 64 pins. ``scan_out`` carries no function in ``func``.
+passes ``rst_n`` and ``presetn`` straight to the flops past their synchronizers, so that the tester
+holds the resets. Only these two modes are constrained, and sign-off times these two. ``test_mode``
+is a constant of its mode there and must not change while ``clk`` runs in ``func``. In the final DEF
+of run r020, on the previous netlist, ``scan_en`` reaches the scan enables of 15,611 flops and 141
+clock gates (15,752 pins) through a tree of 900 buffers and inverters, with no net driving more than
+64 pins. ``scan_out`` carries no function in ``func``.
 
 SRAM view and estimates
 -----------------------

@@ -270,9 +270,9 @@ out low until the code is pruned. The limit is therefore set by the reciprocal, 
 correlation words saturate. The specification states no accuracy for ``ENERGY_k``, so the 15% is the
 testbench's bound.
 
-The testbench's ``dynamic_range`` run (``make bench``, runs r008 and r021) measures it with code 9 on
-shift 5 and code 0 on shift 2, each on a single path at amplitude 1, the interferer's shift raised
-in 2 dB steps.
+The testbench's ``dynamic_range`` run (``make bench``, runs r008 and r021) measures it with code 9
+on shift 5 and code 0 on shift 2, each on a single path at amplitude 1, the interferer's shift
+raised in 2 dB steps.
 
 .. list-table:: Code 9 beside a stronger code 0, run ``dynamic_range`` of r008 (r021 the same)
    :header-rows: 1

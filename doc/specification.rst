@@ -155,14 +155,14 @@ For each k in C, with s the shift of k and ``c_k[m]`` the quarter-turn phase of 
     Q_k        = max(8, bitlen(RKK_k) - 11)                                     8 to 25
 
 Multiplying by a quarter-turn phase is a swap and a negation (j * (a + jb) = -b + ja), so the
-convolution needs no multiplier. Each output tap is the sum of at most 16 signed terms per part, formed by
-carry-save adder trees of 3:2 counters. The trees follow the balanced modularized architecture of
-"An Efficient Linear-Phase FIR Filter Architecture Design for Wireless Embedded System" (Lin,
-Huang, Yang, Ku and Chen), section II.B. The first module takes nine terms and the second the
-remaining seven with the first module's sum and carry, so both have a depth of four counters. A
-pipeline register between the modules, placed as in the re-timed direct form of section II.A of
-the same paper, keeps each stage to four counter levels. One response tap leaves the tree every
-cycle.
+convolution needs no multiplier. Each output tap is the sum of at most 16 signed terms per part,
+formed by carry-save adder trees of 3:2 counters. The trees follow the balanced modularized
+architecture of "An Efficient Linear-Phase FIR Filter Architecture Design for Wireless Embedded
+System" (Lin, Huang, Yang, Ku and Chen), section II.B. The first module takes nine terms and the
+second the remaining seven with the first module's sum and carry, so both have a depth of four
+counters. A pipeline register between the modules, placed as in the re-timed direct form of section
+II.A of the same paper, keeps each stage to four counter levels. One response tap leaves the tree
+every cycle.
 
 Matched filter
 ~~~~~~~~~~~~~~
@@ -344,19 +344,19 @@ A round after round 0 has settled when every code k in S' meets::
 
     4 * |ENERGY_k - E_k| <= ENERGY_k     exact, 35-bit compare
 
-where E_k is the code's ``ENERGY`` in the previous round with every bit below its eight leading
-ones cleared. Round 0 never settles, so a slot with candidates runs at least two rounds. If S'
-differs from S, or the round has not settled, and fewer than three rounds have run, S takes the value S' and the next
-round runs. Otherwise processing ends with the last round's S' as the final mask, its energies and
-flags, and the number of rounds run (1 to 3).
+where E_k is the code's ``ENERGY`` in the previous round with every bit below its eight leading ones
+cleared. Round 0 never settles, so a slot with candidates runs at least two rounds. If S' differs
+from S, or the round has not settled, and fewer than three rounds have run, S takes the value S' and
+the next round runs. Otherwise processing ends with the last round's S' as the final mask, its
+energies and flags, and the number of rounds run (1 to 3).
 
 The energy test is there because the estimates carry over from round to round, so a code that the
 sweeps have not yet cleared of a much stronger code keeps a falling energy. With a code 15.6 dB
 above an absent code that shares half its chips, round 0 passed the absent code at 5.6 times the
 threshold and the set held after one round. With the energy test its energy fell to 2,230 in the
-third round, below the threshold of 6,000, and the code was pruned (run r022). A round may start with an empty set. It then makes
-no update, changes nothing and counts as a round. If C is empty no round runs, and the frame holds
-mask 0, flags 0, energies 0 and rounds 0.
+third round, below the threshold of 6,000, and the code was pruned (run r022). A round may start
+with an empty set. It then makes no update, changes nothing and counts as a round. If C is empty no
+round runs, and the frame holds mask 0, flags 0, energies 0 and rounds 0.
 
 Lanes and term schedule
 -----------------------
@@ -386,10 +386,11 @@ bank b into terms q = 0 to 11 with j = 4b + (q mod 4) and delta = (q div 4) - 1.
 update, lane l takes the global term g = x * L + l, which reads bank (g div 2) mod 4 through port
 g mod 2, term q = 2 * ((g div 2) div 4) + (g mod 2).
 
-The term (k, 0) reads ``Y_k[n]`` in place of ``R_kk[0]`` and uses the operand -4096, so the sum
-of the lanes' partials is -acc. Every other term reads ``R_kj[delta]``, or ``RT_kj`` for delta = 0
-at n' = 21, and takes ``D_j[n + delta]`` as its operand. The operand is forced to zero when j is not in S, when the symbol lies outside the
-field, and in sweep 0 of round 0 for delta = +1 and for delta = 0 with j > k.
+The term (k, 0) reads ``Y_k[n]`` in place of ``R_kk[0]`` and uses the operand -4096, so the sum of
+the lanes' partials is -acc. Every other term reads ``R_kj[delta]``, or ``RT_kj`` for delta = 0 at
+n' = 21, and takes ``D_j[n + delta]`` as its operand. The operand is forced to zero when j is not in
+S, when the symbol lies outside the field, and in sweep 0 of round 0 for delta = +1 and for delta =
+0 with j > k.
 
 .. list-table:: Terms at 8 lanes (bank and term q, by cycle and lane)
    :header-rows: 1
