@@ -40,6 +40,7 @@ CHECK_COMMAND_bound = BENCH_PLUSARGS=+verilator+error+limit+200 \
     log=$(BOUND_BUILD)/lanes$(BENCH_LANES)/$$run.log; \
     grep -h 'bcd_bind.sv:[0-9]*:' $$log | head -n 3; \
     grep -q '^bound a_loop_5: [1-9][0-9]* estimates' $$log && grep -q '^bound a_bank_ports: [1-9]' $$log \
+      && grep -q '^bound a_candidates_once: [1-9][0-9]* builder starts' $$log \
       || { echo "$$run: no count from the bound checkers"; status=1; }; \
   done; \
   exit $$status

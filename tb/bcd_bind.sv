@@ -224,6 +224,50 @@ module bcd_loop_check #(
 
 endmodule
 
+// The candidate set C and the slot scale RS (specification, Shift selection and scale) are fixed once for a
+// slot: after the builder's start they change at most once, when the shift scan has ended, and hold until the
+// next start.
+module bcd_candidates_check (
+  input logic        clk,
+  input logic        rst_n,
+  input logic        start,
+  input logic [15:0] active,
+  input logic [2:0]  rs
+);
+
+  logic [15:0] last_active;
+  logic [2:0]  last_rs;
+  logic        baseline = 1'b1;
+  int          changes = 0;
+  longint      slots = 0;
+  longint      settled = 0;
+
+  // the cycle after reset or a start only takes the cleared values as the baseline
+  always @(posedge clk) begin
+    if (!rst_n || start) begin
+      baseline <= 1'b1;
+      changes = 0;
+      if (rst_n)
+        slots++;
+    end else if (baseline) begin
+      baseline <= 1'b0;
+    end else if (active !== last_active || rs !== last_rs) begin
+      changes++;
+      if (changes == 1)
+        settled++;
+      a_candidates_once: assert (changes <= 1)
+        else $error("a_candidates_once: the candidate set or the slot scale changed %0d times in one slot, now %04h and RS %0d",
+                    changes, active, rs);
+    end
+    last_active <= active;
+    last_rs <= rs;
+  end
+
+  final
+    $display("bound a_candidates_once: %0d builder starts, %0d of them with a new candidate set or scale", slots, settled);
+
+endmodule
+
 bind bcd_sram bcd_sram_check u_sram_check (
   .clk     (clk),
   .p0_en   (p0_en),
@@ -271,4 +315,12 @@ bind bcd_engine bcd_loop_check #(.LANES(LANES), .PAIRS(PAIRS)) u_loop_check (
   .sel_first    (sel_first),
   .set          (cur_set),
   .operand      (operand)
+);
+
+bind bcd_builder bcd_candidates_check u_candidates_check (
+  .clk    (clk),
+  .rst_n  (rst_n),
+  .start  (start),
+  .active (active),
+  .rs     (rs)
 );

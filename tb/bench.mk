@@ -49,12 +49,14 @@ sweep-variants: $(BENCH_BUILD)/sweep_variants/Vbcd_sweep_variants
 	  grep -q "^schedule SPECIFIED gives the model's own frame" $(<D)/run.log || { tail -n 5 $(<D)/run.log; exit 1; }
 
 # Each bench fault, applied to a copy of the RTL, must make one run fail on what it names: a bound assertion,
-# or a failure line of the bench that names a directed test's slot or check. A fault may name the LANES it
-# is built with. The run goes on past its first
-# errors, because the design's own assertion of the same rule, or an earlier test, may fail first.
+# whose error line fails the run as tb/run_bench.sh judges it even where the bench's own outputs pass, or a
+# failure line of the bench that names a directed test's slot or check, with no BENCH PASS. A fault may name
+# the LANES it is built with. The run goes on past its first errors, because the design's own assertion of
+# the same rule, or an earlier test, may fail first.
 BENCH_FAULT_RUN ?= cfg_during_slot
 BENCH_FAULTS := late_estimate shared_port read_write tags_ignored stale_acknowledge energy_scale one_exponent \
-                no_fourth_moment symbol_21 no_bypass no_noise_correction full_correlation_21 loop_set_only
+                no_fourth_moment symbol_21 no_bypass no_noise_correction full_correlation_21 loop_set_only \
+                settle_always
 
 $(BENCH_BUILD)/faults/%/Vbcd_tb: tests/faults/bench_%.sed $(BENCH_RTL) $(BENCH_TB)
 	@rm -rf $(@D) && mkdir -p $(@D)/rtl
@@ -72,8 +74,8 @@ bench-faults: $(foreach fault,$(BENCH_FAULTS),$(BENCH_BUILD)/faults/$(fault)/Vbc
 	  run=$$(sed -n 's/^# run //p' tests/faults/bench_$$fault.sed); \
 	  $$dir/Vbcd_tb +test=$${run:-$(BENCH_FAULT_RUN)} +period_ns=$(BENCH_PERIOD) +verilator+error+limit+200 \
 	    > $$dir/run.log 2>&1; \
-	  if [ -n "$$caught_by" ] && grep -q -e "bcd_bind.sv:[0-9]*: .*$$caught_by" -e "^BENCH FAIL .*$$caught_by" $$dir/run.log \
-	     && ! grep -qx 'BENCH PASS' $$dir/run.log; then \
+	  if [ -n "$$caught_by" ] && { grep -q "%Error: bcd_bind.sv:[0-9]*: .*$$caught_by" $$dir/run.log || \
+	       { grep -q "^BENCH FAIL .*$$caught_by" $$dir/run.log && ! grep -qx 'BENCH PASS' $$dir/run.log; }; }; then \
 	    passed=$$((passed + 1)); echo "$$fault: $${run:-$(BENCH_FAULT_RUN)} fails on $$caught_by, as it must"; \
 	  else \
 	    failed=$$((failed + 1)); echo "$$fault: $${caught_by:-nothing named} did not fail (see $$dir/run.log)"; \
