@@ -46,7 +46,15 @@ CHECK_COMMAND_bound = BENCH_PLUSARGS=+verilator+error+limit+200 \
   exit $$status
 CHECK_CLOSING_bound = ^$(words $(BOUND_RUNS)) passed, 0 failed$$
 
-OWN_CHECKS = scan-shift xcheck targets floorplan bound
+# The ECO revision keeps the base's macro places and the supply nets' special wiring on every layer. The
+# round routes no special net, so no difference is allowed.
+ECO_FINAL_DEF ?= build/eco/final.def
+FROZEN_LEFS ?= $(SRAM_LEF) $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+
+CHECK_COMMAND_frozen = python3 scripts/check_frozen.py $(FINAL_DEF) $(ECO_FINAL_DEF) --lef $(FROZEN_LEFS)
+CHECK_CLOSING_frozen = ^[1-9][0-9]* passed, 0 failed$$
+
+OWN_CHECKS = scan-shift xcheck targets floorplan bound frozen
 
 # A check passes on exit 0 with its closing line in the log. Its verdict line ends with the log's own
 # count.
@@ -82,6 +90,7 @@ FAULT_PREPARE_targets = awk -f tests/faults/core_height.awk $(START_DEF) > $(CHE
   awk -f tests/faults/tap_in_keepout.awk $(FINAL_DEF) | awk -f tests/faults/keepout_wires.awk \
     | sed -f tests/faults/pclk_leaf_delay.sed > $(CHECK_FAULTS_DIR)/final.def
 FAULT_PREPARE_floorplan = sed -f tests/faults/macro_r90.sed $(PLACED_DEF) > $(CHECK_FAULTS_DIR)/3_place.def
+FAULT_PREPARE_frozen = awk -f tests/faults/frozen_macro_strap.awk $(ECO_FINAL_DEF) > $(CHECK_FAULTS_DIR)/eco_final.def
 FAULT_PREPARE_bound = sed -f tests/faults/bench_late_estimate.sed rtl/bcd_reduce.sv > $(CHECK_FAULTS_DIR)/bcd_reduce.sv && \
   ! cmp -s rtl/bcd_reduce.sv $(CHECK_FAULTS_DIR)/bcd_reduce.sv
 
@@ -105,6 +114,11 @@ FAULT_INPUTS_floorplan = $(CHECK_FAULTS_DIR)/3_place.def
 FAULT_COMMAND_floorplan = $(MAKE) --no-print-directory own-floorplan CHECKS_DIR=$(CHECK_FAULTS_DIR) \
   PLACED_DEF=$(CHECK_FAULTS_DIR)/3_place.def
 FAULT_EXPECT_floorplan = '^FAIL +orientation +u_bank1.u_macro R90'
+
+FAULT_INPUTS_frozen = $(CHECK_FAULTS_DIR)/eco_final.def
+FAULT_COMMAND_frozen = $(MAKE) --no-print-directory own-frozen CHECKS_DIR=$(CHECK_FAULTS_DIR) \
+  ECO_FINAL_DEF=$(CHECK_FAULTS_DIR)/eco_final.def
+FAULT_EXPECT_frozen = '^FAIL +macro u_bank2\.u_macro ' '^FAIL +VDD met4 ' '^[0-9]+ passed, 2 failed$$'
 
 # a new estimate one cycle late at the lanes, in one run
 FAULT_INPUTS_bound = $(CHECK_FAULTS_DIR)/bcd_reduce.sv

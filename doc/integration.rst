@@ -50,7 +50,8 @@ cell. Sign-off counts 668 nets rerouted, and the revision's cell area is 25 um2 
 base's, so its wires differ from the base's in places. In run r020, on the previous netlist, the
 round's antenna repair after the incremental global route added 9 antenna diodes and sign-off
 counted 647 nets rerouted. Its pins,
-outline, macros, grid and clock tree do not (``frozen``). In run r010, on the previous netlist,
+outline and clock tree do not (sign-off's ``frozen``), nor do its macro places and the supply nets'
+special wiring (the project's own ``frozen`` check). In run r010, on the previous netlist,
 the round resized 9 cells and moved 41 by sign-off's count on the paths from ``scan_en`` into the
 APB bridge, which only the flow's constraints time at 13.333 ns. Cells that drive a clock net stay
 where they stand, since the tree is frozen (in run r009 the legalization moved a leaf buffer and

@@ -12,7 +12,7 @@ gds = "build/eco/final.gds"
 start = "build/pnr/final.def"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["met5", "via4"]
-reason = "the netlist's function, macro and pin placement, the power grid and the clock tree of the base are frozen; the round may only size, buffer and move standard cells, and met5 with via4 carries only the grid"
+reason = "the netlist's function, macro and pin placement, the power grid and the clock tree of the base are frozen, and the round may only size, buffer and move standard cells. This table holds the logic, the ports, their pins and pin order, the outline and the clock tree, and compares met5 and via4, which carry only the grid. The met1 rails, the met4 straps and the vias below via4 share their layers with signal wires that the round routes again, so the project's own frozen check (make checks) holds every macro's master, place and orientation and the supply nets' special wiring on every layer against the base's final DEF."
 
 [[goal]]
 figure = "period_ns"
