@@ -42,6 +42,8 @@ module bcd_apb_bridge (
   logic        req_q;
   logic        ack_sync;
   logic        clk_down_sync;
+  logic        up_sync;
+  logic        reset_seen_q;
   logic        raise;
   logic        hold_write_q;
   logic [9:0]  hold_addr_q;
@@ -53,6 +55,8 @@ module bcd_apb_bridge (
   reg_state_t  reg_state_q;
   logic        req_sync;
   logic        ack_q;
+  logic        up_q;
+  logic        reset_seen_sync;
   logic        valid_q;
   logic        write_q;
   logic [9:0]  addr_q;
@@ -61,13 +65,20 @@ module bcd_apb_bridge (
   logic [31:0] ret_rdata_q;
 
   // apb access state
-  // clk_rst_n is asserted asynchronously, so the state logic reads a synchronized copy. it is
-  // taken inverted so that its reset value after presetn does not fail the first access.
+  // rst_n reaches the state logic only through u_clk_down_sync, so no other register here reads a
+  // signal that rst_n clears asynchronously. the synchronizers have no reset and presetn leaves them.
   bcd_sync u_clk_down_sync (
     .clk   (pclk),
-    .rst_n (presetn),
+    .rst_n (1'b1),
     .d     (~clk_rst_n),
     .q     (clk_down_sync)
+  );
+
+  bcd_sync u_up_sync (
+    .clk   (pclk),
+    .rst_n (1'b1),
+    .d     (up_q),
+    .q     (up_sync)
   );
 
   always_ff @(posedge pclk or negedge presetn) begin
@@ -115,12 +126,15 @@ module bcd_apb_bridge (
   end
 
   // request handshake
-  // the handshake is cleared by the clk domain's reset only, so a request left by presetn
-  // still completes its four phases and the next access cannot take its stale acknowledge.
-  assign raise = (apb_state_q == APB_PEND) && !clk_down_sync && !req_q && !ack_sync;
+  // only rst_n clears the request, so a request left by presetn still completes its four phases and
+  // the next access cannot take its stale acknowledge. after rst_n the clk side serves nothing until
+  // it has seen reset_seen_q, set where the request is cleared, and no request is raised until the
+  // clk side is up again. a request raised on the synchronizers' stale values in the first cycles of
+  // a reset is thus cleared unserved.
+  assign raise = (apb_state_q == APB_PEND) && !clk_down_sync && !reset_seen_q && !req_q && !ack_sync;
 
-  always_ff @(posedge pclk or negedge clk_rst_n) begin
-    if (!clk_rst_n) begin
+  always_ff @(posedge pclk) begin
+    if (clk_down_sync) begin
       req_q <= 1'b0;
     end else if (raise) begin
       req_q <= 1'b1;
@@ -129,9 +143,17 @@ module bcd_apb_bridge (
     end
   end
 
+  always_ff @(posedge pclk) begin
+    if (clk_down_sync) begin
+      reset_seen_q <= 1'b1;
+    end else if (up_sync) begin
+      reset_seen_q <= 1'b0;
+    end
+  end
+
   bcd_sync u_ack_sync (
     .clk   (pclk),
-    .rst_n (clk_rst_n),
+    .rst_n (1'b1),
     .d     (ack_q),
     .q     (ack_sync)
   );
@@ -157,13 +179,21 @@ module bcd_apb_bridge (
     .q     (req_sync)
   );
 
+  bcd_sync u_reset_seen_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (reset_seen_q),
+    .q     (reset_seen_sync)
+  );
+
   // register access sequence
-  // the two settle states let the synchronizer fill with real samples before the request
-  // is first seen low.
+  // the two settle states let the synchronizers fill with real samples. the drain waits until the
+  // apb side has seen this reset and the request is low, and up_q then lets it raise the next one.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reg_state_q <= REG_SETTLE0;
       ack_q <= 1'b0;
+      up_q <= 1'b0;
       valid_q <= 1'b0;
     end else begin
       valid_q <= 1'b0;
@@ -175,8 +205,9 @@ module bcd_apb_bridge (
           reg_state_q <= REG_DRAIN;
         end
         REG_DRAIN: begin
-          if (!req_sync) begin
+          if (reset_seen_sync && !req_sync) begin
             reg_state_q <= REG_IDLE;
+            up_q <= 1'b1;
           end
         end
         REG_IDLE: begin

@@ -390,7 +390,9 @@ module bcd_engine #(
 
   assign loop_last = (mode == MODE_SWEEP) && (|part_next);
 
+  // a reset inside the five cycles clears the pipeline, so the window must be out of reset throughout
   a_loop_5: assert property (@(posedge clk) disable iff (!rst_n)
-    ($past(loop_last, 5) && $past(rst_n, 5)) |-> est_valid);
+    ($past(loop_last, 5) && $past(rst_n, 5) && $past(rst_n, 4) && $past(rst_n, 3) && $past(rst_n, 2)
+     && $past(rst_n, 1)) |-> est_valid);
 
 endmodule

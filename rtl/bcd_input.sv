@@ -36,6 +36,7 @@ module bcd_input (
   logic        chip_running;
   logic        chip_done;
   logic        chip_write_request;
+  logic        chip_skipped;
   logic [1:0]  chip_current_tag;
   logic [1:0]  chip_tag;
   logic [8:0]  chip_addr;
@@ -49,6 +50,7 @@ module bcd_input (
   logic        chan_running;
   logic        chan_done;
   logic        chan_write_request;
+  logic        chan_skipped;
   logic [1:0]  chan_current_tag;
   logic [8:0]  chan_addr;
   logic [31:0] chan_head_data;
@@ -59,6 +61,7 @@ module bcd_input (
   logic        pair_both;
   logic        start;
   logic [1:0]  tag_distance;
+  logic        chip_lost_two;
   logic        complete;
   logic        priority_q;
   logic        fill_q;
@@ -94,6 +97,7 @@ module bcd_input (
     .running       (chip_running),
     .done          (chip_done),
     .write_request (chip_write_request),
+    .skipped       (chip_skipped),
     .current_tag   (chip_current_tag),
     .tag           (chip_tag),
     .addr          (chip_addr),
@@ -120,6 +124,7 @@ module bcd_input (
     .running       (chan_running),
     .done          (chan_done),
     .write_request (chan_write_request),
+    .skipped       (chan_skipped),
     .current_tag   (chan_current_tag),
     .tag           (),
     .addr          (chan_addr),
@@ -132,8 +137,12 @@ module bcd_input (
   assign pair = pair_both || (chip_at_head && chan_running) || (chan_at_head && chip_running);
   assign tag_distance = chan_current_tag - chip_current_tag;
   assign start = pair && (tag_distance == 2'd0);
-  assign chip_drop = pair && (tag_distance == 2'd1 || tag_distance == 2'd2);
-  assign chan_drop = pair && (tag_distance == 2'd3);
+
+  // a missing last costs its stream two slots, the one cut short and the next, so at a distance of two
+  // the stream that lost them is the newer one
+  assign chip_lost_two = chip_skipped && !chan_skipped;
+  assign chip_drop = pair && (tag_distance == 2'd1 || (tag_distance == 2'd2 && !chip_lost_two));
+  assign chan_drop = pair && (tag_distance == 2'd3 || (tag_distance == 2'd2 && chip_lost_two));
   assign complete = chip_done && chan_done;
 
   // write port arbitration

@@ -19,6 +19,7 @@ module bcd_input_stream #(
   output logic        running,
   output logic        done,
   output logic        write_request,
+  output logic        skipped,
   output logic [1:0]  current_tag,
   output logic [1:0]  tag,
   output logic [8:0]  addr,
@@ -47,6 +48,7 @@ module bcd_input_stream #(
   logic         head_valid;
   logic         head_last;
   logic [1:0]   head_slot;
+  logic         head_short;
 
   frame_state_t state_q;
   frame_state_t state_next;
@@ -54,6 +56,8 @@ module bcd_input_stream #(
   logic [8:0]   addr_next;
   logic [1:0]   tag_q;
   logic [1:0]   tag_next;
+  logic         skipped_q;
+  logic         skipped_next;
 
   assign beat = {last, slot, data};
 
@@ -108,11 +112,17 @@ module bcd_input_stream #(
   assign head_last = entry0_q[34];
   assign head_slot = entry0_q[33:32];
 
+  // a slot whose last is already queued among its first beats ended early, before it was compared
+  assign head_short = (state_q == HEAD)
+                      && ((fill_count_q >= 2'd1 && entry0_q[34]) || (fill_count_q >= 2'd2 && entry1_q[34])
+                          || (fill_count_q == 2'd3 && entry2_q[34]));
+
   // slot framing
   always_comb begin
     state_next = state_q;
     addr_next = addr_q;
     tag_next = tag_q;
+    skipped_next = skipped_q;
     pop = 1'b0;
     framing_error = 1'b0;
     case (state_q)
@@ -125,12 +135,16 @@ module bcd_input_stream #(
         end
       end
       HEAD: begin
-        if (drop) begin
+        if (head_short) begin
+          state_next = DISCARD;
+          framing_error = 1'b1;
+        end else if (drop) begin
           state_next = DISCARD;
         end else if (start && head_valid) begin
           state_next = RUN;
           addr_next = FIRST_ADDR;
           tag_next = head_slot;
+          skipped_next = 1'b0;
         end
       end
       RUN: begin
@@ -149,6 +163,7 @@ module bcd_input_stream #(
           end else if (addr_q == FINAL_ADDR) begin
             state_next = DISCARD;
             framing_error = 1'b1;
+            skipped_next = 1'b1;
           end
         end
       end
@@ -165,19 +180,22 @@ module bcd_input_stream #(
       state_q <= DISCARD;
       addr_q <= '0;
       tag_q <= '0;
+      skipped_q <= 1'b0;
     end else begin
       state_q <= state_next;
       addr_q <= addr_next;
       tag_q <= tag_next;
+      skipped_q <= skipped_next;
     end
   end
 
   // status towards pairing and the write port
-  assign at_head = (state_q == HEAD) && head_valid;
+  assign at_head = (state_q == HEAD) && head_valid && !head_short;
   assign running = (state_q == RUN) || (state_q == DONE);
   assign done = (state_q == DONE);
   assign write_request = (state_q == RUN) && head_valid;
   assign current_tag = (state_q == HEAD) ? head_slot : tag_q;
+  assign skipped = skipped_q;
 
   assign ready = ready_q;
   assign tag = tag_q;

@@ -35,8 +35,8 @@ reason = "registers are 32-bit words, so the two low address bits are not decode
 # clock domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bridge.req_q", "u_bridge.ack_q"]
-reason = "four-phase request and acknowledge of the APB bridge, each into a two-flop synchronizer"
+from = ["u_bridge.req_q", "u_bridge.ack_q", "u_bridge.up_q", "u_bridge.reset_seen_q"]
+reason = "four-phase request and acknowledge of the APB bridge, and the two flags that pass rst_n between its sides, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
