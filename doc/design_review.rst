@@ -179,8 +179,8 @@ latest runs in which it passed or failed.
        code's own correlation kept too few bits, or a strong code's words saturated.
      - serious
      - A per-row exponent ``Q_k`` and a slot scale ``RS``. The interface specification states that
-       a code's energy stays within 15% up to an interferer 26 dB above it, where ``RECIP_k``
-       saturates.
+       a code's energy stays within 15% while its own correlation ``G_k`` is at least 512, below
+       which ``RECIP_k`` saturates.
      - ``+test=edge_sets`` (a code on a shift 24 to 26 dB below a shift near full scale) passed in
        sign-off runs r016, r020 and r022 and fails on its planted fault. ``+test=dynamic_range``
        (``make bench``, the interferer raised in 2 dB steps to 50 dB) passed in runs r008 and

@@ -262,17 +262,21 @@ Dynamic range
 ~~~~~~~~~~~~~
 
 The chip and tap formats, with the row exponents and the 16-bit reciprocal of the specification,
-hold a code's energy within 15% while a code on another shift is up to 26 dB stronger, measured as
-the ratio of the two codes' received energies. The stronger shift then sets the slot scale ``RS``.
-Beyond 26 dB the weak row's own correlation ``G_k`` falls below 512 at the smallest row exponent
-(``Q_k`` = 8), ``RECIP_k`` saturates at 65535, and the weak code's estimates and ``ENERGY_k`` come
-out low until the code is pruned. The limit is therefore set by the reciprocal, before the
-correlation words saturate. The specification states no accuracy for ``ENERGY_k``, so the 15% is the
-testbench's bound.
+hold the energy of code k within 15% while its own correlation ``G_k`` is at least 512. Below
+that, at the smallest row exponent (``Q_k`` = 8), ``RECIP_k`` saturates at 65535, and the weak
+code's estimates and ``ENERGY_k`` come out low until the code is pruned. The slot scale ``RS``
+follows the largest kept tap part. For a code on a single path with a real tap a, the
+specification's arithmetic gives ``RKK_k`` = 16 (a / 2^RS)^2, so ``G_k`` reaches 512 at a tap of
+about 90 x 2^RS. A code of tap 256 therefore holds beside a stronger shift up to 24.1 dB (taps
+below 4096, ``RS`` = 1), and not beside a tap of 4096 (``RS`` = 2). The limit is set
+by the reciprocal, before the correlation words saturate. The specification states no accuracy
+for ``ENERGY_k``, so the 15% is the testbench's bound.
 
 The testbench's ``dynamic_range`` run (``make bench``, runs r008 and r021) measures it with code 9
 on shift 5 and code 0 on shift 2, each on a single path at amplitude 1, the interferer's shift
-raised in 2 dB steps.
+raised in 2 dB steps. Each tap's phase is drawn uniformly and its magnitude within 10% of the
+path's level by the testbench's generator at its default seed, so the table holds for those draws
+only. The decibels are the ratio of the two codes' received energies.
 
 .. list-table:: Code 9 beside a stronger code 0, run ``dynamic_range`` of r008 (r021 the same)
    :header-rows: 1
@@ -303,7 +307,8 @@ Slot tags
 
 ``chip_slot`` and ``chan_slot`` carry a 2-bit tag that the sources count modulo 4 from slot to
 slot. The block takes a slot's tag from its first beat and ignores the tag of later beats. A chip
-slot is processed only with the channel slot of the same tag.
+slot is processed only with the channel slot of the same tag. A source never leaves out two or
+more slots in a row.
 
 Result frame
 ~~~~~~~~~~~~
@@ -442,9 +447,9 @@ APB transfers
 An access follows APB3. The bridge starts an access when it sees ``apb_psel`` high in its idle
 state, whatever ``apb_penable`` is, and ends it with ``apb_pready`` high for exactly one ``pclk``
 cycle, with ``apb_prdata`` and ``apb_pslverr`` valid in that cycle. The master keeps
-``apb_psel``, the address and the write data until then. When neither reset has been asserted in
-the last four ``pclk`` cycles, ``apb_pready`` rises within 16 ``pclk`` cycles of the first cycle
-of ``apb_psel``.
+``apb_psel``, the address and the write data until then. At the stated clock periods (``clk`` at 72
+or 75 MHz, ``pclk`` at 25 MHz), and when neither reset has been asserted in the last four ``pclk``
+cycles, ``apb_pready`` rises within 16 ``pclk`` cycles of the first cycle of ``apb_psel``.
 
 An access ends with ``apb_pslverr`` high, ``apb_prdata`` 0 and no effect in these cases:
 
@@ -461,13 +466,14 @@ Where requests meet
 Receive buffer write port
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Both streams write the same receive buffer through one port, so at most one beat is accepted in a
-cycle over both streams. While both present beats and the buffer can take them, the beats are
-accepted in turn, so neither stream waits for more than one transfer of the other. The order of
-writes between the streams is free, because they go to different words. Within a stream the
-order is kept.
+Each stream takes beats into a queue of its own, so both streams can transfer in the same cycle,
+beats that are discarded included. The queues share the receive buffer's write port, which
+alternates between them while both hold beats of started slots. The order of writes between the
+streams is free, because they go to different words. Within a stream the order is kept.
 
-A stream that has sent the whole of its slot is not ready until the other stream has also
+A stream takes at most three beats of a slot before the other stream's slot has started, so a
+source must not wait for the other stream's slot before sending its own. A stream that has sent
+the whole of its slot takes at most three beats of its next slot until the other stream has also
 completed its slot in that buffer and the other buffer is free, or until its own slot is discarded
 by the pairing rule below. A buffer is free again once processing has read everything it needs
 from it.
@@ -497,14 +503,17 @@ behind it is in reset.
 
 While ``rst_n`` is low, and until its synchronized copy in the ``clk`` domain is released at the
 second or third rising edge of ``clk`` after ``rst_n`` rises, ``chip_ready``, ``chan_ready`` and
-``res_valid`` are 0. Every register returns to its reset value, the receive buffers are emptied,
-the slot in processing is abandoned and a frame partly sent is dropped, so the next frame starts at
-word 0. CTRL.ENABLE is then 0, and no slot is processed until it is written again. The ``pclk``
-domain sees ``rst_n`` through its own synchronizer, which ``rst_n`` clears asynchronously, so a
-pulse of any width is seen. While that copy is low, every access ends with ``apb_pslverr`` high,
-``apb_prdata`` 0 and no effect. An access pending when ``rst_n`` asserts ends the same way, and the
-bridge raises no new request to the ``clk`` domain until the reset is released and the acknowledge
-reads low.
+``res_valid`` are 0. Every register returns to its reset value, the receive buffers are emptied, the
+slot in processing is abandoned and a frame partly sent is dropped, so the next frame starts at word
+0. CTRL.ENABLE is then 0, and no slot is processed until it is written again. The ``pclk`` domain
+sees ``rst_n`` through its own synchronizer, which ``rst_n`` clears asynchronously, so a pulse of
+any width is seen. While that copy is low, every access ends with ``apb_pslverr`` high,
+``apb_prdata`` 0 and no effect. An access pending when ``rst_n`` asserts ends the same way, unless
+``rst_n`` asserts in the last two ``pclk`` cycles before its ``apb_pready``, when the access may
+also end normally, since the bridge sees ``rst_n`` through a synchronizer. Such a write took effect
+before the reset, which then clears the register. The bridge raises no new request to the ``clk``
+domain until the reset is released, the ``clk`` domain has left its reset and seen the old request
+low, and the acknowledge reads low.
 
 ``presetn`` resets the bridge alone. While it or its synchronized copy is low, ``apb_pready`` is 0
 and no access is accepted. The registers keep their values, and the streams, processing and frames
@@ -521,7 +530,8 @@ First access after a reset
 * An access whose first cycle of ``apb_psel`` is sampled at one of the first three rising edges of
   ``pclk`` after ``rst_n`` rises ends either with an error and no effect or normally. Both outcomes
   are correct, and the registers must agree with the one given. From the fourth rising edge on,
-  accesses are performed normally.
+  accesses are performed normally. Where ``clk`` is slower than ``pclk`` or starts late, such an
+  access waits with ``apb_pready`` low until the ``clk`` domain has left its reset.
 * A beat presented in the first ``clk`` cycle after ``rst_n`` rises waits until ready rises and
   then belongs to the discard below.
 
@@ -540,21 +550,35 @@ the tags differ, with d = (``chan_slot`` - ``chip_slot``) mod 4, one slot is dis
 
    * - d
      - slot discarded
-   * - 1 or 2
+   * - 1
      - the chip slot
+   * - 2
+     - the channel slot if the chip stream, and not the channel stream, has discarded beats after
+       a missing ``last`` since its last paired slot, otherwise the chip slot
    * - 3
      - the channel slot
 
-A discard by tag sets STATUS[2] and the realigned bit of the next frame. The outcome does not depend
-on which stream starts its slot first, and the block may accept beats of a slot before the other
-tag is known.
+A discard by tag sets STATUS[2] and the realigned bit of the first slot paired after it. The
+outcome does not depend on which stream starts its slot first, and the block may accept beats of a
+slot before the other tag is known. A slot discarded by tag is not checked for framing, and its
+discard ends at the stream's next ``last``.
 
 A ``last`` on the wrong beat (chip beats other than 351, channel beats other than 128), or a beat
 351 or 128 without ``last``, drops that stream's slot from the buffer and sets STATUS[0] for the
-chip stream or STATUS[1] for the channel stream, and the realigned bit of the next frame. After an
-early ``last`` the stream starts a new slot on the next beat. After a missing ``last`` it discards
-beats up to and including its next ``last``. The other stream's slot stays in the buffer, and the
-pairing rule then applies to the stream's next slot.
+chip stream or STATUS[1] for the channel stream, and the realigned bit of the first slot paired
+after it. A slot whose first beat carries ``last`` is a framing error of its stream and takes no
+part in the tag comparison, and so is a slot whose misplaced ``last`` is already in the stream's
+queue when the slot would be compared. After an early ``last`` the stream starts a new slot on the
+next beat. After a missing ``last`` it discards beats up to and including its next ``last``, so a
+source that goes straight on with its next slot loses that slot too. The other stream's slot stays
+in the buffer, and the pairing rule then applies to the stream's next slot.
+
+Framing errors and tag comparisons are decided as beats leave a stream's queue. Events among the
+beats that a stream took while it waited are recorded when the wait ends, and events of the two
+streams taken within 8 ``clk`` cycles of each other may be decided in either order, so a misplaced
+``last`` can be recorded as a discard by tag (STATUS[2]) instead of a framing error. The 8 cycles
+are the input register and three queued beats, each written once in two cycles while the write
+port alternates, and one cycle in which the other stream pairs.
 
 Back-pressure and frame buffering
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -240,7 +240,7 @@ Energy and statistics
 During sweep 1 of every round, each update of (k, n) with n' <= 20 adds to the code's statistics,
 using the new estimate::
 
-    P     = DI_k[n]^2 + DQ_k[n]^2      31-bit unsigned
+    P     = DI_k[n]^2 + DQ_k[n]^2      32-bit unsigned
     S2_k += P >> 12                     25-bit accumulator
     S4_k += (P >> 12)^2                 44-bit accumulator
 
@@ -344,11 +344,11 @@ A round after round 0 has settled when every code k in S' meets::
 
     4 * |ENERGY_k - E_k| <= ENERGY_k     exact, 35-bit compare
 
-where E_k is the code's ``ENERGY`` in the previous round with every bit below its eight leading ones
-cleared. Round 0 never settles, so a slot with candidates runs at least two rounds. If S' differs
-from S, or the round has not settled, and fewer than three rounds have run, S takes the value S' and
-the next round runs. Otherwise processing ends with the last round's S' as the final mask, its
-energies and flags, and the number of rounds run (1 to 3).
+where E_k is the code's ``ENERGY`` in the previous round with every bit more than seven places below
+its leading one cleared. Round 0 never settles, so a slot with candidates runs at least two rounds.
+If S' differs from S, or the round has not settled, and fewer than three rounds have run, S takes
+the value S' and the next round runs. Otherwise processing ends with the last round's S' as the
+final mask, its energies and flags, and the number of rounds run (1 to 3).
 
 The energy test is there because the estimates carry over from round to round, so a code that the
 sweeps have not yet cleared of a much stronger code keeps a falling energy. With a code 15.6 dB
@@ -709,6 +709,12 @@ must hold with ``clk`` slower than ``pclk`` as well as at the stated periods, an
    * - acknowledge
      - clk to pclk
      - two-flop synchronizer ``bcd_sync``
+   * - ``clk`` side ready
+     - clk to pclk
+     - two-flop synchronizer ``bcd_sync``
+   * - reset seen by the ``pclk`` side
+     - pclk to clk
+     - two-flop synchronizer ``bcd_sync``
    * - address, write data, direction
      - pclk to clk
      - held while the request is high, taken after the synchronized request
@@ -720,7 +726,8 @@ must hold with ``clk`` slower than ``pclk`` as well as at the stated periods, an
      - reset synchronizer ``bcd_rst_sync``
    * - ``rst_n``
      - into pclk
-     - reset synchronizer ``bcd_rst_sync``, cleared asynchronously by ``rst_n``
+     - reset synchronizer ``bcd_rst_sync``, cleared asynchronously by ``rst_n``, then a two-flop
+       synchronizer ``bcd_sync`` without reset
    * - ``presetn``
      - into pclk
      - reset synchronizer ``bcd_rst_sync``
@@ -728,8 +735,15 @@ must hold with ``clk`` slower than ``pclk`` as well as at the stated periods, an
 Both resets are active low, asserted asynchronously and released through a synchronizer of two
 flops in their own domain. ``rst_n`` also reaches the ``pclk`` domain through its own reset
 synchronizer, which it clears asynchronously, so the bridge sees every ``rst_n`` pulse however
-short. ``test_mode`` makes every reset synchronizer pass its raw reset, so that the tester holds
-the resets.
+short. That synchronizer feeds only a two-flop synchronizer, and no register of the ``pclk``
+domain reads any other signal that ``rst_n`` clears asynchronously. The request, the
+reset-seen flag and the ``pclk`` side's synchronizers have no reset, so ``presetn`` leaves a
+handshake in progress to complete. The synchronized ``rst_n`` clears the request and sets the
+reset-seen flag. After its reset the ``clk`` side serves no request until it has seen that flag
+and the request low, and then raises its ready flag, which clears the reset-seen flag. The bridge
+raises a request only while the reset-seen flag is low, so a request raised in the first cycles of
+a reset, before the synchronizers show it, is cleared unserved. ``test_mode`` makes every reset synchronizer pass its raw reset,
+so that the tester holds the resets.
 
 Full scan uses ``sky130_fd_sc_hd__sdfxtp`` and ``sdfrtp`` flops. There are 20 chains. Chains 0 to
 18 hold the ``clk`` domain, balanced to about 1,000 flops or fewer each, and chain 19 holds the
