@@ -70,7 +70,10 @@
       "+test=edge_sets",
       "+test=sf1",
       "+test=stalls",
-      "+test=apb_regs"
+      "+test=apb_regs",
+      "+test=pairing",
+      "+test=apb_clocks",
+      "+test=reset_in_rounds"
     ]
   },
   "spec": "doc/specification.rst",

@@ -58,7 +58,8 @@ latest runs in which it passed or failed.
      - serious
      - All three streams carry ``last``. After a reset each input stream discards through its next
        ``last``, and a misplaced ``last`` sets a sticky status bit and realigns.
-     - ``+test=reset_rst_mid`` passed in sign-off runs r016, r020 and r022.
+     - ``+test=reset_rst_mid`` passed in sign-off runs r016, r020 and r022. The misplaced
+       ``last`` cases are S1's below.
    * - R2
      - With ``rst_n`` low for a few ns during an APB write, the clk side still samples the request
        and writes after the master has been given an error. Resetting the holding flops with
@@ -129,7 +130,11 @@ latest runs in which it passed or failed.
        older slot when the tags differ.
      - ``+test=reset_rst_mid``, cut at chip beat 200 after the last channel beat with both sources
        running on and with both held. It passed in sign-off runs r016, r020 and r022 and fails on its
-       planted fault (``make bench-faults``).
+       planted fault (``make bench-faults``). ``+test=pairing`` (the runs ``pair_missing_last`` and
+       ``pair_early_last_stray``, ``_one_beat``, ``_two_beat`` and ``_reset`` in turn) checks that
+       every frame after a missing chip ``last``, a stray one-beat channel slot, one-beat and
+       two-beat slots on both streams, and a one-beat slot after ``rst_n`` comes from its own
+       timeslot's chips and channel estimate (run r025).
    * - S2
      - The code energy test compared a normalized estimate with the absolute noise power, so a code
        on a weak channel passed or failed whatever its received energy.
@@ -174,6 +179,9 @@ latest runs in which it passed or failed.
        asynchronously, so that no pulse is missed.
      - ``+test=reset_apb`` with a two-cycle pulse in each ``pclk`` cycle of a write. It passed in
        sign-off runs r016, r020 and r022 and fails on its planted fault (``make bench-faults``).
+       ``+test=apb_clocks`` (runs ``apb_slow_clock`` and ``apb_late_clock``) checks that every
+       access after ``rst_n`` ends with ``clk`` at 9 MHz and with a ``clk`` that starts late (run
+       r025).
    * - S6
      - 16-bit correlations under one scale could not hold strong and weak shifts together. A weak
        code's own correlation kept too few bits, or a strong code's words saturated.
@@ -203,3 +211,5 @@ The review also recomputed the budgets below and found them to hold.
      - Assertion ``a_loop_5`` on the operand at each lane's input passes in ``make checks``
        (``bound``, on the sign-off bench's runs) in runs r016, r020 and r022. It fails on a planted late
        broadcast (``make check-faults``) and on a window without its bypass (``make bench-faults``).
+       ``+test=reset_in_rounds`` pulses ``rst_n`` at many points of a slot's rounds, where the
+       design's own ``a_loop_5`` must hold (run r025).

@@ -61,13 +61,21 @@ module bcd_tb
 
   // clocks
   real    clk_period;
+  logic   clk_paused;
   longint cycle;
 
+  // A paused clk stops low after its next falling edge and rises again half a period after the pause ends,
+  // as a clock that is not yet running when a reset is released.
   initial begin
     clk = 1'b0;
+    clk_paused = 1'b0;
     if (!$value$plusargs("period_ns=%f", clk_period))
       clk_period = 13.888;
-    forever #(clk_period / 2.0) clk = ~clk;
+    forever begin
+      #(clk_period / 2.0) clk = ~clk;
+      if (!clk && clk_paused)
+        wait (!clk_paused);
+    end
   end
 
   // pclk phase chosen so that its edges drift against clk
@@ -524,6 +532,15 @@ module bcd_tb
     pready_before = apb_pready === 1'b1;
   end
 
+  // rising pclk edges since rst_n rose
+  int pclk_after_release;
+
+  always @(posedge pclk or negedge rst_n)
+    if (!rst_n)
+      pclk_after_release <= 0;
+    else if (pclk_after_release < 1000)
+      pclk_after_release <= pclk_after_release + 1;
+
   // watchdog
   longint watchdog_cycles;
 
@@ -772,6 +789,13 @@ module bcd_tb
     repeat (6) @(posedge pclk);
   endtask
 
+  // a reset between the directed tests that share one run
+  task automatic restart();
+    pulse_rst(3);
+    repeat (6) @(posedge pclk);
+    flush_streams();
+  endtask
+
   // tests
   task automatic test_workload();
     table_t  map;
@@ -970,11 +994,15 @@ module bcd_tb
     length = int'($floor(($realtime - start - drive_delay) / 40.0)) - 1;
     if (length < 4)
       fail($sformatf("a write ends after %0d pclk cycles, too soon for pulses within it", length));
+    // The bridge sees rst_n through a synchronizer, so a pulse in the last two cycles before the one in
+    // which apb_pready is high may also let the write end normally. The reset then clears the register.
     for (int stage = 1; stage < length - 1; stage++) begin
       access_under_reset(1'b1, CODE_THR_ADDR, 32'h66, 1'b0, 40.0 * stage + 3.0, 2 * clk_period, error, aborted);
-      if (error !== 1'b1 || aborted)
+      if (aborted || (error !== 1'b1 && stage < length - 3))
         fail($sformatf("short rst_n pulse in pclk cycle %0d of %0d of a write: pslverr %b aborted %b", stage,
                        length, error, aborted));
+      else if (error !== 1'b1)
+        $display("short rst_n pulse in pclk cycle %0d of %0d of a write: pslverr %b", stage, length, error);
       apb_settle();
       apb_expect(CODE_THR_ADDR, 32'h0);
     end
@@ -2010,6 +2038,390 @@ module bcd_tb
                      STATED_RANGE_DB));
   endtask
 
+  // slot pairing after framing errors
+  typedef bcd_slot slot_list_t [$];
+
+  function automatic bcd_slot stray(logic [1:0] tag, string name);
+    return register_slot(gen.junk_slot(tag), name);
+  endfunction
+
+  function automatic bcd_slot copy_slot(bcd_slot original, string name);
+    bcd_slot slot;
+    slot = new();
+    slot.chips = original.chips;
+    slot.chan = original.chan;
+    slot.tag = next_tag;
+    next_tag++;
+    return register_slot(slot, name);
+  endfunction
+
+  // Each frame is compared with the model on its own timeslot's chips and estimate. That tells the timeslots
+  // apart only if the chips of every other timeslot, against the same estimate, give another frame.
+  function automatic slot_list_t make_timeslots(table_t map, config_t cfg, int count);
+    slot_list_t timeslot;
+    frame_t     own;
+    frame_t     crossed;
+    for (int n = 0; n < count; n++)
+      timeslot.push_back(search_slot(map, cfg, 1, 0, 2, $sformatf("timeslot %0d", n)));
+    foreach (timeslot[i]) begin
+      model.run(timeslot[i].chips, timeslot[i].chan, cfg, timeslot[i].tag, 1'b0, own);
+      foreach (timeslot[j])
+        if (j != i) begin
+          model.run(timeslot[j].chips, timeslot[i].chan, cfg, timeslot[i].tag, 1'b0, crossed);
+          if (crossed == own)
+            fail($sformatf("the chips of %s with the estimate of %s give that timeslot's own frame",
+                           timeslot[j].name, timeslot[i].name));
+        end
+    end
+    return timeslot;
+  endfunction
+
+  task automatic pairing_setup(int count, output config_t cfg, output slot_list_t timeslot);
+    table_t map;
+    map = spread_table(2, 2, 5);
+    cfg = gen.default_config(map);
+    load_config(cfg);
+    apb_write(CTRL_ADDR, 32'd1);
+    timeslot = make_timeslots(map, cfg, count);
+  endtask
+
+  // Timeslot 1 comes without its chip last, and the chip source goes straight on with timeslot 2, whose last
+  // ends the discard. The chip stream is then two slots ahead, so channel slots 1 and 2 must be dropped and
+  // chip slot 3 must meet channel slot 3.
+  task automatic test_pair_missing_last();
+    config_t    cfg;
+    slot_list_t timeslot;
+    pairing_setup(8, cfg, timeslot);
+    send_checked(timeslot[0]);
+    queue_chips(timeslot[1], 352, -1);
+    queue_chan(timeslot[1]);
+    send(timeslot[2]);
+    send_checked(timeslot[3], 1'b1);
+    for (int n = 4; n < 8; n++)
+      send_checked(timeslot[n]);
+    wait_frames();
+    apb_expect(STATUS_ADDR, 32'h5, 32'h7);
+    apb_expect(SLOT_COUNT_ADDR, 32'd6);
+  endtask
+
+  // After timeslot 0, one channel beat with last and the tag of timeslot 3, taken before the chip stream's
+  // timeslot 1. It must be dropped as a channel framing error before any tag comparison.
+  task automatic test_pair_early_last_stray();
+    config_t    cfg;
+    slot_list_t timeslot;
+    bcd_slot    extra;
+    pairing_setup(6, cfg, timeslot);
+    send_checked(timeslot[0]);
+    wait_frames();
+    extra = stray(timeslot[1].tag + 2'd2, "stray channel beat");
+    queue_chan(extra, 1, 0);
+    wait_accepted(chip_accepted, chan_accepted + 1);
+    send_checked(timeslot[1], 1'b1);
+    for (int n = 2; n < 6; n++)
+      send_checked(timeslot[n]);
+    wait_frames();
+    apb_expect(STATUS_ADDR, 32'h2, 32'h7);
+    apb_expect(SLOT_COUNT_ADDR, 32'd6);
+  endtask
+
+  // After a slot pair, a short slot on each stream, taken in the same cycles, with the chip tag one behind
+  // the channel tag and both ahead of the next timeslot
+  task automatic short_slots_on_both(int beats, output bcd_slot chip_short, output bcd_slot chan_short);
+    config_t    cfg;
+    slot_list_t timeslot;
+    pairing_setup(4, cfg, timeslot);
+    send_checked(timeslot[0]);
+    wait_frames();
+    chip_short = stray(timeslot[1].tag + 2'd1, $sformatf("%0d-beat chip slot", beats));
+    chan_short = stray(timeslot[1].tag + 2'd2, $sformatf("%0d-beat channel slot", beats));
+    queue_chips(chip_short, beats, beats - 1);
+    queue_chan(chan_short, beats, beats - 1);
+    for (int n = 1; n < 4; n++)
+      send_checked(timeslot[n], n == 1);
+    wait_frames();
+    if (chip_short.chip_done != chan_short.chan_done)
+      fail($sformatf("the short slots' last beats were taken in cycles %0d and %0d, not in one", chip_short.chip_done,
+                     chan_short.chan_done));
+    apb_expect(SLOT_COUNT_ADDR, 32'd4);
+  endtask
+
+  // a one-beat slot is a framing error of its stream and takes no part in the tag comparison
+  task automatic test_pair_early_last_one_beat();
+    bcd_slot chip_short;
+    bcd_slot chan_short;
+    short_slots_on_both(1, chip_short, chan_short);
+    apb_expect(STATUS_ADDR, 32'h3, 32'h7);
+  endtask
+
+  // Both two-beat slots start together, so one may first lose the tag comparison to the other. Each is then
+  // dropped by the tags or as a framing error, and at most one by the tags.
+  task automatic test_pair_early_last_two_beat();
+    bcd_slot     chip_short;
+    bcd_slot     chan_short;
+    logic [31:0] status;
+    short_slots_on_both(2, chip_short, chan_short);
+    apb_read(STATUS_ADDR, status);
+    if (!((status[0] || status[2]) && (status[1] || status[2]) && (status[0] || status[1])))
+      fail($sformatf("STATUS %08h after two two-beat slots", status));
+  endtask
+
+  // After rst_n the chip stream ends its discard on a lone last. Later, in one cycle, a one-beat chip slot
+  // with the tag of timeslot 1 and the channel stream's lone last are taken.
+  task automatic test_pair_early_last_reset();
+    config_t    cfg;
+    slot_list_t timeslot;
+    bcd_slot    lone_chip;
+    bcd_slot    lone_chan;
+    bcd_slot    chip_short;
+    pairing_setup(3, cfg, timeslot);
+    wait_accepted(chip_accepted + chip_beats.size(), chan_accepted + chan_beats.size());
+    clocks(20);
+    pulse_rst(3);
+    recover(cfg);
+    lone_chip = stray(2'd0, "lone chip last");
+    queue_chips(lone_chip, 1, 0);
+    wait_accepted(chip_accepted + 1, chan_accepted);
+    clocks(5);
+    chip_short = stray(timeslot[1].tag, "one-beat chip slot");
+    lone_chan = stray(2'd0, "lone channel last");
+    queue_chips(chip_short, 1, 0);
+    queue_chan(lone_chan, 1, 0);
+    send_checked(timeslot[0], 1'b1);
+    send_checked(timeslot[1]);
+    send_checked(timeslot[2]);
+    wait_frames();
+    if (chip_short.chip_done != lone_chan.chan_done)
+      fail($sformatf("the one-beat chip slot and the lone channel last were taken in cycles %0d and %0d, not in one",
+                     chip_short.chip_done, lone_chan.chan_done));
+    apb_expect(STATUS_ADDR, 32'h1, 32'h7);
+    apb_expect(SLOT_COUNT_ADDR, 32'd3);
+  endtask
+
+  // APB accesses after rst_n with a slow or late clk
+  function automatic string direction(logic write);
+    return write ? "write" : "read";
+  endfunction
+
+  // The setup phase starts at once, so that the caller picks the pclk edge that first samples apb_psel.
+  task automatic bounded_access(input logic write, input logic [11:0] address, input logic [31:0] wdata,
+                                input real limit_ns, output logic [31:0] rdata, output logic error,
+                                output int sampled);
+    realtime start;
+    logic    ended;
+    start = $realtime;
+    rdata = '0;
+    error = 1'b1;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = wdata;
+    @(posedge pclk);
+    #(drive_delay);
+    sampled = pclk_after_release;
+    apb_penable = 1'b1;
+    ended = 1'b0;
+    while (!ended && $realtime - start < limit_ns) begin
+      @(posedge pclk);
+      if (apb_pready === 1'b1) begin
+        ended = 1'b1;
+        rdata = apb_prdata;
+        error = apb_pslverr;
+      end
+    end
+    if (!ended)
+      fail($sformatf("APB %s of %03h first sampled at pclk edge %0d after rst_n rose: no apb_pready within %0.0f ns",
+                     direction(write), address, sampled, limit_ns));
+    #(drive_delay);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  // pslverr with prdata 0, or a normal end, up to the third pclk edge after the release, and a normal end from
+  // the fourth
+  function automatic void judge_access(string trial, string access, int sampled, logic error, logic [31:0] data,
+                                       logic [31:0] expected, logic check_data);
+    if (error && sampled >= 4)
+      fail($sformatf("%s: %s first sampled at pclk edge %0d ends with pslverr", trial, access, sampled));
+    else if (error && check_data && data !== 32'h0)
+      fail($sformatf("%s: %s ends with pslverr and prdata %08h", trial, access, data));
+    else if (!error && check_data && data !== expected)
+      fail($sformatf("%s: %s first sampled at pclk edge %0d reads %08h, expected %08h", trial, access, sampled, data,
+                     expected));
+  endfunction
+
+  // rst_n low for width ns, released release_phase ns after a pclk edge. With clk_delay above 0 the clk
+  // stops in the reset and its first rising edge comes clk_delay ns after the release. The first access is
+  // first sampled at pclk edge first_edge after the release, and three more follow it at once.
+  task automatic first_accesses(real width, real release_phase, real clk_delay, int first_edge);
+    real         offset;
+    real         limit;
+    realtime     release_time;
+    longint      cycle_at_release;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic        error;
+    int          sampled;
+    string       trial;
+    trial = $sformatf("rst_n low %0.1f ns, clk %0.3f ns rising %0.0f ns after the release, first access at pclk edge %0d",
+                      width, clk_period, clk_delay, first_edge);
+    offset = release_phase - width;
+    while (offset < drive_delay)
+      offset += 40.0;
+    @(posedge pclk);
+    #(offset);
+    rst_n = 1'b0;
+    clk_paused = clk_delay > 0.0;
+    #(width);
+    rst_n = 1'b1;
+    release_time = $realtime;
+    cycle_at_release = cycle;
+    if (clk_delay > 0.0)
+      fork
+        begin
+          #(clk_delay - clk_period / 2.0);
+          clk_paused = 1'b0;
+          @(posedge clk);
+          #(drive_delay);
+          if (cycle != cycle_at_release + 1 || $realtime - drive_delay - release_time < clk_delay - 0.01)
+            fail($sformatf("%s: clk rose %0d times by %0.1f ns after the release", trial, cycle - cycle_at_release,
+                           $realtime - drive_delay - release_time));
+        end
+      join_none
+    if (first_edge > 1) begin
+      repeat (first_edge - 1) @(posedge pclk);
+      #(drive_delay);
+    end
+
+    // the bound is the interface's 16 pclk cycles, plus time for the clk domain to leave reset
+    limit = 16 * 40.0 + 32 * clk_period + clk_delay;
+    bounded_access(1'b0, CTRL_ADDR, '0, limit, data, error, sampled);
+    judge_access(trial, "read of CTRL", sampled, error, data, shadow_read(CTRL_ADDR), 1'b1);
+    bounded_access(1'b0, ID_ADDR, '0, limit, data, error, sampled);
+    judge_access(trial, "read of ID", sampled, error, data, ID_VALUE, 1'b1);
+    value = {16'd0, 16'(gen.rng.next())};
+    bounded_access(1'b1, SHIFT_THR_ADDR, value, limit, data, error, sampled);
+    judge_access(trial, "write of SHIFT_THR", sampled, error, data, '0, 1'b0);
+    if (!error)
+      shadow_write(SHIFT_THR_ADDR, value);
+    bounded_access(1'b0, SHIFT_THR_ADDR, '0, limit, data, error, sampled);
+    judge_access(trial, "read of SHIFT_THR", sampled, error, data, reg_shift_thr, 1'b1);
+    apb_settle();
+  endtask
+
+  function automatic real release_phase(int index);
+    return 3.0 + 11.3 * (index % 4);
+  endfunction
+
+  // clk at 9 MHz, slower than pclk
+  task automatic test_apb_slow_clock();
+    real nominal;
+    real widths [6] = '{0.5, 7.0, 40.0, 111.0, 200.0, 330.0};
+    nominal = clk_period;
+    wait_accepted(chip_accepted + chip_beats.size(), chan_accepted + chan_beats.size());
+    clk_period = 111.0;
+    clocks(4);
+    foreach (widths[i])
+      for (int first_edge = 1; first_edge <= 5; first_edge++)
+        first_accesses(widths[i], release_phase(i + first_edge), 0.0, first_edge);
+    check_registers();
+    clk_period = nominal;
+    clocks(4);
+  endtask
+
+  // clk at its own period, but not yet running when rst_n is released
+  task automatic test_apb_late_clock();
+    real delays [4] = '{140.0, 200.0, 333.0, 700.0};
+    int  edges [4] = '{1, 3, 4, 5};
+    wait_accepted(chip_accepted + chip_beats.size(), chan_accepted + chan_beats.size());
+    foreach (delays[i])
+      foreach (edges[j])
+        first_accesses(20.0 + 50.0 * j, release_phase(i + j), delays[i], edges[j]);
+    check_registers();
+  endtask
+
+  // resets in the rounds
+`ifdef BENCH_LANES
+  localparam int ENGINE_LANES = LANES;
+`else
+  localparam int ENGINE_LANES = 6;
+`endif
+  localparam int USED_LANES = (ENGINE_LANES < 8) ? ENGINE_LANES : 8;
+  localparam int UPDATE_CYCLES = ((48 + USED_LANES - 1) / USED_LANES < 6) ? 6 : (48 + USED_LANES - 1) / USED_LANES;
+
+  // after rst_n each stream discards through its next last
+  function automatic void end_discard();
+    bcd_slot lone;
+    lone = stray(2'd0, "lone last");
+    queue_chips(lone, 1, 0);
+    queue_chan(lone, 1, 0);
+  endfunction
+
+  // A slot of four codes is cut by rst_n pulses of 1 ps to three clk periods, at points spread over its
+  // sweeps. The sweeps end just before the frame, and take about the model's update count times the update
+  // period of the lane count. After some of the cuts, and after the last, a whole slot is checked.
+  task automatic test_reset_in_rounds();
+    table_t  map;
+    config_t cfg;
+    bcd_slot reference;
+    bcd_slot slot;
+    longint  start;
+    longint  span;
+    longint  first_point;
+    longint  last_point;
+    longint  offset;
+    real     widths [6];
+    real     phases [3] = '{0.1, 0.5, 0.85};
+    int      points;
+    if (!$value$plusargs("points=%d", points))
+      points = 40;
+    widths = '{0.001, 0.5 * clk_period, clk_period, 1.5 * clk_period, 2.0 * clk_period, 3.0 * clk_period};
+    map = spread_table(1, 2, 4);
+    cfg = gen.default_config(map);
+    load_config(cfg);
+    apb_write(CTRL_ADDR, 32'd1);
+    reference = search_slot(map, cfg, 0, 1, 8, "reference");
+    send_checked(reference);
+    wait_started();
+    start = expected_q[0].start_cycle;
+    wait_frames();
+    span = last_frame_cycle - start;
+    void'(model_frame(reference, cfg));
+    last_point = span - 40;
+    first_point = last_point - longint'(model.updates) * UPDATE_CYCLES;
+    if (first_point < 0 || model.rounds < 2)
+      fail($sformatf("the reference slot takes %0d cycles for %0d updates in %0d rounds", span, model.updates,
+                     model.rounds));
+    $display("%0d resets from cycle %0d to %0d of the slot's %0d, %0d updates in %0d rounds", points, first_point,
+             last_point, span, model.updates, model.rounds);
+    watchdog_cycles = cycle + longint'(points) * (span + 4000) + 200000;
+
+    for (int i = 0; i < points; i++) begin
+      offset = first_point + (last_point - first_point) * i / (points - 1);
+      slot = copy_slot(reference, $sformatf("cut at cycle %0d", offset));
+      send(slot);
+      expect_frame(slot);
+      wait_started();
+      start = expected_q[0].start_cycle;
+      while (cycle < start + offset)
+        @(posedge clk);
+      #(clk_period * phases[(i / 6) % 3]);
+      rst_n = 1'b0;
+      #(widths[i % 6]);
+      rst_n = 1'b1;
+      end_discard();
+      recover(cfg);
+      if (i % 8 == 7 || i == points - 1) begin
+        send_checked(copy_slot(reference, $sformatf("after the cut at cycle %0d", offset)));
+        wait_frames();
+        apb_expect(STATUS_ADDR, 32'h0, 32'h7);
+        apb_expect(SLOT_COUNT_ADDR, 32'd1);
+      end
+    end
+    send_checked(search_slot(map, cfg, 1, 0, 2, "after the cuts"));
+    wait_frames();
+  endtask
+
   task automatic test_xcheck();
     table_t  map;
     config_t cfg;
@@ -2094,6 +2506,30 @@ module bcd_tb
       "apb_regs": test_apb_regs();
       "symbol_21": test_symbol_21();
       "dynamic_range": test_dynamic_range();
+      "pair_missing_last": test_pair_missing_last();
+      "pair_early_last_stray": test_pair_early_last_stray();
+      "pair_early_last_one_beat": test_pair_early_last_one_beat();
+      "pair_early_last_two_beat": test_pair_early_last_two_beat();
+      "pair_early_last_reset": test_pair_early_last_reset();
+      "apb_slow_clock": test_apb_slow_clock();
+      "apb_late_clock": test_apb_late_clock();
+      "reset_in_rounds": test_reset_in_rounds();
+      "pairing": begin
+        test_pair_missing_last();
+        restart();
+        test_pair_early_last_stray();
+        restart();
+        test_pair_early_last_one_beat();
+        restart();
+        test_pair_early_last_two_beat();
+        restart();
+        test_pair_early_last_reset();
+      end
+      "apb_clocks": begin
+        test_apb_slow_clock();
+        restart();
+        test_apb_late_clock();
+      end
       "xcheck": test_xcheck();
       default: fail($sformatf("unknown test %s", test));
     endcase

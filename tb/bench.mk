@@ -5,7 +5,8 @@ BENCH_BUILD ?= build/bench
 BENCH_PERIOD ?= 13.888
 BENCH_LANES ?= 6
 BENCH_RUNS ?= workload reset_rst_mid reset_apb reset_first_access cfg_during_slot edge_sets sf1 stalls apb_regs symbol_21 \
-              dynamic_range
+              dynamic_range pair_missing_last pair_early_last_stray pair_early_last_one_beat pair_early_last_two_beat \
+              pair_early_last_reset apb_slow_clock apb_late_clock reset_in_rounds
 
 BENCH_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
                $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
