@@ -55,9 +55,9 @@ sweep-variants: $(BENCH_BUILD)/sweep_variants/Vbcd_sweep_variants
 # the LANES it is built with. The run goes on past its first errors, because the design's own assertion of
 # the same rule, or an earlier test, may fail first.
 BENCH_FAULT_RUN ?= cfg_during_slot
-BENCH_FAULTS := late_estimate shared_port read_write tags_ignored stale_acknowledge energy_scale one_exponent \
+BENCH_FAULTS := late_estimate shared_port read_write tags_ignored drain_unseen energy_scale one_exponent \
                 no_fourth_moment symbol_21 no_bypass no_noise_correction full_correlation_21 loop_set_only \
-                settle_always
+                settle_always distance_two short_head
 
 $(BENCH_BUILD)/faults/%/Vbcd_tb: tests/faults/bench_%.sed $(BENCH_RTL) $(BENCH_TB)
 	@rm -rf $(@D) && mkdir -p $(@D)/rtl
