@@ -172,5 +172,6 @@ global_connect
 check_placement
 detailed_route -output_drc $results_dir/eco_drc.rpt -verbose 1
 check_antennas -report_file $results_dir/eco_antennas.rpt
+source flow/antenna_pins.tcl
 
 write_stage 5_route

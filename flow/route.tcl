@@ -90,5 +90,6 @@ check_placement
 
 detailed_route -output_drc $results_dir/5_route_drc.rpt -verbose 1
 check_antennas -report_file $results_dir/5_route_antennas.rpt
+source flow/antenna_pins.tcl
 
 write_stage 5_route
