@@ -87,7 +87,7 @@ $(PNR_STAMPS)-4_cts.sha: $(PNR_STAMPS)-3_place.sha
 $(PNR_DIR)/4_cts.odb: $(PNR_STAMPS)-4_cts.sha | $(PNR_DIR)/3_place.odb
 	$(call pnr_stage,$(PNR_PLACE_THREADS),flow/cts.tcl)
 
-$(PNR_STAMPS)-5_route.sha: HASHED = flow/route.tcl $(PNR_COMMON) $(PNR_STAMPS)-4_cts.sha
+$(PNR_STAMPS)-5_route.sha: HASHED = flow/route.tcl flow/antenna_pins.tcl $(PNR_COMMON) $(PNR_STAMPS)-4_cts.sha
 $(PNR_STAMPS)-5_route.sha: $(PNR_STAMPS)-4_cts.sha
 $(PNR_DIR)/5_route.odb: $(PNR_STAMPS)-5_route.sha | $(PNR_DIR)/4_cts.odb
 	$(call pnr_stage,$(PNR_PLACE_THREADS),flow/route.tcl)
@@ -145,7 +145,7 @@ ECO_DIR ?= build/eco
 ECO_PERIOD ?= 13.333
 ECO_STAMPS = $(STAMPS)/eco
 
-$(ECO_STAMPS)-route.sha: HASHED = flow/eco.tcl $(PNR_COMMON) $(PNR_STAMPS)-final.sha
+$(ECO_STAMPS)-route.sha: HASHED = flow/eco.tcl flow/antenna_pins.tcl $(PNR_COMMON) $(PNR_STAMPS)-final.sha
 $(ECO_STAMPS)-route.sha: private SETTINGS = $(ECO_PERIOD)
 $(ECO_STAMPS)-route.sha: $(PNR_STAMPS)-final.sha
 $(ECO_DIR)/5_route.odb: $(ECO_STAMPS)-route.sha | $(PNR_DIR)/final.odb
