@@ -1,18 +1,18 @@
 name,figure,value
 bcd,bench_slot_cycles,44082
-bcd,cell_area_um2,974659
+bcd,cell_area_um2,969843
 bcd,core_area_um2,6.97925e+06
 bcd,die_area_um2,7.12588e+06
-bcd,excepted_endpoints,4946
+bcd,excepted_endpoints,4954
 bcd,exceptions,8
-bcd,hold_slack_ns,0.089566
+bcd,hold_slack_ns,0.094369
 bcd,max_delays_ns,63.888
 bcd,period_ns,13.888
-bcd,power_mw,155.056
-bcd,setup_slack_ns,1.52937
-bcd,synth_cells,66627
-bcd,timed_endpoints,79507
-bcd,wire_length_um,5.72441e+06
+bcd,power_mw,154.032
+bcd,setup_slack_ns,1.90418
+bcd,synth_cells,66260
+bcd,timed_endpoints,79539
+bcd,wire_length_um,5.68043e+06
 bcd_eco,bench_slot_cycles,44082
 bcd_eco,cell_area_um2,974684
 bcd_eco,core_area_um2,6.97925e+06
