@@ -216,4 +216,31 @@ has the same SHA-256) failed on the clk spread only::
     FAIL clk_skew               0.282 ns over 15737 registers and 16 memory pins             0.25 ns
     PASS pclk_skew              0.007 ns over 91 registers and 0 memory pins                 0.25 ns
 
-The ECO revision's sign-off was still running when this part of the record was written.
+The ECO revision's sign-off of the same run had passed these checks when this part of the record
+was written, ``make checks`` not having started::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 17 s
+    PASS  structure    7 of 7 items passed, 71 s
+    PASS  frozen       8 of 8 items passed, 330 s
+    PASS  equiv        6 of 6 items passed, 1486 s
+    PASS  crossings    6 of 6 items passed, 1590 s
+    PASS  grid         7 of 7 items passed, 1610 s
+    PASS  placement    4 of 4 items passed, 1664 s
+    PASS  antenna      1 of 1 items passed, 1697 s
+    PASS  lvs          10 of 10 items passed, 2256 s
+
+The ECO round changed no cell (``eco: 0 added, 0 resized, 0 moved of 76900 standard cells, 0 nets
+rerouted``), and OpenROAD's antenna check found no pin over the ratios on its routes. On the
+working build, whose final DEFs of both revisions have the SHA-256 of this run's, the own checks
+gave::
+
+    pass  scan-shift  20 passed, 0 failed
+    pass  frozen      26 passed, 0 failed
+    FAIL  targets     6 passed, 1 failed
+
+CI (``.ci/run``, empty HOME) passed 5 of 5 at commit 2d16a8c in 58 minutes 35 seconds, beside the
+first, stopped start of this run. Sign-off's mutation check on the base took about 95 minutes in
+this run, against 27 in run r024, which the three new bench runs account for by a reading of the
+timings, not by a measurement of each.
