@@ -216,20 +216,18 @@ has the same SHA-256) failed on the clk spread only::
     FAIL clk_skew               0.282 ns over 15737 registers and 16 memory pins             0.25 ns
     PASS pclk_skew              0.007 ns over 91 registers and 0 memory pins                 0.25 ns
 
-The ECO revision's sign-off of the same run had passed these checks when this part of the record
-was written, ``make checks`` not having started::
+The ECO revision's sign-off in the same run::
 
-    PASS  lock         1 of 1 items passed, 0 s
-    PASS  design       14 of 14 items passed, 3 s
-    PASS  size         2 of 2 items passed, 17 s
-    PASS  structure    7 of 7 items passed, 71 s
     PASS  frozen       8 of 8 items passed, 330 s
     PASS  equiv        6 of 6 items passed, 1486 s
-    PASS  crossings    6 of 6 items passed, 1590 s
-    PASS  grid         7 of 7 items passed, 1610 s
-    PASS  placement    4 of 4 items passed, 1664 s
-    PASS  antenna      1 of 1 items passed, 1697 s
-    PASS  lvs          10 of 10 items passed, 2256 s
+    PASS  mutants      2 of 2 items passed, 5588 s
+    PASS  drc          3 of 3 items passed, 6442 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: ... power_mw=159.08 period_ns=13.333 setup_slack_ns=1.3492 hold_slack_ns=0.093678 ... eco_change_pct=0
+    SIGNOFF PASS bcd_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its mutation check reported the same three survivors. ``make checks`` of the run had not ended when
+this record was written.
 
 The ECO round changed no cell (``eco: 0 added, 0 resized, 0 moved of 76900 standard cells, 0 nets
 rerouted``), and OpenROAD's antenna check found no pin over the ratios on its routes. On the

@@ -48,4 +48,4 @@ r023-eco-release,cc7e184,sign-off,13.333,0.974,0.00,0.090,,0,66627,974684,"signo
 r024-base-release,1bae319,sign-off,13.888,1.529,0.00,0.090,308,0,66627,974659,"make signoff SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS with 30 checks, record 16 of 16; netlist and final DEF byte for byte those of r022; make checks 4 of 5 (clk spread 0.300 ns); make check-faults 5 of 5"
 r024-eco-release,1bae319,sign-off,13.333,0.974,0.00,0.090,,0,66627,974684,"the same make signoff: SIGNOFF PASS with 31 checks, record 17 of 17, frozen 8 of 8; eco_change_pct 0"
 r025-base-record,383197f,sign-off,13.888,1.904,0.00,0.094,,0,66260,969843,"make signoff SIGNOFF_FLAGS=--record from a clean checkout of the mended RTL with the antenna-pin stage: SIGNOFF PASS with 29 checks, record written; targets check clk spread 0.282 ns"
-r025-eco-record,383197f,sign-off (in progress),13.333,,,,,,66260,,"make signoff SIGNOFF_FLAGS=--record, ECO revision: frozen 8 of 8, equiv, lvs, antenna and seven more passed when recorded; eco: 0 added, 0 resized, 0 moved"
+r025-eco-record,383197f,sign-off,13.333,1.349,0.00,0.094,,0,66260,969870,"the same make signoff: SIGNOFF PASS with 30 checks, record written, frozen 8 of 8; eco_change_pct 0"

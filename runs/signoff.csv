@@ -14,17 +14,17 @@ bcd,synth_cells,66260
 bcd,timed_endpoints,79539
 bcd,wire_length_um,5.68043e+06
 bcd_eco,bench_slot_cycles,44082
-bcd_eco,cell_area_um2,974684
+bcd_eco,cell_area_um2,969868
 bcd_eco,core_area_um2,6.97925e+06
 bcd_eco,die_area_um2,7.12588e+06
 bcd_eco,eco_change_pct,0
-bcd_eco,excepted_endpoints,4946
+bcd_eco,excepted_endpoints,4954
 bcd_eco,exceptions,8
-bcd_eco,hold_slack_ns,0.089559
+bcd_eco,hold_slack_ns,0.093678
 bcd_eco,max_delays_ns,63.333
 bcd_eco,period_ns,13.333
-bcd_eco,power_mw,160.147
-bcd_eco,setup_slack_ns,0.973873
-bcd_eco,synth_cells,66627
-bcd_eco,timed_endpoints,79507
-bcd_eco,wire_length_um,5.72441e+06
+bcd_eco,power_mw,159.08
+bcd_eco,setup_slack_ns,1.34918
+bcd_eco,synth_cells,66260
+bcd_eco,timed_endpoints,79539
+bcd_eco,wire_length_um,5.68044e+06
