@@ -554,8 +554,8 @@ the tags differ, with d = (``chan_slot`` - ``chip_slot``) mod 4, one slot is dis
    * - 1
      - the chip slot
    * - 2
-     - the channel slot if the chip stream, and not the channel stream, has discarded beats after
-       a missing ``last`` since its last paired slot, otherwise the chip slot
+     - the channel slot if the chip stream, and not the channel stream, has dropped a slot for a
+       misplaced or missing ``last`` since its last paired slot, otherwise the chip slot
    * - 3
      - the channel slot
 

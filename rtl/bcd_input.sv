@@ -138,8 +138,9 @@ module bcd_input (
   assign tag_distance = chan_current_tag - chip_current_tag;
   assign start = pair && (tag_distance == 2'd0);
 
-  // a missing last costs its stream two slots, the one cut short and the next, so at a distance of two
-  // the stream that lost them is the newer one
+  // A stream that has dropped a slot for a framing error is one slot short while the other stream's
+  // slot waits, and one left-out slot then puts it two ahead; after a missing last, the discard of
+  // its next slot does the same. At a distance of two, the stream that dropped is the newer one.
   assign chip_lost_two = chip_skipped && !chan_skipped;
   assign chip_drop = pair && (tag_distance == 2'd1 || (tag_distance == 2'd2 && !chip_lost_two));
   assign chan_drop = pair && (tag_distance == 2'd3 || (tag_distance == 2'd2 && chip_lost_two));

@@ -138,6 +138,7 @@ module bcd_input_stream #(
         if (head_short) begin
           state_next = DISCARD;
           framing_error = 1'b1;
+          skipped_next = 1'b1;
         end else if (drop) begin
           state_next = DISCARD;
         end else if (start && head_valid) begin
@@ -159,6 +160,7 @@ module bcd_input_stream #(
             end else begin
               state_next = HEAD;
               framing_error = 1'b1;
+              skipped_next = 1'b1;
             end
           end else if (addr_q == FINAL_ADDR) begin
             state_next = DISCARD;
