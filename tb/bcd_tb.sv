@@ -789,8 +789,9 @@ module bcd_tb
     repeat (6) @(posedge pclk);
   endtask
 
-  // a reset between the directed tests that share one run
+  // a reset between the directed tests that share one run, each with a cycle budget of its own
   task automatic restart();
+    watchdog_cycles = cycle + 400000;
     pulse_rst(3);
     repeat (6) @(posedge pclk);
     flush_streams();
@@ -2197,6 +2198,111 @@ module bcd_tb
     apb_expect(SLOT_COUNT_ADDR, 32'd3);
   endtask
 
+  // channel timeslots 1 and 2 in full with chip timeslot 2 left out, then both streams from timeslot 3 on
+  task automatic chip_skip_tail(slot_list_t timeslot);
+    queue_chan(timeslot[1]);
+    queue_chan(timeslot[2]);
+    for (int n = 3; n < timeslot.size(); n++)
+      send_checked(timeslot[n], n == 3);
+    wait_frames();
+    apb_expect(STATUS_ADDR, 32'h5, 32'h7);
+    apb_expect(SLOT_COUNT_ADDR, 32'(timeslot.size() - 2));
+  endtask
+
+  // Chip timeslot 1 ends on an early last, or is two beats queued whole at the head, and chip timeslot 2 is left
+  // out. Channel slots 1 and 2 must be dropped by tag and chip slot 3 must meet channel slot 3.
+  task automatic test_pair_early_skip();
+    config_t    cfg;
+    slot_list_t timeslot;
+    int         early;
+    pairing_setup(12, cfg, timeslot);
+    early = 10 + gen.rng.below(101);
+    $display("chip timeslot 1 ends on beat %0d", early);
+    send_checked(timeslot[0]);
+    queue_chips(timeslot[1], early + 1, early);
+    chip_skip_tail(timeslot);
+
+    // the chip stream holds both beats while it waits for channel beat 128 of timeslot 0
+    restart();
+    pairing_setup(6, cfg, timeslot);
+    chan_hold_at = chan_accepted + chan_beats.size() + 128;
+    send_checked(timeslot[0]);
+    queue_chips(timeslot[1], 2, 1);
+    wait_accepted(chip_accepted + chip_beats.size(), chan_hold_at);
+    clocks(10);
+    release_holds();
+    chip_skip_tail(timeslot);
+  endtask
+
+  // Both slots of timeslot 1 end on an early last after they were paired. The channel source leaves out timeslot 2
+  // and sends timeslot 3 as one beat with last. Chip slots 2 and 3 must be dropped by tag and chip slot 4 must meet
+  // channel slot 4.
+  task automatic test_pair_both_early_skip();
+    config_t    cfg;
+    slot_list_t timeslot;
+    pairing_setup(8, cfg, timeslot);
+    send_checked(timeslot[0]);
+    queue_chips(timeslot[1], 61, 60);
+    queue_chan(timeslot[1], 41, 40);
+
+    // both sources pause after these lasts, so that neither stream's next slot meets the other's running slot
+    chip_hold_at = chip_accepted + chip_beats.size();
+    chan_hold_at = chan_accepted + chan_beats.size();
+    wait_accepted(chip_hold_at, chan_hold_at);
+    clocks(20);
+    apb_expect(STATUS_ADDR, 32'h3, 32'h7);
+    release_holds();
+
+    for (int n = 2; n < 4; n++)
+      queue_chips(timeslot[n]);
+    queue_chan(stray(timeslot[3].tag, "one-beat channel slot"), 1, 0);
+    for (int n = 4; n < 8; n++)
+      send_checked(timeslot[n], n == 4);
+    wait_frames();
+    apb_expect(STATUS_ADDR, 32'h7, 32'h7);
+    apb_expect(SLOT_COUNT_ADDR, 32'd5);
+  endtask
+
+  // While timeslot 1 of one stream waits at its head, a one-beat slot tagged one ahead reaches the head of the
+  // other. It must be dropped as a framing error of its stream, with no discard by tag.
+  task automatic test_pair_stray_waiting();
+    config_t    cfg;
+    slot_list_t timeslot;
+    pairing_setup(4, cfg, timeslot);
+    send_checked(timeslot[0]);
+    wait_frames();
+    queue_chan(timeslot[1]);
+    wait_accepted(chip_accepted, chan_accepted + 2);
+    clocks(10);
+    queue_chips(stray(timeslot[1].tag + 2'd1, "one-beat chip slot"), 1, 0);
+    wait_accepted(chip_accepted + 1, chan_accepted);
+    queue_chips(timeslot[1]);
+    expect_frame(timeslot[1], 1'b1);
+    for (int n = 2; n < 4; n++)
+      send_checked(timeslot[n]);
+    wait_frames();
+    apb_expect(STATUS_ADDR, 32'h1, 32'h7);
+    apb_expect(SLOT_COUNT_ADDR, 32'd4);
+
+    // mirrored
+    restart();
+    pairing_setup(4, cfg, timeslot);
+    send_checked(timeslot[0]);
+    wait_frames();
+    queue_chips(timeslot[1]);
+    wait_accepted(chip_accepted + 2, chan_accepted);
+    clocks(10);
+    queue_chan(stray(timeslot[1].tag + 2'd1, "one-beat channel slot"), 1, 0);
+    wait_accepted(chip_accepted, chan_accepted + 1);
+    queue_chan(timeslot[1]);
+    expect_frame(timeslot[1], 1'b1);
+    for (int n = 2; n < 4; n++)
+      send_checked(timeslot[n]);
+    wait_frames();
+    apb_expect(STATUS_ADDR, 32'h2, 32'h7);
+    apb_expect(SLOT_COUNT_ADDR, 32'd4);
+  endtask
+
   // APB accesses after rst_n with a slow or late clk
   function automatic string direction(logic write);
     return write ? "write" : "read";
@@ -2511,6 +2617,9 @@ module bcd_tb
       "pair_early_last_one_beat": test_pair_early_last_one_beat();
       "pair_early_last_two_beat": test_pair_early_last_two_beat();
       "pair_early_last_reset": test_pair_early_last_reset();
+      "pair_early_skip": test_pair_early_skip();
+      "pair_both_early_skip": test_pair_both_early_skip();
+      "pair_stray_waiting": test_pair_stray_waiting();
       "apb_slow_clock": test_apb_slow_clock();
       "apb_late_clock": test_apb_late_clock();
       "reset_in_rounds": test_reset_in_rounds();
@@ -2524,6 +2633,12 @@ module bcd_tb
         test_pair_early_last_two_beat();
         restart();
         test_pair_early_last_reset();
+        restart();
+        test_pair_early_skip();
+        restart();
+        test_pair_both_early_skip();
+        restart();
+        test_pair_stray_waiting();
       end
       "apb_clocks": begin
         test_apb_slow_clock();

@@ -6,7 +6,8 @@ BENCH_PERIOD ?= 13.888
 BENCH_LANES ?= 6
 BENCH_RUNS ?= workload reset_rst_mid reset_apb reset_first_access cfg_during_slot edge_sets sf1 stalls apb_regs symbol_21 \
               dynamic_range pair_missing_last pair_early_last_stray pair_early_last_one_beat pair_early_last_two_beat \
-              pair_early_last_reset apb_slow_clock apb_late_clock reset_in_rounds
+              pair_early_last_reset pair_early_skip pair_both_early_skip pair_stray_waiting apb_slow_clock \
+              apb_late_clock reset_in_rounds
 
 BENCH_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
                $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
@@ -57,7 +58,7 @@ sweep-variants: $(BENCH_BUILD)/sweep_variants/Vbcd_sweep_variants
 BENCH_FAULT_RUN ?= cfg_during_slot
 BENCH_FAULTS := late_estimate shared_port read_write tags_ignored drain_unseen energy_scale one_exponent \
                 no_fourth_moment symbol_21 no_bypass no_noise_correction full_correlation_21 loop_set_only \
-                settle_always distance_two short_head
+                settle_always distance_two short_head early_mark head_compare run_mark channel_mark
 
 $(BENCH_BUILD)/faults/%/Vbcd_tb: tests/faults/bench_%.sed $(BENCH_RTL) $(BENCH_TB)
 	@rm -rf $(@D) && mkdir -p $(@D)/rtl
