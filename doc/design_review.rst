@@ -130,11 +130,17 @@ latest runs in which it passed or failed.
        older slot when the tags differ.
      - ``+test=reset_rst_mid``, cut at chip beat 200 after the last channel beat with both sources
        running on and with both held. It passed in sign-off runs r016, r020 and r022 and fails on its
-       planted fault (``make bench-faults``). ``+test=pairing`` (the runs ``pair_missing_last`` and
-       ``pair_early_last_stray``, ``_one_beat``, ``_two_beat`` and ``_reset`` in turn) checks that
-       every frame after a missing chip ``last``, a stray one-beat channel slot, one-beat and
-       two-beat slots on both streams, and a one-beat slot after ``rst_n`` comes from its own
-       timeslot's chips and channel estimate (run r025).
+       planted fault (``make bench-faults``). ``+test=pairing`` (the runs ``pair_missing_last``,
+       ``pair_early_last_stray``, ``_one_beat``, ``_two_beat`` and ``_reset``, ``pair_early_skip``,
+       ``pair_both_early_skip`` and ``pair_stray_waiting`` in turn) checks that every frame after a
+       missing chip ``last``, a stray one-beat channel slot, one-beat and two-beat slots on both
+       streams, a one-beat slot after ``rst_n``, an early or queued chip ``last`` and one left-out
+       chip slot, an early ``last`` on both streams with a left-out and a one-beat channel slot, and
+       a one-beat slot beside the other stream's waiting slot comes from its own timeslot's chips
+       and channel estimate (the first five in run r025, the last three in ``make bench``).
+       ``pair_early_skip`` fails on the planted faults ``early_mark`` and ``run_mark``,
+       ``pair_both_early_skip`` on ``channel_mark`` and ``pair_stray_waiting`` on ``head_compare``
+       (``make bench-faults``).
    * - S2
      - The code energy test compared a normalized estimate with the absolute noise power, so a code
        on a weak channel passed or failed whatever its received energy.
