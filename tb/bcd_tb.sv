@@ -2542,6 +2542,204 @@ module bcd_tb
     wait_frames();
   endtask
 
+  // Each test runs in a process of its own, so that the simulator compiles it as a separate function.
+  // From one process, all tests were inlined into one function that took over 20 minutes to compile.
+  localparam string TESTS [23] = '{"workload", "reset_rst_mid", "reset_apb", "reset_first_access",
+                                   "cfg_during_slot", "edge_sets", "sf1", "stalls", "apb_regs", "symbol_21",
+                                   "dynamic_range", "pair_missing_last", "pair_early_last_stray",
+                                   "pair_early_last_one_beat", "pair_early_last_two_beat",
+                                   "pair_early_last_reset", "pair_early_skip", "pair_both_early_skip",
+                                   "pair_stray_waiting", "apb_slow_clock", "apb_late_clock",
+                                   "reset_in_rounds", "xcheck"};
+  string plan [$];
+  string current_test;
+  event  test_go;
+  int    tests_done = 0;
+
+  initial forever begin
+    @(test_go);
+    if (current_test == "workload") begin
+      test_workload();
+      tests_done++;
+    end
+  end
+
+  initial forever begin
+    @(test_go);
+    if (current_test == "reset_rst_mid") begin
+      test_reset_rst_mid();
+      tests_done++;
+    end
+  end
+
+  initial forever begin
+    @(test_go);
+    if (current_test == "reset_apb") begin
+      test_reset_apb();
+      tests_done++;
+    end
+  end
+
+  initial forever begin
+    @(test_go);
+    if (current_test == "reset_first_access") begin
+      test_reset_first_access();
+      tests_done++;
+    end
+  end
+
+  initial forever begin
+    @(test_go);
+    if (current_test == "cfg_during_slot") begin
+      test_cfg_during_slot();
+      tests_done++;
+    end
+  end
+
+  initial forever begin
+    @(test_go);
+    if (current_test == "edge_sets") begin
+      test_edge_sets();
+      tests_done++;
+    end
+  end
+
+  initial forever begin
+    @(test_go);
+    if (current_test == "sf1") begin
+      test_sf1();
+      tests_done++;
+    end
+  end
+
+  initial forever begin
+    @(test_go);
+    if (current_test == "stalls") begin
+      test_stalls();
+      tests_done++;
+    end
+  end
+
+  initial forever begin
+    @(test_go);
+    if (current_test == "apb_regs") begin
+      test_apb_regs();
+      tests_done++;
+    end
+  end
+
+  initial forever begin
+    @(test_go);
+    if (current_test == "symbol_21") begin
+      test_symbol_21();
+      tests_done++;
+    end
+  end
+
+  initial forever begin
+    @(test_go);
+    if (current_test == "dynamic_range") begin
+      test_dynamic_range();
+      tests_done++;
+    end
+  end
+
+  initial forever begin
+    @(test_go);
+    if (current_test == "pair_missing_last") begin
+      test_pair_missing_last();
+      tests_done++;
+    end
+  end
+
+  initial forever begin
+    @(test_go);
+    if (current_test == "pair_early_last_stray") begin
+      test_pair_early_last_stray();
+      tests_done++;
+    end
+  end
+
+  initial forever begin
+    @(test_go);
+    if (current_test == "pair_early_last_one_beat") begin
+      test_pair_early_last_one_beat();
+      tests_done++;
+    end
+  end
+
+  initial forever begin
+    @(test_go);
+    if (current_test == "pair_early_last_two_beat") begin
+      test_pair_early_last_two_beat();
+      tests_done++;
+    end
+  end
+
+  initial forever begin
+    @(test_go);
+    if (current_test == "pair_early_last_reset") begin
+      test_pair_early_last_reset();
+      tests_done++;
+    end
+  end
+
+  initial forever begin
+    @(test_go);
+    if (current_test == "pair_early_skip") begin
+      test_pair_early_skip();
+      tests_done++;
+    end
+  end
+
+  initial forever begin
+    @(test_go);
+    if (current_test == "pair_both_early_skip") begin
+      test_pair_both_early_skip();
+      tests_done++;
+    end
+  end
+
+  initial forever begin
+    @(test_go);
+    if (current_test == "pair_stray_waiting") begin
+      test_pair_stray_waiting();
+      tests_done++;
+    end
+  end
+
+  initial forever begin
+    @(test_go);
+    if (current_test == "apb_slow_clock") begin
+      test_apb_slow_clock();
+      tests_done++;
+    end
+  end
+
+  initial forever begin
+    @(test_go);
+    if (current_test == "apb_late_clock") begin
+      test_apb_late_clock();
+      tests_done++;
+    end
+  end
+
+  initial forever begin
+    @(test_go);
+    if (current_test == "reset_in_rounds") begin
+      test_reset_in_rounds();
+      tests_done++;
+    end
+  end
+
+  initial forever begin
+    @(test_go);
+    if (current_test == "xcheck") begin
+      test_xcheck();
+      tests_done++;
+    end
+  end
+
   initial begin
     int seed;
     rst_n = 1'b0;
@@ -2601,53 +2799,23 @@ module bcd_tb
 
     startup();
     case (test)
-      "workload": test_workload();
-      "reset_rst_mid": test_reset_rst_mid();
-      "reset_apb": test_reset_apb();
-      "reset_first_access": test_reset_first_access();
-      "cfg_during_slot": test_cfg_during_slot();
-      "edge_sets": test_edge_sets();
-      "sf1": test_sf1();
-      "stalls": test_stalls();
-      "apb_regs": test_apb_regs();
-      "symbol_21": test_symbol_21();
-      "dynamic_range": test_dynamic_range();
-      "pair_missing_last": test_pair_missing_last();
-      "pair_early_last_stray": test_pair_early_last_stray();
-      "pair_early_last_one_beat": test_pair_early_last_one_beat();
-      "pair_early_last_two_beat": test_pair_early_last_two_beat();
-      "pair_early_last_reset": test_pair_early_last_reset();
-      "pair_early_skip": test_pair_early_skip();
-      "pair_both_early_skip": test_pair_both_early_skip();
-      "pair_stray_waiting": test_pair_stray_waiting();
-      "apb_slow_clock": test_apb_slow_clock();
-      "apb_late_clock": test_apb_late_clock();
-      "reset_in_rounds": test_reset_in_rounds();
-      "pairing": begin
-        test_pair_missing_last();
-        restart();
-        test_pair_early_last_stray();
-        restart();
-        test_pair_early_last_one_beat();
-        restart();
-        test_pair_early_last_two_beat();
-        restart();
-        test_pair_early_last_reset();
-        restart();
-        test_pair_early_skip();
-        restart();
-        test_pair_both_early_skip();
-        restart();
-        test_pair_stray_waiting();
-      end
-      "apb_clocks": begin
-        test_apb_slow_clock();
-        restart();
-        test_apb_late_clock();
-      end
-      "xcheck": test_xcheck();
-      default: fail($sformatf("unknown test %s", test));
+      "pairing": plan = '{"pair_missing_last", "pair_early_last_stray", "pair_early_last_one_beat",
+                          "pair_early_last_two_beat", "pair_early_last_reset", "pair_early_skip",
+                          "pair_both_early_skip", "pair_stray_waiting"};
+      "apb_clocks": plan = '{"apb_slow_clock", "apb_late_clock"};
+      default: plan = '{test};
     endcase
+    foreach (plan[index]) begin
+      if (!(plan[index] inside {TESTS})) begin
+        fail($sformatf("unknown test %s", plan[index]));
+        break;
+      end
+      if (index > 0)
+        restart();
+      current_test = plan[index];
+      -> test_go;
+      wait (tests_done == index + 1);
+    end
 
     // nothing more may arrive
     clocks(500);
