@@ -189,6 +189,30 @@ module bcd_tb
   int        frames_since_reset;
   longint    max_slot_cycles;
 
+  // A frame that differs is named by the nearby slots whose chips and estimate give it, if any do. Word 0 is
+  // compared without its tag and realigned bits, which come from the pairing and not from the slot's content.
+  function automatic logic same_result(logic [31:0] received [17], frame_t frame);
+    if (((received[0] ^ frame[0]) & 32'h0cff_ffff) != 0)
+      return 1'b0;
+    for (int w = 1; w < 17; w++)
+      if (received[w] !== frame[w])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void name_crossing(bcd_expect e);
+    frame_t frame;
+    for (int chips = e.slot.id - 3; chips <= e.slot.id + 3; chips++)
+      for (int chan = e.slot.id - 3; chan <= e.slot.id + 3; chan++)
+        if (chips >= 0 && chan >= 0 && chips < slots.size() && chan < slots.size() &&
+            !(chips == e.slot.id && chan == e.slot.id)) begin
+          model.run(slots[chips].chips, slots[chan].chan, e.cfg, e.slot.tag, 1'b0, frame);
+          if (same_result(frame_words, frame))
+            $display("the frame is the chips of slot %0d (%s) with the estimate of slot %0d (%s)", chips,
+                     slots[chips].name, chan, slots[chan].name);
+        end
+  endfunction
+
   function automatic void check_frame();
     bcd_expect e;
     int        differ;
@@ -218,6 +242,7 @@ module bcd_tb
       end
     if (differ != 0) begin
       $display("model: %s", e.summary);
+      name_crossing(e);
       fail($sformatf("frame of slot %0d (%s): %0d of 17 words differ", e.slot.id, e.slot.name, differ));
       return;
     end
@@ -2303,6 +2328,55 @@ module bcd_tb
     apb_expect(SLOT_COUNT_ADDR, 32'd4);
   endtask
 
+  // Channel timeslot 0 ends on an early last after it was paired, so chip slot 0 is dropped by tag against
+  // channel slot 1. The chip source sends timeslot 1 as one beat with last and leaves out timeslot 2. Chip slot 3
+  // then meets channel slot 1 with both streams marked, and the chip stream is two slots ahead, so channel slots
+  // 1 and 2 must be dropped and chip slot 3 must meet channel slot 3.
+  task automatic test_pair_stale_mark();
+    config_t    cfg;
+    slot_list_t timeslot;
+    pairing_setup(12, cfg, timeslot);
+
+    // both sources pause inside timeslot 0, so that its slots are paired before the channel's early last
+    chip_hold_at = chip_accepted + chip_beats.size() + 20;
+    chan_hold_at = chan_accepted + chan_beats.size() + 20;
+    queue_chips(timeslot[0]);
+    queue_chan(timeslot[0], 41, 40);
+    wait_accepted(chip_hold_at, chan_hold_at);
+    clocks(20);
+    release_holds();
+
+    queue_chips(timeslot[1], 1, 0);
+    queue_chan(timeslot[1]);
+    queue_chan(timeslot[2]);
+    for (int n = 3; n < 12; n++)
+      send_checked(timeslot[n], n == 3);
+    wait_frames();
+    apb_expect(STATUS_ADDR, 32'h7, 32'h7);
+    apb_expect(SLOT_COUNT_ADDR, 32'd9);
+  endtask
+
+  // After timeslot 0, the chip source sends timeslots 1 and 3 as one beat with last and leaves out timeslot 2,
+  // and the channel source sends timeslot 1 as one beat with last. Chip slot 4 then meets channel slot 2 with
+  // both streams marked, and the chip stream is two slots ahead, so channel slots 2 and 3 must be dropped and
+  // chip slot 4 must meet channel slot 4.
+  task automatic test_pair_both_short_skip();
+    config_t    cfg;
+    slot_list_t timeslot;
+    pairing_setup(12, cfg, timeslot);
+    send_checked(timeslot[0]);
+    queue_chips(timeslot[1], 1, 0);
+    queue_chips(timeslot[3], 1, 0);
+    queue_chan(timeslot[1], 1, 0);
+    queue_chan(timeslot[2]);
+    queue_chan(timeslot[3]);
+    for (int n = 4; n < 12; n++)
+      send_checked(timeslot[n], n == 4);
+    wait_frames();
+    apb_expect(STATUS_ADDR, 32'h7, 32'h7);
+    apb_expect(SLOT_COUNT_ADDR, 32'd9);
+  endtask
+
   // APB accesses after rst_n with a slow or late clk
   function automatic string direction(logic write);
     return write ? "write" : "read";
@@ -2544,13 +2618,13 @@ module bcd_tb
 
   // Each test runs in a process of its own, so that the simulator compiles it as a separate function.
   // From one process, all tests were inlined into one function that took over 20 minutes to compile.
-  localparam string TESTS [23] = '{"workload", "reset_rst_mid", "reset_apb", "reset_first_access",
+  localparam string TESTS [25] = '{"workload", "reset_rst_mid", "reset_apb", "reset_first_access",
                                    "cfg_during_slot", "edge_sets", "sf1", "stalls", "apb_regs", "symbol_21",
                                    "dynamic_range", "pair_missing_last", "pair_early_last_stray",
                                    "pair_early_last_one_beat", "pair_early_last_two_beat",
                                    "pair_early_last_reset", "pair_early_skip", "pair_both_early_skip",
-                                   "pair_stray_waiting", "apb_slow_clock", "apb_late_clock",
-                                   "reset_in_rounds", "xcheck"};
+                                   "pair_stray_waiting", "pair_stale_mark", "pair_both_short_skip",
+                                   "apb_slow_clock", "apb_late_clock", "reset_in_rounds", "xcheck"};
   string plan [$];
   string current_test;
   event  test_go;
@@ -2704,6 +2778,22 @@ module bcd_tb
     @(test_go);
     if (current_test == "pair_stray_waiting") begin
       test_pair_stray_waiting();
+      tests_done++;
+    end
+  end
+
+  initial forever begin
+    @(test_go);
+    if (current_test == "pair_stale_mark") begin
+      test_pair_stale_mark();
+      tests_done++;
+    end
+  end
+
+  initial forever begin
+    @(test_go);
+    if (current_test == "pair_both_short_skip") begin
+      test_pair_both_short_skip();
       tests_done++;
     end
   end

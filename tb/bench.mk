@@ -31,6 +31,13 @@ $(BENCH_BUILD)/model/Vbcd_model_test: model/bcd_model.sv tb/bcd_slots.sv model/b
 bench: $(BENCH_BUILD)/lanes$(BENCH_LANES)/Vbcd_tb
 	tb/run_bench.sh $(BENCH_PERIOD) "$(BENCH_RUNS)" $^
 
+# These runs fail on the present RTL and are listed in the README's known weaknesses. They stay out of
+# BENCH_RUNS and the run pairing, so this target fails for as long as they do.
+BENCH_MISSES := pair_stale_mark pair_both_short_skip
+
+bench-misses: $(BENCH_BUILD)/lanes$(BENCH_LANES)/Vbcd_tb
+	tb/run_bench.sh $(BENCH_PERIOD) "$(BENCH_MISSES)" $^
+
 bench-lanes: $(BENCH_BUILD)/lanes6/Vbcd_tb $(BENCH_BUILD)/lanes8/Vbcd_tb $(BENCH_BUILD)/lanes10/Vbcd_tb
 	tb/run_bench.sh $(BENCH_PERIOD) "$(BENCH_RUNS)" $^
 
@@ -99,4 +106,4 @@ xcheck:
 	  echo "0 passed, 1 failed"; exit 1; \
 	fi
 
-.PHONY: bench bench-lanes bench-model bench-faults xcheck sweep-variants
+.PHONY: bench bench-misses bench-lanes bench-model bench-faults xcheck sweep-variants
