@@ -542,22 +542,57 @@ Discard and slot pairing
 After ``rst_n`` is released, each stream accepts and discards its beats up to and including its
 next ``last``. This sets no status bit. Each stream then starts a slot on its next beat.
 
-A chip slot and a channel slot are paired when both have started and their tags are equal. When
-the tags differ, with d = (``chan_slot`` - ``chip_slot``) mod 4, one slot is discarded through its
-``last`` and the comparison repeats with that stream's next slot.
+A chip slot and a channel slot are compared when both have started. The block counts the slots
+that each stream has lost since the last pair started: one for a slot dropped for a misplaced
+``last`` or discarded by tag, and two for a missing ``last``. With n the channel stream's count less
+the chip stream's, limited to -3 to +3, and d = (``chan_slot`` - ``chip_slot``) mod 4, the table
+gives the outcome. A discarded slot is discarded through its ``last``, and the comparison repeats
+with that stream's next slot.
 
 .. list-table::
    :header-rows: 1
 
-   * - d
-     - slot discarded
-   * - 1
-     - the chip slot
-   * - 2
-     - the channel slot if the chip stream, and not the channel stream, has dropped a slot for a
-       misplaced or missing ``last`` since its last paired slot, otherwise the chip slot
-   * - 3
-     - the channel slot
+   * - n
+     - d = 0
+     - d = 1
+     - d = 2
+     - d = 3
+   * - -3
+     - channel slot discarded
+     - channel slot discarded
+     - channel slot discarded
+     - channel slot discarded
+   * - -2
+     - paired
+     - channel slot discarded
+     - channel slot discarded
+     - channel slot discarded
+   * - -1
+     - paired
+     - chip slot discarded
+     - channel slot discarded
+     - channel slot discarded
+   * - 0 or +1
+     - paired
+     - chip slot discarded
+     - chip slot discarded
+     - channel slot discarded
+   * - +2
+     - paired
+     - chip slot discarded
+     - chip slot discarded
+     - chip slot discarded
+   * - +3
+     - chip slot discarded
+     - chip slot discarded
+     - chip slot discarded
+     - chip slot discarded
+
+Each row reads d as the lead of the channel stream in slots: the value congruent to d modulo 4
+that lies from n - 1 to n + 2 where n is at most 0, and from n - 2 to n + 1 where n is above 0. A
+positive lead discards the chip slot, a negative one the channel slot. Left-out slots are not
+counted, so the lead is right while neither stream has left out more than one slot since the last
+pair started. Beyond that, the tags cannot tell which stream is ahead.
 
 A discard by tag sets STATUS[2] and the realigned bit of the first slot paired after it. The
 outcome does not depend on which stream starts its slot first, and the block may accept beats of a

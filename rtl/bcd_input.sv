@@ -36,12 +36,12 @@ module bcd_input (
   logic        chip_running;
   logic        chip_done;
   logic        chip_write_request;
-  logic        chip_skipped;
   logic [1:0]  chip_current_tag;
   logic [1:0]  chip_tag;
   logic [8:0]  chip_addr;
   logic [31:0] chip_head_data;
   logic        chip_framing_error;
+  logic        chip_missing_last;
   logic        chip_want;
 
   logic        chan_drop;
@@ -50,18 +50,21 @@ module bcd_input (
   logic        chan_running;
   logic        chan_done;
   logic        chan_write_request;
-  logic        chan_skipped;
   logic [1:0]  chan_current_tag;
   logic [8:0]  chan_addr;
   logic [31:0] chan_head_data;
   logic        chan_framing_error;
+  logic        chan_missing_last;
   logic        chan_want;
 
   logic        pair;
   logic        pair_both;
   logic        start;
   logic [1:0]  tag_distance;
-  logic        chip_lost_two;
+  logic signed [2:0] lead_q;
+  logic signed [3:0] lead_sum;
+  logic signed [3:0] window_low;
+  logic signed [3:0] distance;
   logic        complete;
   logic        priority_q;
   logic        fill_q;
@@ -97,12 +100,12 @@ module bcd_input (
     .running       (chip_running),
     .done          (chip_done),
     .write_request (chip_write_request),
-    .skipped       (chip_skipped),
     .current_tag   (chip_current_tag),
     .tag           (chip_tag),
     .addr          (chip_addr),
     .head_data     (chip_head_data),
-    .framing_error (chip_framing_error)
+    .framing_error (chip_framing_error),
+    .missing_last  (chip_missing_last)
   );
 
   bcd_input_stream #(
@@ -124,26 +127,69 @@ module bcd_input (
     .running       (chan_running),
     .done          (chan_done),
     .write_request (chan_write_request),
-    .skipped       (chan_skipped),
     .current_tag   (chan_current_tag),
     .tag           (),
     .addr          (chan_addr),
     .head_data     (chan_head_data),
-    .framing_error (chan_framing_error)
+    .framing_error (chan_framing_error),
+    .missing_last  (chan_missing_last)
   );
 
   // slot pairing
   assign pair_both = chip_at_head && chan_at_head && !full_q[fill_q];
   assign pair = pair_both || (chip_at_head && chan_running) || (chan_at_head && chip_running);
   assign tag_distance = chan_current_tag - chip_current_tag;
-  assign start = pair && (tag_distance == 2'd0);
 
-  // A stream that has dropped a slot for a framing error is one slot short while the other stream's
-  // slot waits, and one left-out slot then puts it two ahead; after a missing last, the discard of
-  // its next slot does the same. At a distance of two, the stream that dropped is the newer one.
-  assign chip_lost_two = chip_skipped && !chan_skipped;
-  assign chip_drop = pair && (tag_distance == 2'd1 || (tag_distance == 2'd2 && !chip_lost_two));
-  assign chan_drop = pair && (tag_distance == 2'd3 || (tag_distance == 2'd2 && chip_lost_two));
+  // The tag distance is read as the channel stream's lead in slots, one of the four values from
+  // window_low up. The window follows the slots each stream has lost since the last pair started, so
+  // that a stream which dropped slots for framing is taken to be the newer one. Left-out slots are
+  // not seen, and a source leaves out no two in a row, so the lead lies within one of the count.
+  assign window_low = (lead_q > 3'sd0) ? 4'(lead_q) - 4'sd2 : 4'(lead_q) - 4'sd1;
+
+  always_comb begin
+    distance = signed'({2'b00, tag_distance});
+    if (distance < window_low) begin
+      distance = distance + 4'sd4;
+    end else if (distance > window_low + 4'sd3) begin
+      distance = distance - 4'sd4;
+    end
+  end
+
+  assign start = pair && (distance == 4'sd0);
+  assign chip_drop = pair && (distance > 4'sd0);
+  assign chan_drop = pair && (distance < 4'sd0);
+
+  // slots lost since the last pair, the channel stream's count less the chip stream's: one for a
+  // framing error, two for a missing last, which discards the next slot too, and one for a tag discard
+  always_comb begin
+    lead_sum = 4'(lead_q);
+    if (chan_framing_error) begin
+      lead_sum = lead_sum + (chan_missing_last ? 4'sd2 : 4'sd1);
+    end
+    if (chan_drop) begin
+      lead_sum = lead_sum + 4'sd1;
+    end
+    if (chip_framing_error) begin
+      lead_sum = lead_sum - (chip_missing_last ? 4'sd2 : 4'sd1);
+    end
+    if (chip_drop) begin
+      lead_sum = lead_sum - 4'sd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lead_q <= '0;
+    end else if (start) begin
+      lead_q <= '0;
+    end else if (lead_sum > 4'sd3) begin
+      lead_q <= 3'sd3;
+    end else if (lead_sum < -4'sd3) begin
+      lead_q <= -3'sd3;
+    end else begin
+      lead_q <= lead_sum[2:0];
+    end
+  end
   assign complete = chip_done && chan_done;
 
   // write port arbitration

@@ -19,12 +19,12 @@ module bcd_input_stream #(
   output logic        running,
   output logic        done,
   output logic        write_request,
-  output logic        skipped,
   output logic [1:0]  current_tag,
   output logic [1:0]  tag,
   output logic [8:0]  addr,
   output logic [31:0] head_data,
-  output logic        framing_error
+  output logic        framing_error,
+  output logic        missing_last
 );
 
   typedef enum logic [1:0] {
@@ -56,8 +56,6 @@ module bcd_input_stream #(
   logic [8:0]   addr_next;
   logic [1:0]   tag_q;
   logic [1:0]   tag_next;
-  logic         skipped_q;
-  logic         skipped_next;
 
   assign beat = {last, slot, data};
 
@@ -122,9 +120,9 @@ module bcd_input_stream #(
     state_next = state_q;
     addr_next = addr_q;
     tag_next = tag_q;
-    skipped_next = skipped_q;
     pop = 1'b0;
     framing_error = 1'b0;
+    missing_last = 1'b0;
     case (state_q)
       DISCARD: begin
         if (head_valid) begin
@@ -138,14 +136,12 @@ module bcd_input_stream #(
         if (head_short) begin
           state_next = DISCARD;
           framing_error = 1'b1;
-          skipped_next = 1'b1;
         end else if (drop) begin
           state_next = DISCARD;
         end else if (start && head_valid) begin
           state_next = RUN;
           addr_next = FIRST_ADDR;
           tag_next = head_slot;
-          skipped_next = 1'b0;
         end
       end
       RUN: begin
@@ -160,12 +156,11 @@ module bcd_input_stream #(
             end else begin
               state_next = HEAD;
               framing_error = 1'b1;
-              skipped_next = 1'b1;
             end
           end else if (addr_q == FINAL_ADDR) begin
             state_next = DISCARD;
             framing_error = 1'b1;
-            skipped_next = 1'b1;
+            missing_last = 1'b1;
           end
         end
       end
@@ -182,12 +177,10 @@ module bcd_input_stream #(
       state_q <= DISCARD;
       addr_q <= '0;
       tag_q <= '0;
-      skipped_q <= 1'b0;
     end else begin
       state_q <= state_next;
       addr_q <= addr_next;
       tag_q <= tag_next;
-      skipped_q <= skipped_next;
     end
   end
 
@@ -197,7 +190,6 @@ module bcd_input_stream #(
   assign done = (state_q == DONE);
   assign write_request = (state_q == RUN) && head_valid;
   assign current_tag = (state_q == HEAD) ? head_slot : tag_q;
-  assign skipped = skipped_q;
 
   assign ready = ready_q;
   assign tag = tag_q;
