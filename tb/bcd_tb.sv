@@ -743,9 +743,13 @@ module bcd_tb
     deadline = cycle + limit;
     while ((expected_q.size() > 0 || chip_beats.size() > 0 || chan_beats.size() > 0) && cycle < deadline)
       @(posedge clk);
-    if (expected_q.size() > 0 || chip_beats.size() > 0 || chan_beats.size() > 0)
-      fail($sformatf("%0d frames and %0d/%0d beats still outstanding after %0d cycles", expected_q.size(),
-                     chip_beats.size(), chan_beats.size(), limit));
+    if (expected_q.size() > 0)
+      fail($sformatf("%0d frames, the first of slot %0d (%s), and %0d/%0d beats still outstanding after %0d cycles",
+                     expected_q.size(), expected_q[0].slot.id, expected_q[0].slot.name, chip_beats.size(),
+                     chan_beats.size(), limit));
+    else if (chip_beats.size() > 0 || chan_beats.size() > 0)
+      fail($sformatf("%0d/%0d beats still outstanding after %0d cycles", chip_beats.size(), chan_beats.size(),
+                     limit));
   endtask
 
   function automatic logic head_started();
@@ -2328,10 +2332,10 @@ module bcd_tb
     apb_expect(SLOT_COUNT_ADDR, 32'd4);
   endtask
 
-  // Channel timeslot 0 ends on an early last after it was paired, so chip slot 0 is dropped by tag against
-  // channel slot 1. The chip source sends timeslot 1 as one beat with last and leaves out timeslot 2. Chip slot 3
-  // then meets channel slot 1 with both streams marked, and the chip stream is two slots ahead, so channel slots
-  // 1 and 2 must be dropped and chip slot 3 must meet channel slot 3.
+  // Channel timeslot 0 ends on an early last after it was paired, and chip slot 0 is then dropped by tag against
+  // channel slot 1, which leaves both streams one slot lost. The chip source sends timeslot 1 as one beat with
+  // last and leaves out timeslot 2. Chip slot 3 then meets channel slot 1 at tag distance 2 with the chip stream
+  // one slot more lost, so channel slots 1 and 2 must be dropped and chip slot 3 must meet channel slot 3.
   task automatic test_pair_stale_mark();
     config_t    cfg;
     slot_list_t timeslot;
@@ -2357,9 +2361,9 @@ module bcd_tb
   endtask
 
   // After timeslot 0, the chip source sends timeslots 1 and 3 as one beat with last and leaves out timeslot 2,
-  // and the channel source sends timeslot 1 as one beat with last. Chip slot 4 then meets channel slot 2 with
-  // both streams marked, and the chip stream is two slots ahead, so channel slots 2 and 3 must be dropped and
-  // chip slot 4 must meet channel slot 4.
+  // and the channel source sends timeslot 1 as one beat with last. Chip slot 4 then meets channel slot 2 at tag
+  // distance 2 with the chip stream one slot more lost, so channel slots 2 and 3 must be dropped and chip slot 4
+  // must meet channel slot 4.
   task automatic test_pair_both_short_skip();
     config_t    cfg;
     slot_list_t timeslot;
@@ -2375,6 +2379,111 @@ module bcd_tb
     wait_frames();
     apb_expect(STATUS_ADDR, 32'h7, 32'h7);
     apb_expect(SLOT_COUNT_ADDR, 32'd9);
+  endtask
+
+  // After timeslot 0, the chip source sends timeslots 1 and 3 as one beat with last and leaves out timeslot 2,
+  // while the channel source sends every timeslot in full. With the chip stream two slots more lost, tag
+  // distance 1 is a chip lead of three, so channel slots 1 to 3 must be dropped and chip slot 4 must meet
+  // channel slot 4. The second part does the same on the channel stream.
+  task automatic test_pair_three_lost();
+    config_t    cfg;
+    slot_list_t timeslot;
+    pairing_setup(8, cfg, timeslot);
+    send_checked(timeslot[0]);
+    queue_chips(timeslot[1], 1, 0);
+    queue_chips(timeslot[3], 1, 0);
+    for (int n = 1; n < 4; n++)
+      queue_chan(timeslot[n]);
+    for (int n = 4; n < 8; n++)
+      send_checked(timeslot[n], n == 4);
+    wait_frames();
+    apb_expect(STATUS_ADDR, 32'h5, 32'h7);
+    apb_expect(SLOT_COUNT_ADDR, 32'd5);
+
+    // mirrored
+    restart();
+    pairing_setup(8, cfg, timeslot);
+    send_checked(timeslot[0]);
+    for (int n = 1; n < 4; n++)
+      queue_chips(timeslot[n]);
+    queue_chan(timeslot[1], 1, 0);
+    queue_chan(timeslot[3], 1, 0);
+    for (int n = 4; n < 8; n++)
+      send_checked(timeslot[n], n == 4);
+    wait_frames();
+    apb_expect(STATUS_ADDR, 32'h6, 32'h7);
+    apb_expect(SLOT_COUNT_ADDR, 32'd5);
+  endtask
+
+  // Chip timeslot 1 comes without its last, after it was paired, and timeslot 2's last ends the discard. The chip
+  // source then sends timeslot 3 as one beat with last and leaves out timeslot 4. The chip stream is three slots
+  // more lost, and tag distance 0 against the waiting channel slot 1 is a chip lead of four, so channel slots 1
+  // to 4 must be dropped and chip slot 5 must meet channel slot 5. A missing last counted as one slot pairs chip
+  // slot 5 with channel slot 1. The second part does the same on the channel stream.
+  task automatic test_pair_missing_short_skip();
+    config_t    cfg;
+    slot_list_t timeslot;
+    pairing_setup(9, cfg, timeslot);
+    send_checked(timeslot[0]);
+    queue_chips(timeslot[1], 352, -1);
+    queue_chips(timeslot[2]);
+    queue_chips(timeslot[3], 1, 0);
+    for (int n = 1; n < 5; n++)
+      queue_chan(timeslot[n]);
+    for (int n = 5; n < 9; n++)
+      send_checked(timeslot[n], n == 5);
+    wait_frames();
+    apb_expect(STATUS_ADDR, 32'h5, 32'h7);
+    apb_expect(SLOT_COUNT_ADDR, 32'd5);
+
+    // mirrored
+    restart();
+    pairing_setup(9, cfg, timeslot);
+    send_checked(timeslot[0]);
+    for (int n = 1; n < 5; n++)
+      queue_chips(timeslot[n]);
+    queue_chan(timeslot[1], 129, -1);
+    queue_chan(timeslot[2]);
+    queue_chan(timeslot[3], 1, 0);
+    for (int n = 5; n < 9; n++)
+      send_checked(timeslot[n], n == 5);
+    wait_frames();
+    apb_expect(STATUS_ADDR, 32'h6, 32'h7);
+    apb_expect(SLOT_COUNT_ADDR, 32'd5);
+  endtask
+
+  // After timeslot 0, the channel source sends timeslots 1 to 4 as one beat with last. Its count of four lost
+  // slots is held at three, where tag distance 0 is a channel lead of four, so chip slots 1 to 4 must be dropped
+  // and chip slot 5 must meet channel slot 5. A count that wrapped to -4 would drop the channel slots instead.
+  // The second part does the same on the chip stream.
+  task automatic test_pair_four_short();
+    config_t    cfg;
+    slot_list_t timeslot;
+    pairing_setup(8, cfg, timeslot);
+    send_checked(timeslot[0]);
+    for (int n = 1; n < 5; n++) begin
+      queue_chips(timeslot[n]);
+      queue_chan(timeslot[n], 1, 0);
+    end
+    for (int n = 5; n < 8; n++)
+      send_checked(timeslot[n], n == 5);
+    wait_frames();
+    apb_expect(STATUS_ADDR, 32'h6, 32'h7);
+    apb_expect(SLOT_COUNT_ADDR, 32'd4);
+
+    // mirrored
+    restart();
+    pairing_setup(8, cfg, timeslot);
+    send_checked(timeslot[0]);
+    for (int n = 1; n < 5; n++) begin
+      queue_chips(timeslot[n], 1, 0);
+      queue_chan(timeslot[n]);
+    end
+    for (int n = 5; n < 8; n++)
+      send_checked(timeslot[n], n == 5);
+    wait_frames();
+    apb_expect(STATUS_ADDR, 32'h5, 32'h7);
+    apb_expect(SLOT_COUNT_ADDR, 32'd4);
   endtask
 
   // APB accesses after rst_n with a slow or late clk
@@ -2618,12 +2727,13 @@ module bcd_tb
 
   // Each test runs in a process of its own, so that the simulator compiles it as a separate function.
   // From one process, all tests were inlined into one function that took over 20 minutes to compile.
-  localparam string TESTS [25] = '{"workload", "reset_rst_mid", "reset_apb", "reset_first_access",
+  localparam string TESTS [28] = '{"workload", "reset_rst_mid", "reset_apb", "reset_first_access",
                                    "cfg_during_slot", "edge_sets", "sf1", "stalls", "apb_regs", "symbol_21",
                                    "dynamic_range", "pair_missing_last", "pair_early_last_stray",
                                    "pair_early_last_one_beat", "pair_early_last_two_beat",
                                    "pair_early_last_reset", "pair_early_skip", "pair_both_early_skip",
                                    "pair_stray_waiting", "pair_stale_mark", "pair_both_short_skip",
+                                   "pair_three_lost", "pair_missing_short_skip", "pair_four_short",
                                    "apb_slow_clock", "apb_late_clock", "reset_in_rounds", "xcheck"};
   string plan [$];
   string current_test;
@@ -2800,6 +2910,30 @@ module bcd_tb
 
   initial forever begin
     @(test_go);
+    if (current_test == "pair_three_lost") begin
+      test_pair_three_lost();
+      tests_done++;
+    end
+  end
+
+  initial forever begin
+    @(test_go);
+    if (current_test == "pair_missing_short_skip") begin
+      test_pair_missing_short_skip();
+      tests_done++;
+    end
+  end
+
+  initial forever begin
+    @(test_go);
+    if (current_test == "pair_four_short") begin
+      test_pair_four_short();
+      tests_done++;
+    end
+  end
+
+  initial forever begin
+    @(test_go);
     if (current_test == "apb_slow_clock") begin
       test_apb_slow_clock();
       tests_done++;
@@ -2891,7 +3025,9 @@ module bcd_tb
     case (test)
       "pairing": plan = '{"pair_missing_last", "pair_early_last_stray", "pair_early_last_one_beat",
                           "pair_early_last_two_beat", "pair_early_last_reset", "pair_early_skip",
-                          "pair_both_early_skip", "pair_stray_waiting"};
+                          "pair_both_early_skip", "pair_stray_waiting", "pair_stale_mark",
+                          "pair_both_short_skip", "pair_three_lost", "pair_missing_short_skip",
+                          "pair_four_short"};
       "apb_clocks": plan = '{"apb_slow_clock", "apb_late_clock"};
       default: plan = '{test};
     endcase

@@ -6,7 +6,8 @@ BENCH_PERIOD ?= 13.888
 BENCH_LANES ?= 6
 BENCH_RUNS ?= workload reset_rst_mid reset_apb reset_first_access cfg_during_slot edge_sets sf1 stalls apb_regs symbol_21 \
               dynamic_range pair_missing_last pair_early_last_stray pair_early_last_one_beat pair_early_last_two_beat \
-              pair_early_last_reset pair_early_skip pair_both_early_skip pair_stray_waiting apb_slow_clock \
+              pair_early_last_reset pair_early_skip pair_both_early_skip pair_stray_waiting pair_stale_mark \
+              pair_both_short_skip pair_three_lost pair_missing_short_skip pair_four_short apb_slow_clock \
               apb_late_clock reset_in_rounds
 
 BENCH_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
@@ -30,13 +31,6 @@ $(BENCH_BUILD)/model/Vbcd_model_test: model/bcd_model.sv tb/bcd_slots.sv model/b
 
 bench: $(BENCH_BUILD)/lanes$(BENCH_LANES)/Vbcd_tb
 	tb/run_bench.sh $(BENCH_PERIOD) "$(BENCH_RUNS)" $^
-
-# These runs fail on the present RTL and are listed in the README's known weaknesses. They stay out of
-# BENCH_RUNS and the run pairing, so this target fails for as long as they do.
-BENCH_MISSES := pair_stale_mark pair_both_short_skip
-
-bench-misses: $(BENCH_BUILD)/lanes$(BENCH_LANES)/Vbcd_tb
-	tb/run_bench.sh $(BENCH_PERIOD) "$(BENCH_MISSES)" $^
 
 bench-lanes: $(BENCH_BUILD)/lanes6/Vbcd_tb $(BENCH_BUILD)/lanes8/Vbcd_tb $(BENCH_BUILD)/lanes10/Vbcd_tb
 	tb/run_bench.sh $(BENCH_PERIOD) "$(BENCH_RUNS)" $^
@@ -106,4 +100,4 @@ xcheck:
 	  echo "0 passed, 1 failed"; exit 1; \
 	fi
 
-.PHONY: bench bench-misses bench-lanes bench-model bench-faults xcheck sweep-variants
+.PHONY: bench bench-lanes bench-model bench-faults xcheck sweep-variants
