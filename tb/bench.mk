@@ -55,16 +55,22 @@ sweep-variants: $(BENCH_BUILD)/sweep_variants/Vbcd_sweep_variants
 # whose error line fails the run as tb/run_bench.sh judges it even where the bench's own outputs pass, or a
 # failure line of the bench that names a directed test's slot or check, with no BENCH PASS. A fault may name
 # the LANES it is built with. The run goes on past its first errors, because the design's own assertion of
-# the same rule, or an earlier test, may fail first.
+# the same rule, or an earlier test, may fail first. Every line of a fault must change the RTL by itself, so that
+# a fault whose lines an RTL change removed fails to build.
 BENCH_FAULT_RUN ?= cfg_during_slot
 BENCH_FAULTS := late_estimate shared_port read_write tags_ignored drain_unseen energy_scale one_exponent \
                 no_fourth_moment symbol_21 no_bypass no_noise_correction full_correlation_21 loop_set_only \
-                settle_always distance_two short_head early_mark head_compare run_mark channel_mark
+                settle_always short_head head_compare count_ignored early_uncounted tag_uncounted missing_one \
+                saturation
 
 $(BENCH_BUILD)/faults/%/Vbcd_tb: tests/faults/bench_%.sed $(BENCH_RTL) $(BENCH_TB)
 	@rm -rf $(@D) && mkdir -p $(@D)/rtl
 	@for file in $(BENCH_RTL); do sed -f $< $$file > $(@D)/$$file; done
 	@! diff -rq rtl $(@D)/rtl > /dev/null || { echo "$< changes no RTL"; exit 1; }
+	@grep -v -e '^#' -e '^$$' $< | while IFS= read -r command; do \
+	  for file in $(BENCH_RTL); do sed -e "$$command" $$file | cmp -s - $$file || continue 2; done; \
+	  echo "$< changes no RTL with: $$command"; exit 1; \
+	done
 	lanes=$$(sed -n 's/^# lanes //p' $<); \
 	$(VERILATOR) $(BENCH_FLAGS) -MAKEFLAGS OPT_FAST=-O0 $${lanes:+-DBENCH_LANES -GLANES=$$lanes} --Mdir $(@D) -o Vbcd_tb \
 	  $(BENCH_CELLS) $(addprefix $(@D)/,$(BENCH_RTL)) $(BENCH_TB) > $(@D)/build.log 2>&1 || { tail -n 30 $(@D)/build.log; exit 1; }
