@@ -126,21 +126,29 @@ latest runs in which it passed or failed.
      - After a reset the two streams can restart one slot apart. Chips of slot N + 1 then pair with
        the channel estimates of slot N + 2 for good, since both counts stay in step afterwards.
      - serious
-     - 2-bit slot tags (``chip_slot`` and ``chan_slot``) and a pairing rule that discards the
-       older slot when the tags differ.
+     - 2-bit slot tags (``chip_slot`` and ``chan_slot``) and a pairing rule that reads the tag
+       distance against a count of the slots each stream has lost since the last pair, and discards
+       the older slot when the tags differ.
      - ``+test=reset_rst_mid``, cut at chip beat 200 after the last channel beat with both sources
        running on and with both held. It passed in sign-off runs r016, r020 and r022 and fails on its
-       planted fault (``make bench-faults``). ``+test=pairing`` (the runs ``pair_missing_last``,
+       planted fault (``make bench-faults``). ``+test=pairing`` runs ``pair_missing_last``,
        ``pair_early_last_stray``, ``_one_beat``, ``_two_beat`` and ``_reset``, ``pair_early_skip``,
-       ``pair_both_early_skip`` and ``pair_stray_waiting`` in turn) checks that every frame after a
-       missing chip ``last``, a stray one-beat channel slot, one-beat and two-beat slots on both
-       streams, a one-beat slot after ``rst_n``, an early or queued chip ``last`` and one left-out
-       chip slot, an early ``last`` on both streams with a left-out and a one-beat channel slot, and
-       a one-beat slot beside the other stream's waiting slot comes from its own timeslot's chips
-       and channel estimate (the first five in run r025, the last three in ``make bench``).
-       ``pair_early_skip`` fails on the planted faults ``early_mark`` and ``run_mark``,
-       ``pair_both_early_skip`` on ``channel_mark`` and ``pair_stray_waiting`` on ``head_compare``
-       (``make bench-faults``).
+       ``pair_both_early_skip``, ``pair_stray_waiting``, ``pair_stale_mark``,
+       ``pair_both_short_skip``, ``pair_three_lost``, ``pair_missing_short_skip`` and
+       ``pair_four_short`` in turn. They check that every frame comes from its own timeslot's chips
+       and channel estimate after a missing chip ``last``, a stray one-beat channel slot, one-beat and
+       two-beat slots on both streams, a one-beat slot after ``rst_n``, an early or queued chip
+       ``last`` and one left-out chip slot, an early ``last`` on both streams with a left-out and a
+       one-beat channel slot, a one-beat slot beside the other stream's waiting slot, a channel early
+       ``last`` answered by a chip discard by tag, and two one-beat chip slots around a left-out one
+       against a one-beat channel slot. The last three take each stream in turn: two one-beat slots
+       around a left-out one against full slots, a missing ``last`` followed by a one-beat and a
+       left-out slot, and four one-beat slots in a row, whose count is held at three. The first five
+       passed in run r025, and all thirteen pass in ``make bench`` and as the combined run. In ``make bench-faults``,
+       ``pair_missing_last`` fails on the planted fault ``count_ignored``, ``pair_early_skip`` on
+       ``early_uncounted``, ``pair_stale_mark`` on ``tag_uncounted``, ``pair_missing_short_skip`` on
+       ``missing_one``, ``pair_four_short`` on ``saturation``, ``pair_early_last_stray`` on
+       ``short_head`` and ``pair_stray_waiting`` on ``head_compare``.
    * - S2
      - The code energy test compared a normalized estimate with the absolute noise power, so a code
        on a weak channel passed or failed whatever its received energy.
