@@ -100,7 +100,9 @@ estimate_parasitics -placement
 report_clock_skew -digits 3
 report_corners cts
 
-repair_design
+# The wires are estimated here, and a net that routes round the macros comes out longer, so the
+# repair keeps a margin under the load and slew limits (run r026).
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -38,6 +38,53 @@ detailed_placement
 global_route -end_incremental
 check_antennas
 
+# The electrical repair ran on estimated wires at the clock tree stage, and a net that routes round
+# the macros comes out longer (run r026: 1.3 mm of met4 on a buf_4, 0.38 pF against its 0.35). Each
+# buffer or inverter that drives a net over its load or slew limit on the global routes is replaced
+# by one of at least twice the drive.
+estimate_parasitics -global_routing
+with_output_to_variable violators {report_check_types -max_slew -max_capacitance -violators}
+set block [ord::get_db_block]
+set drivers {}
+foreach line [split $violators \n] {
+  if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin_name]} {
+    continue
+  }
+  set net [$block findNet [get_full_name [get_nets -of_objects [get_pins $pin_name]]]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [lsearch -exact $drivers [[$iterm getInst] getName]] < 0} {
+      lappend drivers [[$iterm getInst] getName]
+    }
+  }
+}
+global_route -start_incremental
+set sized 0
+foreach name $drivers {
+  set inst [$block findInst $name]
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(sky130_fd_sc_hd__(?:buf|inv|clkbuf|clkinv))_(\d+)$} $master -> family drive]} {
+    puts "route: $name ($master) is over a load or slew limit and is no buffer or inverter"
+    continue
+  }
+  set stronger ""
+  foreach size {2 4 6 8 12 16} {
+    if {$size >= 2 * $drive && [[ord::get_db] findMaster ${family}_$size] ne "NULL"} {
+      set stronger ${family}_$size
+      break
+    }
+  }
+  if {$stronger eq ""} {
+    puts "route: $name ($master) is over a load or slew limit with no stronger cell"
+    continue
+  }
+  replace_cell $name $stronger
+  puts "route: $name $master replaced by $stronger"
+  incr sized
+}
+detailed_placement
+global_route -end_incremental
+puts "route: $sized drivers sized up for the load and slew limits"
+
 # The padding keeps a free site on either side of each tie cell. A plain fill cell goes there, since
 # a decoupling cell beside a tie cell can break npc spacing like the logic cells that the padding keeps off.
 set block [ord::get_db_block]

@@ -122,6 +122,7 @@ set channel_root_cell sky130_fd_sc_hd__clkbuf_16
 set clock_cells {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
 set hold_margin 0.12
 set setup_margin 0.05
+set electrical_margin 20
 
 # routing
 set diode_cell sky130_fd_sc_hd__diode_2
