@@ -144,7 +144,8 @@ latest runs in which it passed or failed.
        against a one-beat channel slot. The last three take each stream in turn: two one-beat slots
        around a left-out one against full slots, a missing ``last`` followed by a one-beat and a
        left-out slot, and four one-beat slots in a row, whose count is held at three. The first five
-       passed in run r025, and all thirteen pass in ``make bench`` and as the combined run. In ``make bench-faults``,
+       passed in run r025, and all thirteen passed as the combined run in sign-off run r026 and in
+       ``make bench``. In ``make bench-faults``,
        ``pair_missing_last`` fails on the planted fault ``count_ignored``, ``pair_early_skip`` on
        ``early_uncounted``, ``pair_stale_mark`` on ``tag_uncounted``, ``pair_missing_short_skip`` on
        ``missing_one``, ``pair_four_short`` on ``saturation``, ``pair_early_last_stray`` on
