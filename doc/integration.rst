@@ -10,9 +10,13 @@ Two revisions are delivered. The base runs ``clk`` at 72 MHz and ships in the cu
 The ECO revision runs it at 75 MHz for the next stepping. It is the routed base after one timing
 ECO round, with the same netlist function, outline, pins, macro places, power grid and clock tree.
 
-Figures are those of run r022 (commit 6f15ddb): the netlist with the loop rule of design review S4
-and the clock tree with a root per macro channel (run r014). The clock insertion delays, the
-reference registers' arrivals and the timing models' figures of both revisions are that run's.
+Figures are those of run r026 (commit 308017f): the netlist with the loop rule of design review S4
+and the slot pairing and APB bridge of commits 1b375ed and 59856ac, and the clock tree with a root
+per macro channel (run r014), whose electrical repair keeps a margin of 20% under the load and slew
+limits (commit 308017f). The route stage and the ECO round run the same antenna check as sign-off
+and buffer each pin that it names (commit d8cfa07), and in run r026 it named none. The clock
+insertion delays, the reference registers' arrivals, the timing models' figures and the scan chains
+of both revisions are that run's.
 Coordinates are in um from the lower left corner of the block.
 
 .. list-table:: Revisions
@@ -32,26 +36,26 @@ Coordinates are in um from the lower left corner of the block.
      - ``build/handoff/base``
      - ``build/handoff/eco``
    * - sign-off
-     - SIGNOFF PASS (r022, and under the release bars)
-     - SIGNOFF PASS (r022)
+     - SIGNOFF PASS (r026)
+     - SIGNOFF PASS (r026)
    * - worst setup slack, ss
-     - +1.529 ns (r022)
-     - +0.974 ns (r022)
+     - +1.830 ns (r026)
+     - +1.276 ns (r026)
    * - worst hold slack, ff
-     - +0.090 ns (r022)
-     - +0.090 ns (r022)
+     - +0.095 ns (r026)
+     - +0.094 ns (r026)
    * - standard cells changed by the ECO round
      -
-     - none in r020 and r022, where no path failed at 13.333 ns. In r010, on an earlier
-       netlist, 9 resized and 41 moved (0.066%, limit 3%)
+     - none in r020, r022 and r026, where no path failed at 13.333 ns. In r010, on an
+       earlier netlist, 9 resized and 41 moved (0.066%, limit 3%)
 
-In run r022 no path failed at 13.333 ns (+0.763 ns at ss in the flow) and the round changed no
-cell. Sign-off counts 668 nets rerouted, and the revision's cell area is 25 um2 larger than the
-base's, so its wires differ from the base's in places. In run r020, on the previous netlist, the
-round's antenna repair after the incremental global route added 9 antenna diodes and sign-off
-counted 647 nets rerouted. Its pins,
+In run r026 no path failed at 13.333 ns (+1.153 ns at ss in the flow) and the round changed no
+cell. Its antenna repair after the incremental global route added 2 antenna diodes, sign-off counts
+643 nets rerouted, and the revision's cell area is 5 um2 larger than the base's, so its wires
+differ from the base's in places. In run r020, on an earlier netlist, the same repair added 9
+antenna diodes and sign-off counted 647 nets rerouted. Its pins,
 outline and clock tree do not (sign-off's ``frozen``), nor do its macro places and the supply nets'
-special wiring (the project's own ``frozen`` check). In run r010, on the previous netlist,
+special wiring (the project's own ``frozen`` check). In run r010, on an earlier netlist,
 the round resized 9 cells and moved 41 by sign-off's count on the paths from ``scan_en`` into the
 APB bridge, which only the flow's constraints time at 13.333 ns. Cells that drive a clock net stay
 where they stand, since the tree is frozen (in run r009 the legalization moved a leaf buffer and
@@ -60,7 +64,7 @@ goal ``eco_change_pct``.
 
 The ECO revision is proved equal to the frozen netlist by two checks of its own sign-off. The
 equivalence check compares the revision's netlist with the base's synthesized netlist.
-In run r022 it proved 70 of 70 outputs, the next states, clocks and resets of 15,820 of 15,820
+In run r026 it proved 70 of 70 outputs, the next states, clocks and resets of 15,829 of 15,829
 registers and 472 of 472 macro inputs equal, with ``scan_en`` at 0 and the scan outputs left out.
 The ``frozen`` check compares the revision's DEF with the base's final DEF and found no change to
 the logic (8 of 8 items passed).
@@ -166,8 +170,8 @@ The SoC must feed each strap at both ends, at the west and east core edges (x = 
 x = 3,024.42), which gives 170 feed points on each rail. The block's drop analysis, in the flow
 and at sign-off, takes its sources at these points. The block is held to a static drop of 3% per
 rail (54 mV), counted from those points, with 4 mW in each SRAM. The SoC's drop up to the feed
-points adds to it, so the 3% is shared out: the block takes at most 0.318% (5.72 mV, the ECO
-revision's worse rail in run r022), and the SoC's grid may drop at most 2.682% (48.3 mV) up to the
+points adds to it, so the 3% is shared out: the block takes at most 0.320% (5.76 mV, the ECO
+revision's worse rail in run r026), and the SoC's grid may drop at most 2.680% (48.2 mV) up to the
 feed points.
 
 .. list-table:: Static IR drop at sign-off, typical corner, workload activity
@@ -177,18 +181,18 @@ feed points.
      - power
      - ``VDD``
      - ``VSS``
-   * - base, r022
-     - 155.1 mW
-     - 0.304% (5.47 mV)
-     - 0.307% (5.52 mV), the worse rail
-   * - ECO revision, r022
-     - 160.1 mW
-     - 0.315% (5.66 mV)
-     - 0.318% (5.72 mV), the worse rail
+   * - base, r026
+     - 154.6 mW
+     - 0.305% (5.48 mV)
+     - 0.309% (5.56 mV), the worse rail
+   * - ECO revision, r026
+     - 159.7 mW
+     - 0.316% (5.68 mV)
+     - 0.320% (5.76 mV), the worse rail
 
 The drop analysis takes each SRAM at about 8.0 mW, the 4 mW that the sign-off limits set added to
 about 4.0 mW from the power tables of the typical-only view at the workload's activity. That is
-64.0 mW for the eight in the base and 65.4 mW in the ECO revision (run r022), twice the 32 mW that
+64.0 mW for the eight in the base and 65.4 mW in the ECO revision (run r026), twice the 32 mW that
 the specification assumes, so the drops above cover the assumed SRAM power. The SRAMs' own power
 rests on their typical-only view, so these drops are estimates.
 
@@ -210,7 +214,7 @@ Clocks and resets
    * - ``pclk``
      - north
      - 40 ns in ``func``, 50 ns in ``shift``
-     - the ``pclk`` side of the APB bridge, 88 flops
+     - the ``pclk`` side of the APB bridge, 91 flops
 
 The two clocks have no phase relation. Each crossing between them ends in a two-flop
 synchronizer or in a register that a synchronized handshake enables, and the constraints bound
@@ -221,16 +225,16 @@ Insertion delay
 
 The table gives the arrival of the rising edge at the clock pins of the rising-edge registers
 and of the SRAMs (``clk0`` and ``clk1``, 16 pins), after the edge at the block's clock pin. It
-was measured in run r022 by ``make clock-insertion`` (``scripts/clock_insertion.tcl``), one corner
+was measured in run r026 by ``make clock-insertion`` (``scripts/clock_insertion.tcl``), one corner
 to a session with only that corner's library loaded, on the routed DEF and the hand-off SPEF of
 that corner. The constraints of ``func`` are applied, with the clock pins driven by
 ``sky130_fd_sc_hd__buf_2``, but without their 5% derate, which raises every late arrival by 5%.
 The hand-off SPEF is OpenROAD's extraction with the kit's rules and via resistances, as sign-off
-extracts, and the mean arrivals equal sign-off's ``clock_arrival`` figures of run r022 at
+extracts, and the mean arrivals equal sign-off's ``clock_arrival`` figures of run r026 at
 every corner. The SoC balances its tree to these figures, and the timing models carry the same
 latency.
 
-.. list-table:: Clock insertion delay in ns, r022
+.. list-table:: Clock insertion delay in ns, r026
    :header-rows: 1
    :widths: 14 12 12 10 10 10 10 10 10
 
@@ -246,36 +250,36 @@ latency.
    * - base
      - ``clk``
      - ss
-     - 4.132
-     - 4.411
-     - 4.238
-     - 4.195
-     - 4.432
-     - 4.271
+     - 3.542
+     - 3.900
+     - 3.684
+     - 3.625
+     - 3.842
+     - 3.740
    * - base
      - ``clk``
      - tt
-     - 2.278
-     - 2.512
-     - 2.367
-     - 2.376
-     - 2.520
-     - 2.421
+     - 1.939
+     - 2.190
+     - 2.055
+     - 2.047
+     - 2.153
+     - 2.108
    * - base
      - ``clk``
      - ff
-     - 1.517
-     - 1.681
-     - 1.588
-     - 1.605
-     - 1.683
-     - 1.633
+     - 1.298
+     - 1.470
+     - 1.381
+     - 1.377
+     - 1.454
+     - 1.417
    * - base
      - ``pclk``
      - ss
-     - 0.961
-     - 0.969
-     - 0.965
+     - 0.960
+     - 0.967
+     - 0.962
      -
      -
      -
@@ -284,7 +288,7 @@ latency.
      - tt
      - 0.547
      - 0.553
-     - 0.550
+     - 0.549
      -
      -
      -
@@ -293,43 +297,43 @@ latency.
      - ff
      - 0.383
      - 0.388
-     - 0.386
+     - 0.385
      -
      -
      -
    * - ECO revision
      - ``clk``
      - ss
-     - 4.133
-     - 4.416
-     - 4.240
-     - 4.201
-     - 4.437
-     - 4.277
+     - 3.542
+     - 3.900
+     - 3.685
+     - 3.628
+     - 3.843
+     - 3.741
    * - ECO revision
      - ``clk``
      - tt
-     - 2.278
-     - 2.516
-     - 2.369
-     - 2.382
-     - 2.525
-     - 2.426
+     - 1.939
+     - 2.191
+     - 2.055
+     - 2.050
+     - 2.153
+     - 2.110
    * - ECO revision
      - ``clk``
      - ff
-     - 1.517
-     - 1.683
-     - 1.588
-     - 1.608
-     - 1.685
-     - 1.636
+     - 1.298
+     - 1.471
+     - 1.381
+     - 1.378
+     - 1.455
+     - 1.418
    * - ECO revision
      - ``pclk``
      - ss
-     - 0.961
-     - 0.969
-     - 0.965
+     - 0.960
+     - 0.967
+     - 0.962
      -
      -
      -
@@ -338,7 +342,7 @@ latency.
      - tt
      - 0.547
      - 0.553
-     - 0.550
+     - 0.549
      -
      -
      -
@@ -347,16 +351,18 @@ latency.
      - ff
      - 0.383
      - 0.388
-     - 0.386
+     - 0.385
      -
      -
      -
 
 All ``clk`` registers and SRAMs hang on one tree, and so do the ``pclk`` registers on theirs. The
 ECO round changes no cell of either tree, so the two revisions differ only by the cells that the
-round resized and moved and the nets that it routed again (in run r022 none resized or moved,
-and sign-off counts 668 nets routed again). The SRAM clock pins' load comes from the SRAM's
-typical-only view, so their arrivals are estimates.
+round resized, moved or added for antennas and the nets that it routed again (in run r026 none
+resized or moved, 2 antenna diodes added, and sign-off counts 643 nets routed again). The SRAM
+clock pins' load comes from the SRAM's typical-only view, so their arrivals are estimates. The
+margin of the clock tree stage's electrical repair (commit 308017f) made the ``clk`` tree faster
+than in run r022, where the base's mean arrival at ss was 4.238 ns.
 
 Resets
 ~~~~~~
@@ -435,7 +441,7 @@ The constraints round each share up to the picosecond. In ``shift`` every port h
 50 ns period. The budgets of an interface apply in both directions, its return signal included
 (``chip_ready``, ``chan_ready``, ``res_ready``).
 
-.. list-table:: Reference registers of the hand-off SDC, r022, arrival in ns
+.. list-table:: Reference registers of the hand-off SDC, r026, arrival in ns
    :header-rows: 1
    :widths: 12 10 38 10 10 10
 
@@ -447,32 +453,32 @@ The constraints round each share up to the picosecond. In ``shift`` every port h
      - ff
    * - base
      - ``clk``
-     - ``u_engine.u_window.g_field[1].g_code[12].g_slot[3].word_q[5]$_DFF_P_/CLK``
-     - 4.194
-     - 2.310
-     - 1.542
+     - ``u_engine.u_decide.pass_q[5]$_DFFE_PN0P_/CLK``
+     - 3.687
+     - 2.065
+     - 1.391
    * - base
      - ``pclk``
-     - ``u_bridge.hold_wdata_q[16]$_DFFE_PP_/CLK``
-     - 0.965
-     - 0.550
-     - 0.385
+     - ``u_bridge.u_up_sync.sync1_q$_DFF_P_/CLK``
+     - 0.963
+     - 0.551
+     - 0.386
    * - ECO revision
      - ``clk``
-     - ``u_engine.u_window.g_field[0].g_code[12].g_slot[0].word_q[23]$_DFF_P_/CLK``
-     - 4.195
-     - 2.301
-     - 1.531
+     - ``u_engine.u_builder.active_q[1]$_DFFE_PN0P_/CLK``
+     - 3.687
+     - 2.062
+     - 1.386
    * - ECO revision
      - ``pclk``
-     - ``u_bridge.hold_wdata_q[16]$_DFFE_PP_/CLK``
-     - 0.965
-     - 0.550
-     - 0.385
+     - ``u_bridge.u_up_sync.sync1_q$_DFF_P_/CLK``
+     - 0.963
+     - 0.551
+     - 0.386
 
 To turn a budget into a time after the edge at the block's clock pin, add the reference
 register's arrival at the corner. For example, a chip stream input of the base must be valid at the
-pin by 9.750 ns (5.556 + 4.194 ns) after the ``clk`` pin's edge at ss. A chip-level run that
+pin by 9.243 ns (5.556 + 3.687 ns) after the ``clk`` pin's edge at ss. A chip-level run that
 reads the timing models has no such register to refer to, and applies each budget in this way
 from the block's clock pin.
 
@@ -480,7 +486,7 @@ Layout timing
 -------------
 
 Sign-off times each revision in ``func`` and ``shift`` at ss, tt and ff with its own extraction,
-5% OCV and 10% on the SRAMs. The worst slacks of r022 are in the table of revisions. Memory
+5% OCV and 10% on the SRAMs. The worst slacks of r026 are in the table of revisions. Memory
 paths are estimates, as the next section explains.
 
 Test
@@ -491,7 +497,7 @@ are stitched by location after the first placement. Chains 0 to 18 each hold the
 one stripe of the core, numbered from west to east, and chain 19 holds the ``pclk`` flops. The flow
 writes the order of each chain beside the layout.
 
-.. list-table:: Scan chains of the r022 layout
+.. list-table:: Scan chains of the r026 layout
    :header-rows: 1
 
    * - chains
@@ -500,11 +506,11 @@ writes the order of each chain beside the layout.
      - ports
    * - 0 to 18
      - clk
-     - 828
+     - 828, or 829 in chains 3, 6, 9, 12, 15 and 18
      - ``scan_in[i]``, ``scan_out[i]``
    * - 19
      - pclk
-     - 88
+     - 91
      - ``scan_in[19]``, ``scan_out[19]``
 
 .. list-table:: Modes
@@ -526,10 +532,10 @@ writes the order of each chain beside the layout.
 In ``shift`` the scan flops take their scan inputs and the clock gates are open. ``test_mode``
 passes ``rst_n`` and ``presetn`` straight to the flops past their synchronizers, so that the tester
 holds the resets. Only these two modes are constrained, and sign-off times these two. ``test_mode``
-is a constant of its mode there and must not change while ``clk`` runs in ``func``. In the final DEF
-of run r020, on the previous netlist, ``scan_en`` reaches the scan enables of 15,611 flops and 141
-clock gates (15,752 pins) through a tree of 900 buffers and inverters, with no net driving more than
-64 pins. ``scan_out`` carries no function in ``func``.
+is a constant of its mode there and must not change while ``clk`` runs in ``func``. In the final
+DEFs of run r026, ``scan_en`` reaches the scan enables of 15,829 flops and 141 clock gates (15,970
+pins) through a tree of 1,244 buffers and inverters, with no net driving more than 33 pins.
+``scan_out`` carries no function in ``func``.
 
 SRAM view and estimates
 -----------------------
@@ -639,7 +645,7 @@ has 13.333 ns. It fails unless the check fails on each copy and names what was p
 The clock-to-output figures are each model's worst at its lightest load and sharpest clock, the
 clock tree included.
 
-.. list-table:: Clock-to-output of the models, r022, in ns
+.. list-table:: Clock-to-output of the models, r026, in ns
    :header-rows: 1
 
    * - revision
@@ -648,25 +654,25 @@ clock tree included.
      - ``res_valid``
    * - base
      - ss, 1.60 V, 100 C
-     - 7.471 (``scan_out[0]``)
-     - 4.856
+     - 7.099 (``scan_out[1]``)
+     - 4.672
    * - base
      - tt, 1.80 V, 25 C
-     - 4.061 (``scan_out[0]``)
-     - 2.651
+     - 3.793 (``scan_out[0]``)
+     - 2.546
    * - base
      - ff, 1.95 V, -40 C
-     - 2.651 (``scan_out[0]``)
-     - 1.753
+     - 2.473 (``scan_out[0]``)
+     - 1.671
    * - ECO revision
      - ss, 1.60 V, 100 C
-     - 7.478 (``scan_out[0]``)
-     - 4.861
+     - 7.101 (``scan_out[1]``)
+     - 4.672
    * - ECO revision
      - tt, 1.80 V, 25 C
-     - 4.067 (``scan_out[0]``)
-     - 2.656
+     - 3.791 (``scan_out[0]``)
+     - 2.547
    * - ECO revision
      - ff, 1.95 V, -40 C
-     - 2.655 (``scan_out[0]``)
-     - 1.756
+     - 2.472 (``scan_out[0]``)
+     - 1.671
