@@ -49,3 +49,6 @@ r024-base-release,1bae319,sign-off,13.888,1.529,0.00,0.090,308,0,66627,974659,"m
 r024-eco-release,1bae319,sign-off,13.333,0.974,0.00,0.090,,0,66627,974684,"the same make signoff: SIGNOFF PASS with 31 checks, record 17 of 17, frozen 8 of 8; eco_change_pct 0"
 r025-base-record,383197f,sign-off,13.888,1.904,0.00,0.094,,0,66260,969843,"make signoff SIGNOFF_FLAGS=--record from a clean checkout of the mended RTL with the antenna-pin stage: SIGNOFF PASS with 29 checks, record written; targets check clk spread 0.282 ns"
 r025-eco-record,383197f,sign-off,13.333,1.349,0.00,0.094,,0,66260,969870,"the same make signoff: SIGNOFF PASS with 30 checks, record written, frozen 8 of 8; eco_change_pct 0"
+r026-electrical,c13e468,sign-off,13.888,,,,,,66262,,"make signoff --record from a clean checkout, stopped after the base's electrical check failed: load_slew9414 at 383.4 fF against 353.4 and 27 diode pins at 1.702 ns of slew against 1.5 on a net of 1.3 mm round the macros; every other base check that ended passed (drc had not)"
+r026-base-record,308017f,sign-off,13.888,1.830,0.00,0.095,,0,66262,973367,"make signoff SIGNOFF_FLAGS=--record from a clean checkout of the RTL with the lost-slot count and the layout with a 20% electrical margin: SIGNOFF PASS with 29 checks, record written; targets check clk spread 0.358 ns"
+r026-eco-record,308017f,sign-off,13.333,1.276,0.00,0.094,,0,66262,973372,"the same make signoff: SIGNOFF PASS with 30 checks, record written, frozen 8 of 8; eco_change_pct 0, 2 antenna diodes, 643 nets rerouted"
