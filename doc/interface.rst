@@ -308,8 +308,8 @@ Slot tags
 ``chip_slot`` and ``chan_slot`` carry a 2-bit tag that the sources count modulo 4 from slot to
 slot. The block takes a slot's tag from its first beat and ignores the tag of later beats. A chip
 slot is processed only with the channel slot of the same tag. A source never leaves out two or
-more slots in a row, and a slot that the discard after a missing ``last`` takes counts as left
-out.
+more slots in a row, nor any slot before the first pair after ``rst_n`` is released, and a slot
+that the discard after a missing ``last`` takes counts as left out.
 
 Result frame
 ~~~~~~~~~~~~
