@@ -542,12 +542,14 @@ Discard and slot pairing
 After ``rst_n`` is released, each stream accepts and discards its beats up to and including its
 next ``last``. This sets no status bit. Each stream then starts a slot on its next beat.
 
-A chip slot and a channel slot are compared when both have started. The block counts the slots
-that each stream has lost since the last pair started: one for a slot dropped for a misplaced
-``last`` or discarded by tag, and two for a missing ``last``. With n the channel stream's count less
-the chip stream's, limited to -3 to +3, and d = (``chan_slot`` - ``chip_slot``) mod 4, the table
-gives the outcome. A discarded slot is discarded through its ``last``, and the comparison repeats
-with that stream's next slot.
+A chip slot and a channel slot are compared when both have started. The block counts the slots that
+each stream has lost since the last pair started: one for a slot dropped for a misplaced ``last`` or
+discarded by tag, and one more for each further slot that a discard takes because a slot's final
+beat (chip beat 351, channel beat 128) had no ``last``, so two for a missing ``last``, in a slot
+discarded by tag too. With n the channel stream's count less the chip stream's, limited to -3 to +3
+once the difference is taken, and d = (``chan_slot`` - ``chip_slot``) mod 4, the table gives the
+outcome. A discarded slot is discarded through its ``last``, and the comparison repeats with that
+stream's next slot.
 
 .. list-table::
    :header-rows: 1

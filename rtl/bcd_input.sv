@@ -42,6 +42,7 @@ module bcd_input (
   logic [31:0] chip_head_data;
   logic        chip_framing_error;
   logic        chip_missing_last;
+  logic        chip_overrun;
   logic        chip_want;
 
   logic        chan_drop;
@@ -55,14 +56,16 @@ module bcd_input (
   logic [31:0] chan_head_data;
   logic        chan_framing_error;
   logic        chan_missing_last;
+  logic        chan_overrun;
   logic        chan_want;
 
   logic        pair;
   logic        pair_both;
   logic        start;
   logic [1:0]  tag_distance;
-  logic signed [2:0] lead_q;
-  logic signed [3:0] lead_sum;
+  logic signed [5:0] lead_q;
+  logic signed [6:0] lead_sum;
+  logic signed [2:0] lead_row;
   logic signed [3:0] window_low;
   logic signed [3:0] distance;
   logic        complete;
@@ -105,7 +108,8 @@ module bcd_input (
     .addr          (chip_addr),
     .head_data     (chip_head_data),
     .framing_error (chip_framing_error),
-    .missing_last  (chip_missing_last)
+    .missing_last  (chip_missing_last),
+    .overrun       (chip_overrun)
   );
 
   bcd_input_stream #(
@@ -132,7 +136,8 @@ module bcd_input (
     .addr          (chan_addr),
     .head_data     (chan_head_data),
     .framing_error (chan_framing_error),
-    .missing_last  (chan_missing_last)
+    .missing_last  (chan_missing_last),
+    .overrun       (chan_overrun)
   );
 
   // slot pairing
@@ -143,8 +148,18 @@ module bcd_input (
   // The tag distance is read as the channel stream's lead in slots, one of the four values from
   // window_low up. The window follows the slots each stream has lost since the last pair started, so
   // that a stream which dropped slots for framing is taken to be the newer one. Left-out slots are
-  // not seen, and a source leaves out no two in a row, so the lead lies within one of the count.
-  assign window_low = (lead_q > 3'sd0) ? 4'(lead_q) - 4'sd2 : 4'(lead_q) - 4'sd1;
+  // not seen, and a source leaves out no two in a row, so the lead lies within one of the count. The
+  // count is kept whole and limited to -3..+3 only here, where it selects the window.
+  always_comb begin
+    if (lead_q > 6'sd3) begin
+      lead_row = 3'sd3;
+    end else if (lead_q < -6'sd3) begin
+      lead_row = -3'sd3;
+    end else begin
+      lead_row = lead_q[2:0];
+    end
+  end
+  assign window_low = (lead_row > 3'sd0) ? 4'(lead_row) - 4'sd2 : 4'(lead_row) - 4'sd1;
 
   always_comb begin
     distance = signed'({2'b00, tag_distance});
@@ -160,34 +175,42 @@ module bcd_input (
   assign chan_drop = pair && (distance < 4'sd0);
 
   // slots lost since the last pair, the channel stream's count less the chip stream's: one for a
-  // framing error, two for a missing last, which discards the next slot too, and one for a tag discard
+  // framing error, two for a missing last, which discards the next slot too, one for a tag discard, and
+  // one more each time a discard passes a slot's final beat without last and so takes the next slot
   always_comb begin
-    lead_sum = 4'(lead_q);
+    lead_sum = 7'(lead_q);
     if (chan_framing_error) begin
-      lead_sum = lead_sum + (chan_missing_last ? 4'sd2 : 4'sd1);
+      lead_sum = lead_sum + (chan_missing_last ? 7'sd2 : 7'sd1);
     end
     if (chan_drop) begin
-      lead_sum = lead_sum + 4'sd1;
+      lead_sum = lead_sum + 7'sd1;
+    end
+    if (chan_overrun) begin
+      lead_sum = lead_sum + 7'sd1;
     end
     if (chip_framing_error) begin
-      lead_sum = lead_sum - (chip_missing_last ? 4'sd2 : 4'sd1);
+      lead_sum = lead_sum - (chip_missing_last ? 7'sd2 : 7'sd1);
     end
     if (chip_drop) begin
-      lead_sum = lead_sum - 4'sd1;
+      lead_sum = lead_sum - 7'sd1;
+    end
+    if (chip_overrun) begin
+      lead_sum = lead_sum - 7'sd1;
     end
   end
 
+  // the count holds at +-31, far beyond any loss the interface allows between two pairs
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lead_q <= '0;
     end else if (start) begin
       lead_q <= '0;
-    end else if (lead_sum > 4'sd3) begin
-      lead_q <= 3'sd3;
-    end else if (lead_sum < -4'sd3) begin
-      lead_q <= -3'sd3;
+    end else if (lead_sum > 7'sd31) begin
+      lead_q <= 6'sd31;
+    end else if (lead_sum < -7'sd31) begin
+      lead_q <= -6'sd31;
     end else begin
-      lead_q <= lead_sum[2:0];
+      lead_q <= lead_sum[5:0];
     end
   end
   assign complete = chip_done && chan_done;

@@ -24,7 +24,8 @@ module bcd_input_stream #(
   output logic [8:0]  addr,
   output logic [31:0] head_data,
   output logic        framing_error,
-  output logic        missing_last
+  output logic        missing_last,
+  output logic        overrun
 );
 
   typedef enum logic [1:0] {
@@ -123,21 +124,31 @@ module bcd_input_stream #(
     pop = 1'b0;
     framing_error = 1'b0;
     missing_last = 1'b0;
+    overrun = 1'b0;
     case (state_q)
+      // A discard counts the slot's beats, so that a discarded slot with no last on its final beat is
+      // seen to take the next slot as well.
       DISCARD: begin
         if (head_valid) begin
           pop = 1'b1;
           if (head_last) begin
             state_next = HEAD;
+          end else if (addr_q == FINAL_ADDR) begin
+            addr_next = FIRST_ADDR;
+            overrun = 1'b1;
+          end else begin
+            addr_next = addr_q + 9'd1;
           end
         end
       end
       HEAD: begin
         if (head_short) begin
           state_next = DISCARD;
+          addr_next = FIRST_ADDR;
           framing_error = 1'b1;
         end else if (drop) begin
           state_next = DISCARD;
+          addr_next = FIRST_ADDR;
         end else if (start && head_valid) begin
           state_next = RUN;
           addr_next = FIRST_ADDR;
@@ -159,6 +170,7 @@ module bcd_input_stream #(
             end
           end else if (addr_q == FINAL_ADDR) begin
             state_next = DISCARD;
+            addr_next = FIRST_ADDR;
             framing_error = 1'b1;
             missing_last = 1'b1;
           end
@@ -175,7 +187,7 @@ module bcd_input_stream #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q <= DISCARD;
-      addr_q <= '0;
+      addr_q <= FIRST_ADDR;
       tag_q <= '0;
     end else begin
       state_q <= state_next;
