@@ -134,8 +134,9 @@ latest runs in which it passed or failed.
        planted fault (``make bench-faults``). ``+test=pairing`` runs ``pair_missing_last``,
        ``pair_early_last_stray``, ``_one_beat``, ``_two_beat`` and ``_reset``, ``pair_early_skip``,
        ``pair_both_early_skip``, ``pair_stray_waiting``, ``pair_stale_mark``,
-       ``pair_both_short_skip``, ``pair_three_lost``, ``pair_missing_short_skip`` and
-       ``pair_four_short`` in turn. They check that every frame comes from its own timeslot's chips
+       ``pair_both_short_skip``, ``pair_three_lost``, ``pair_missing_short_skip``,
+       ``pair_four_short``, ``pair_chip_four_ahead``, ``pair_chan_four_ahead``,
+       ``pair_tag_discard_overrun`` and ``pair_tag_discard_overrun_chan`` in turn. They check that every frame comes from its own timeslot's chips
        and channel estimate after a missing chip ``last``, a stray one-beat channel slot, one-beat and
        two-beat slots on both streams, a one-beat slot after ``rst_n``, an early or queued chip
        ``last`` and one left-out chip slot, an early ``last`` on both streams with a left-out and a
@@ -143,13 +144,16 @@ latest runs in which it passed or failed.
        ``last`` answered by a chip discard by tag, and two one-beat chip slots around a left-out one
        against a one-beat channel slot. The last three take each stream in turn: two one-beat slots
        around a left-out one against full slots, a missing ``last`` followed by a one-beat and a
-       left-out slot, and four one-beat slots in a row, whose count is held at three. The first five
-       passed in run r025, and all thirteen passed as the combined run in sign-off run r026 and in
-       ``make bench``. In ``make bench-faults``,
+       left-out slot, and four one-beat slots in a row, whose count selects the table's row for
+       three. The next two take four one-beat slots and a left-out one on each stream in turn
+       against one one-beat slot on the other, and the last two a slot discarded by tag with no
+       ``last`` on its final beat, whose discard takes the next slot too, on each stream in turn.
+       The seventeen passed in ``make bench``. In ``make bench-faults``,
        ``pair_missing_last`` fails on the planted fault ``count_ignored``, ``pair_early_skip`` on
        ``early_uncounted``, ``pair_stale_mark`` on ``tag_uncounted``, ``pair_missing_short_skip`` on
-       ``missing_one``, ``pair_four_short`` on ``saturation``, ``pair_early_last_stray`` on
-       ``short_head`` and ``pair_stray_waiting`` on ``head_compare``.
+       ``missing_one``, ``pair_four_short`` on ``saturation``, ``pair_chip_four_ahead`` on
+       ``summed_limit``, ``pair_tag_discard_overrun`` on ``overrun_uncounted``,
+       ``pair_early_last_stray`` on ``short_head`` and ``pair_stray_waiting`` on ``head_compare``.
    * - S2
      - The code energy test compared a normalized estimate with the absolute noise power, so a code
        on a weak channel passed or failed whatever its received energy.

@@ -2486,6 +2486,94 @@ module bcd_tb
     apb_expect(SLOT_COUNT_ADDR, 32'd4);
   endtask
 
+  // After timeslot 0, the chip source sends timeslots 1 to 4 as one beat with last and leaves out timeslot 5.
+  // Only then does the channel source send timeslot 1 as one beat with last. The chip stream is four slots ahead
+  // with a count three more lost, where tag distance 0 is a chip lead of four, so channel slots 2 to 5 must be
+  // dropped and chip slot 6 must meet channel slot 6. A count held at three as it is summed pairs chip slot 6
+  // with channel slot 2.
+  task automatic test_pair_chip_four_ahead();
+    config_t    cfg;
+    slot_list_t timeslot;
+    pairing_setup(10, cfg, timeslot);
+    send_checked(timeslot[0]);
+    for (int n = 1; n < 5; n++)
+      queue_chips(timeslot[n], 1, 0);
+    wait_accepted(chip_accepted + chip_beats.size(), chan_accepted + chan_beats.size());
+    clocks(20);
+    queue_chan(timeslot[1], 1, 0);
+    for (int n = 2; n < 6; n++)
+      queue_chan(timeslot[n]);
+    for (int n = 6; n < 10; n++)
+      send_checked(timeslot[n], n == 6);
+    wait_frames();
+    apb_expect(STATUS_ADDR, 32'h7, 32'h7);
+    apb_expect(SLOT_COUNT_ADDR, 32'd5);
+  endtask
+
+  // the same on the channel stream
+  task automatic test_pair_chan_four_ahead();
+    config_t    cfg;
+    slot_list_t timeslot;
+    pairing_setup(10, cfg, timeslot);
+    send_checked(timeslot[0]);
+    for (int n = 1; n < 5; n++)
+      queue_chan(timeslot[n], 1, 0);
+    wait_accepted(chip_accepted + chip_beats.size(), chan_accepted + chan_beats.size());
+    clocks(20);
+    queue_chips(timeslot[1], 1, 0);
+    for (int n = 2; n < 6; n++)
+      queue_chips(timeslot[n]);
+    for (int n = 6; n < 10; n++)
+      send_checked(timeslot[n], n == 6);
+    wait_frames();
+    apb_expect(STATUS_ADDR, 32'h7, 32'h7);
+    apb_expect(SLOT_COUNT_ADDR, 32'd5);
+  endtask
+
+  // After timeslot 0, the chip source leaves out timeslot 1, sends timeslot 2 without its last and goes straight
+  // on with timeslot 3, then sends timeslot 4 as one beat with last. The channel source sends timeslot 2 as one
+  // beat with last. Chip slot 2 is dropped by tag against channel slot 3, and its discard takes chip slot 3 too,
+  // which must count as a lost slot. Chip slot 5 then meets channel slot 3 at tag distance 2 with the chip stream
+  // one slot more lost, so channel slots 3 and 4 must be dropped and chip slot 5 must meet channel slot 5.
+  task automatic test_pair_tag_discard_overrun();
+    config_t    cfg;
+    slot_list_t timeslot;
+    pairing_setup(9, cfg, timeslot);
+    send_checked(timeslot[0]);
+    queue_chips(timeslot[2], 352, -1);
+    queue_chips(timeslot[3]);
+    queue_chips(timeslot[4], 1, 0);
+    queue_chan(timeslot[1]);
+    queue_chan(timeslot[2], 1, 0);
+    queue_chan(timeslot[3]);
+    queue_chan(timeslot[4]);
+    for (int n = 5; n < 9; n++)
+      send_checked(timeslot[n], n == 5);
+    wait_frames();
+    apb_expect(STATUS_ADDR, 32'h7, 32'h7);
+    apb_expect(SLOT_COUNT_ADDR, 32'd5);
+  endtask
+
+  // the same with the streams exchanged
+  task automatic test_pair_tag_discard_overrun_chan();
+    config_t    cfg;
+    slot_list_t timeslot;
+    pairing_setup(9, cfg, timeslot);
+    send_checked(timeslot[0]);
+    queue_chan(timeslot[2], 129, -1);
+    queue_chan(timeslot[3]);
+    queue_chan(timeslot[4], 1, 0);
+    queue_chips(timeslot[1]);
+    queue_chips(timeslot[2], 1, 0);
+    queue_chips(timeslot[3]);
+    queue_chips(timeslot[4]);
+    for (int n = 5; n < 9; n++)
+      send_checked(timeslot[n], n == 5);
+    wait_frames();
+    apb_expect(STATUS_ADDR, 32'h7, 32'h7);
+    apb_expect(SLOT_COUNT_ADDR, 32'd5);
+  endtask
+
   // APB accesses after rst_n with a slow or late clk
   function automatic string direction(logic write);
     return write ? "write" : "read";
@@ -2727,14 +2815,16 @@ module bcd_tb
 
   // Each test runs in a process of its own, so that the simulator compiles it as a separate function.
   // From one process, all tests were inlined into one function that took over 20 minutes to compile.
-  localparam string TESTS [28] = '{"workload", "reset_rst_mid", "reset_apb", "reset_first_access",
+  localparam string TESTS [32] = '{"workload", "reset_rst_mid", "reset_apb", "reset_first_access",
                                    "cfg_during_slot", "edge_sets", "sf1", "stalls", "apb_regs", "symbol_21",
                                    "dynamic_range", "pair_missing_last", "pair_early_last_stray",
                                    "pair_early_last_one_beat", "pair_early_last_two_beat",
                                    "pair_early_last_reset", "pair_early_skip", "pair_both_early_skip",
                                    "pair_stray_waiting", "pair_stale_mark", "pair_both_short_skip",
                                    "pair_three_lost", "pair_missing_short_skip", "pair_four_short",
-                                   "apb_slow_clock", "apb_late_clock", "reset_in_rounds", "xcheck"};
+                                   "pair_chip_four_ahead", "pair_chan_four_ahead", "pair_tag_discard_overrun",
+                                   "pair_tag_discard_overrun_chan", "apb_slow_clock", "apb_late_clock",
+                                   "reset_in_rounds", "xcheck"};
   string plan [$];
   string current_test;
   event  test_go;
@@ -2934,6 +3024,38 @@ module bcd_tb
 
   initial forever begin
     @(test_go);
+    if (current_test == "pair_chip_four_ahead") begin
+      test_pair_chip_four_ahead();
+      tests_done++;
+    end
+  end
+
+  initial forever begin
+    @(test_go);
+    if (current_test == "pair_chan_four_ahead") begin
+      test_pair_chan_four_ahead();
+      tests_done++;
+    end
+  end
+
+  initial forever begin
+    @(test_go);
+    if (current_test == "pair_tag_discard_overrun") begin
+      test_pair_tag_discard_overrun();
+      tests_done++;
+    end
+  end
+
+  initial forever begin
+    @(test_go);
+    if (current_test == "pair_tag_discard_overrun_chan") begin
+      test_pair_tag_discard_overrun_chan();
+      tests_done++;
+    end
+  end
+
+  initial forever begin
+    @(test_go);
     if (current_test == "apb_slow_clock") begin
       test_apb_slow_clock();
       tests_done++;
@@ -3027,7 +3149,8 @@ module bcd_tb
                           "pair_early_last_two_beat", "pair_early_last_reset", "pair_early_skip",
                           "pair_both_early_skip", "pair_stray_waiting", "pair_stale_mark",
                           "pair_both_short_skip", "pair_three_lost", "pair_missing_short_skip",
-                          "pair_four_short"};
+                          "pair_four_short", "pair_chip_four_ahead", "pair_chan_four_ahead",
+                          "pair_tag_discard_overrun", "pair_tag_discard_overrun_chan"};
       "apb_clocks": plan = '{"apb_slow_clock", "apb_late_clock"};
       default: plan = '{test};
     endcase

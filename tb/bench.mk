@@ -7,7 +7,8 @@ BENCH_LANES ?= 6
 BENCH_RUNS ?= workload reset_rst_mid reset_apb reset_first_access cfg_during_slot edge_sets sf1 stalls apb_regs symbol_21 \
               dynamic_range pair_missing_last pair_early_last_stray pair_early_last_one_beat pair_early_last_two_beat \
               pair_early_last_reset pair_early_skip pair_both_early_skip pair_stray_waiting pair_stale_mark \
-              pair_both_short_skip pair_three_lost pair_missing_short_skip pair_four_short apb_slow_clock \
+              pair_both_short_skip pair_three_lost pair_missing_short_skip pair_four_short pair_chip_four_ahead \
+              pair_chan_four_ahead pair_tag_discard_overrun pair_tag_discard_overrun_chan apb_slow_clock \
               apb_late_clock reset_in_rounds
 
 BENCH_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
@@ -61,7 +62,7 @@ BENCH_FAULT_RUN ?= cfg_during_slot
 BENCH_FAULTS := late_estimate shared_port read_write tags_ignored drain_unseen energy_scale one_exponent \
                 no_fourth_moment symbol_21 no_bypass no_noise_correction full_correlation_21 loop_set_only \
                 settle_always short_head head_compare count_ignored early_uncounted tag_uncounted missing_one \
-                saturation
+                saturation summed_limit overrun_uncounted
 
 $(BENCH_BUILD)/faults/%/Vbcd_tb: tests/faults/bench_%.sed $(BENCH_RTL) $(BENCH_TB)
 	@rm -rf $(@D) && mkdir -p $(@D)/rtl

@@ -2,5 +2,5 @@
 # chip slot 3 is dropped against the waiting channel slot 1 at tag distance 2
 # run pair_early_skip
 # caught by (timeslot 3)
-s/^      lead_sum = lead_sum + (chan_missing_last ? 4'sd2 : 4'sd1);$/      lead_sum = lead_sum + (chan_missing_last ? 4'sd2 : 4'sd0);/
-s/^      lead_sum = lead_sum - (chip_missing_last ? 4'sd2 : 4'sd1);$/      lead_sum = lead_sum - (chip_missing_last ? 4'sd2 : 4'sd0);/
+s/^      lead_sum = lead_sum + (chan_missing_last ? 7'sd2 : 7'sd1);$/      lead_sum = lead_sum + (chan_missing_last ? 7'sd2 : 7'sd0);/
+s/^      lead_sum = lead_sum - (chip_missing_last ? 7'sd2 : 7'sd1);$/      lead_sum = lead_sum - (chip_missing_last ? 7'sd2 : 7'sd0);/
