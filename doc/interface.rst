@@ -590,12 +590,13 @@ stream's next slot.
      - chip slot discarded
      - chip slot discarded
 
-Each row reads d as the lead of the channel stream in slots: the value congruent to d modulo 4
-that lies from n - 1 to n + 2 where n is at most 0, and from n - 2 to n + 1 where n is above 0. A
+Each row reads d as the lead of the channel stream in slots: the value congruent to d modulo 4 that
+lies from n - 1 to n + 2 where n is at most 0, and from n - 2 to n + 1 where n is above 0. A
 positive lead discards the chip slot, a negative one the channel slot. Left-out slots are not
-counted (the slot that the discard after a missing ``last`` takes is), so the lead is right while
-neither stream has left out more than one uncounted slot since the last pair started and neither
-is more than four slots ahead. Beyond that, the tags cannot tell which stream is ahead.
+counted (the slot that the discard after a missing ``last`` takes is), so the lead is right while,
+since the last pair started, neither stream has left out more than one uncounted slot and neither
+has been more than four slots ahead of the other. Beyond that, the tags cannot tell which stream is
+ahead.
 
 A discard by tag sets STATUS[2] and the realigned bit of the first slot paired after it. The
 outcome does not depend on which stream starts its slot first, and the block may accept beats of a

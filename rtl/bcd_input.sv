@@ -199,7 +199,7 @@ module bcd_input (
     end
   end
 
-  // the count holds at +-31, far beyond any loss the interface allows between two pairs
+  // the count holds at +-31, far beyond the four slots that the interface lets one stream lead the other
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lead_q <= '0;
