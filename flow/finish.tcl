@@ -1,7 +1,12 @@
 source flow/settings.tcl
 source flow/common.tcl
 
-read_timed_stage 5_route
+# the base finishes from the balanced clock tree, the timing ECO from its own routed stage
+set routed_stage 5_balance
+if {[info exists ::env(ROUTED_STAGE)]} {
+  set routed_stage $::env(ROUTED_STAGE)
+}
+read_timed_stage $routed_stage
 
 global_connect
 check_placement

@@ -124,6 +124,17 @@ set hold_margin 0.12
 set setup_margin 0.05
 set electrical_margin 20
 
+# balance of the routed clk tree: clock cells on the paths to this many earliest and latest sinks are
+# resized among these drives, one change a step, until the spread is within the goal or stops narrowing.
+# Drive 4 serves here, where each change is timed on its routed wires. A grown cell's neighbours within
+# the window make room, and a cell that the legalizer moves further than the limit stops the stage.
+set balance_ends 40
+set balance_drives {4 8 16}
+set balance_steps 30
+set balance_goal 0.18
+set balance_window 6.0
+set balance_move_limit 20.0
+
 # routing
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_ratio_margin 30
