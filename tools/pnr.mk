@@ -23,7 +23,7 @@ define pnr_stage
 	echo "$(notdir $@): $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: floorplan place cts route finish check-floorplan-faults check-route-faults
+.PHONY: floorplan place cts route balance finish check-floorplan-faults check-route-faults
 
 floorplan: $(PNR_DIR)/2_6_scan.odb
 
@@ -32,6 +32,8 @@ place: $(PNR_DIR)/3_place.odb $(PNR_DIR)/place.png
 cts: $(PNR_DIR)/4_cts.odb
 
 route: $(PNR_DIR)/5_route.odb
+
+balance: $(PNR_DIR)/5_balance.odb
 
 finish: $(PNR_DIR)/final.gds $(PNR_DIR)/final.png
 
@@ -92,9 +94,16 @@ $(PNR_STAMPS)-5_route.sha: $(PNR_STAMPS)-4_cts.sha
 $(PNR_DIR)/5_route.odb: $(PNR_STAMPS)-5_route.sha | $(PNR_DIR)/4_cts.odb
 	$(call pnr_stage,$(PNR_PLACE_THREADS),flow/route.tcl)
 
-$(PNR_STAMPS)-final.sha: HASHED = flow/finish.tcl $(PNR_COMMON) $(PNR_STAMPS)-5_route.sha
-$(PNR_STAMPS)-final.sha: $(PNR_STAMPS)-5_route.sha
-$(PNR_DIR)/final.odb: $(PNR_STAMPS)-final.sha | $(PNR_DIR)/5_route.odb
+# the routed clk tree balanced on OpenROAD's extraction, which laypnr's stage script calls
+$(PNR_STAMPS)-5_balance.sha: HASHED = flow/clock_balance.tcl flow/extract.tcl flow/via_resistance.tcl flow/antenna_pins.tcl \
+  $(PNR_COMMON) $(PNR_STAMPS)-5_route.sha
+$(PNR_STAMPS)-5_balance.sha: $(PNR_STAMPS)-5_route.sha
+$(PNR_DIR)/5_balance.odb: $(PNR_STAMPS)-5_balance.sha | $(PNR_DIR)/5_route.odb
+	$(call pnr_stage,$(PNR_PLACE_THREADS),flow/clock_balance.tcl)
+
+$(PNR_STAMPS)-final.sha: HASHED = flow/finish.tcl $(PNR_COMMON) $(PNR_STAMPS)-5_balance.sha
+$(PNR_STAMPS)-final.sha: $(PNR_STAMPS)-5_balance.sha
+$(PNR_DIR)/final.odb: $(PNR_STAMPS)-final.sha | $(PNR_DIR)/5_balance.odb
 	$(call pnr_stage,$(PNR_PLACE_THREADS),flow/finish.tcl)
 
 $(PNR_DIR)/final.def $(PNR_DIR)/final.v: $(PNR_DIR)/final.odb ;
@@ -156,7 +165,7 @@ $(ECO_DIR)/5_route.odb: $(ECO_STAMPS)-route.sha | $(PNR_DIR)/final.odb
 	@grep '^eco:' $(ECO_DIR)/logs/eco.log
 
 $(ECO_DIR)/final.odb: $(ECO_DIR)/5_route.odb
-	CLK_PERIOD=$(ECO_PERIOD) RESULTS_DIR=$(ECO_DIR) \
+	CLK_PERIOD=$(ECO_PERIOD) RESULTS_DIR=$(ECO_DIR) ROUTED_STAGE=5_route \
 	  laypnr -threads $(PNR_PLACE_THREADS) -no_splash -exit -log $(ECO_DIR)/logs/final.log flow/finish.tcl > /dev/null || \
 	  { tail -20 $(ECO_DIR)/logs/final.log; exit 1; }
 
