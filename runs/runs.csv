@@ -52,3 +52,8 @@ r025-eco-record,383197f,sign-off,13.333,1.349,0.00,0.094,,0,66260,969870,"the sa
 r026-electrical,c13e468,sign-off,13.888,,,,,,66262,,"make signoff --record from a clean checkout, stopped after the base's electrical check failed: load_slew9414 at 383.4 fF against 353.4 and 27 diode pins at 1.702 ns of slew against 1.5 on a net of 1.3 mm round the macros; every other base check that ended passed (drc had not)"
 r026-base-record,308017f,sign-off,13.888,1.830,0.00,0.095,,0,66262,973367,"make signoff SIGNOFF_FLAGS=--record from a clean checkout of the RTL with the lost-slot count and the layout with a 20% electrical margin: SIGNOFF PASS with 29 checks, record written; targets check clk spread 0.358 ns"
 r026-eco-record,308017f,sign-off,13.333,1.276,0.00,0.094,,0,66262,973372,"the same make signoff: SIGNOFF PASS with 30 checks, record written, frozen 8 of 8; eco_change_pct 0, 2 antenna diodes, 643 nets rerouted"
+r027-margin-probe,308017f,final,13.888,,,,,,66262,,"r026's placed database through the clock tree, route and finish stages with the electrical margin set to 0: the builder's tree unchanged (3214.4 to 3317.2 ps), clk arrival spread 0.331 ns by the targets check, against 0.358 ns with the margin"
+r027-balance-r026,8d07232,final,13.888,1.830,,0.083,,,66262,,"the clock balance stage on a copy of r026's routed database: clk spread 0.358 to 0.201 ns at ss with maximum RC, 6 clock cells resized, 21 nets routed again; setup and hold in the stage's own timing on sign-off's extraction (clk setup unchanged, fast hold 0.086 to 0.083 ns)"
+r027-balance,397eda0,sign-off,13.888,1.871,,0.077,,,66743,,"working build of the new netlist with the clock balance stage: clk spread 0.246 to 0.196 ns with 8 cells resized; signoff --only parasitics,slack,clocks,electrical,antenna passed 5 of 5"
+r027-base-record,397eda0,sign-off,13.888,1.871,0.00,0.077,,0,66743,975979,"make signoff SIGNOFF_FLAGS=--record from a clean checkout of the mended lost-slot count and the clock balance stage: SIGNOFF PASS with 29 checks, record written; make checks 6 of 6, targets check clk spread 0.196 ns"
+r027-eco-record,397eda0,sign-off,13.333,1.316,0.00,0.077,,0,66743,975979,"the same make signoff: SIGNOFF PASS with 30 checks, record written, frozen 8 of 8; eco_change_pct 0, no cell changed and no net rerouted by the round"
