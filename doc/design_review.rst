@@ -130,25 +130,27 @@ latest runs in which it passed or failed.
        distance against a count of the slots each stream has lost since the last pair, and discards
        the older slot when the tags differ.
      - ``+test=reset_rst_mid``, cut at chip beat 200 after the last channel beat with both sources
-       running on and with both held. It passed in sign-off runs r016, r020 and r022 and fails on its
-       planted fault (``make bench-faults``). ``+test=pairing`` runs ``pair_missing_last``,
+       running on and with both held. It passed in sign-off runs r016, r020 and r022 and fails on
+       its planted fault (``make bench-faults``). ``+test=pairing`` runs ``pair_missing_last``,
        ``pair_early_last_stray``, ``_one_beat``, ``_two_beat`` and ``_reset``, ``pair_early_skip``,
        ``pair_both_early_skip``, ``pair_stray_waiting``, ``pair_stale_mark``,
        ``pair_both_short_skip``, ``pair_three_lost``, ``pair_missing_short_skip``,
        ``pair_four_short``, ``pair_chip_four_ahead``, ``pair_chan_four_ahead``,
-       ``pair_tag_discard_overrun`` and ``pair_tag_discard_overrun_chan`` in turn. They check that every frame comes from its own timeslot's chips
-       and channel estimate after a missing chip ``last``, a stray one-beat channel slot, one-beat and
-       two-beat slots on both streams, a one-beat slot after ``rst_n``, an early or queued chip
-       ``last`` and one left-out chip slot, an early ``last`` on both streams with a left-out and a
-       one-beat channel slot, a one-beat slot beside the other stream's waiting slot, a channel early
-       ``last`` answered by a chip discard by tag, and two one-beat chip slots around a left-out one
-       against a one-beat channel slot. The last three take each stream in turn: two one-beat slots
-       around a left-out one against full slots, a missing ``last`` followed by a one-beat and a
-       left-out slot, and four one-beat slots in a row, whose count selects the table's row for
-       three. The next two take four one-beat slots and a left-out one on each stream in turn
-       against one one-beat slot on the other, and the last two a slot discarded by tag with no
-       ``last`` on its final beat, whose discard takes the next slot too, on each stream in turn.
-       The seventeen passed in ``make bench``. In ``make bench-faults``,
+       ``pair_tag_discard_overrun`` and ``pair_tag_discard_overrun_chan`` in turn. They check that
+       every frame comes from its own timeslot's chips and channel estimate after a missing chip
+       ``last``, a stray one-beat channel slot, one-beat and two-beat slots on both streams, a one-
+       beat slot after ``rst_n``, an early or queued chip ``last`` and one left-out chip slot, an
+       early ``last`` on both streams with a left-out and a one-beat channel slot, a one-beat slot
+       beside the other stream's waiting slot, a channel early ``last`` answered by a chip discard
+       by tag, and two one-beat chip slots around a left-out one against a one-beat channel slot.
+       ``pair_three_lost``, ``pair_missing_short_skip`` and ``pair_four_short`` take each stream in
+       turn: two one-beat slots around a left-out one against full slots, a missing ``last``
+       followed by a one-beat and a left-out slot, and four one-beat slots in a row, whose count
+       selects the table's row for three. ``pair_chip_four_ahead`` and ``pair_chan_four_ahead`` take
+       four one-beat slots and a left-out one on each stream in turn against one one-beat slot on
+       the other, and the last two a slot discarded by tag with no ``last`` on its final beat, whose
+       discard takes the next slot too, on each stream in turn. The seventeen passed as the combined
+       run in sign-off run r027 and in ``make bench``. In ``make bench-faults``,
        ``pair_missing_last`` fails on the planted fault ``count_ignored``, ``pair_early_skip`` on
        ``early_uncounted``, ``pair_stale_mark`` on ``tag_uncounted``, ``pair_missing_short_skip`` on
        ``missing_one``, ``pair_four_short`` on ``saturation``, ``pair_chip_four_ahead`` on

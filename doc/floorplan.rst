@@ -357,8 +357,8 @@ x = 14.8 and x = 3,024.42 on each strap, 170 points on each rail. The static dro
 3% per rail with 4 mW in each SRAM. The placement stage's analysis uses these feed points, 4 mW in
 each SRAM and the cells at the timer's default activity, 121 mW in all at the slow corner. It
 gives 7.85 mV (0.49%) on VDD and 8.11 mV (0.51%) on VSS. Sign-off takes the same feed points and
-the workload's activity. In run r022 it found 155.1 mW at the typical corner, 5.47 mV (0.304%) on
-VDD and 5.52 mV (0.307%) on VSS. Sign-off counts each SRAM at about 8.0 mW (64.0 mW for the
+the workload's activity. In run r027 it found 153.6 mW at the typical corner, 5.47 mV (0.304%) on
+VDD and 5.54 mV (0.308%) on VSS. Sign-off counts each SRAM at about 8.0 mW (64.0 mW for the
 eight), the 4 mW of the limits added to about 4.0 mW from the power tables of the typical-only
 view. Both analyses rest on assumed SRAM power, so they are estimates.
 
@@ -390,7 +390,8 @@ The tree is built from ``clkbuf_8``, ``clkbuf_16``, ``clkinv_8`` and ``clkinv_16
 a weak cell on a long wire has a delay that is set by the wire and moves with the RC corner. The
 estimates follow the extraction rules from the tree on. The builder is given a bound of 0.15 ns,
 below the specification's 0.25 ns, because routing adds to the tree's own skew, and the tree is
-evened out again on its global routes before detailed routing.
+evened out again on its global routes before detailed routing. After detailed routing, the clock
+balance stage resizes clock cells on the routed tree (below).
 
 .. list-table:: Clock trees by the tree builder, slow corner, estimated wires, run r014
    :header-rows: 1
@@ -418,39 +419,39 @@ evened out again on its global routes before detailed routing.
      - 142.9 ps
 
 The builder expects routing to add up to 183 ps to the ``clk`` tree, and its round on the global
-routes leaves 227.8 ps. The routed layout gives the arrivals below, timed at the slow corner with
-the kit's maximum RC rules and via resistances and without derates, as the targets check (``make
-checks``) does. That is sign-off's extraction. Sign-off's ``clock_skew_ns`` counts the registers
-alone, so it is lower where an SRAM clock pin is the latest sink.
+routes leaves 227.8 ps. Detailed routing then adds more to some subtrees than to others: on the
+layout of run r026 the channel subtrees grew 0.03 to 0.11 ns more on average than the rest from the
+global routes' estimate at maximum RC to the routed extraction, and the spread went from 0.201 to
+0.358 ns, which no estimate before detailed routing shows (run r027). The spread also follows the
+placement draw: 0.300 ns on the netlist of run r022, 0.282 ns in run r025 and 0.358 ns in run r026.
 
-.. list-table:: Clock arrival in the routed layout, slow corner, maximum RC, run r022
+The clock balance stage (``flow/clock_balance.tcl``) therefore measures the routed tree itself. It
+extracts the routed DEF as sign-off does, at the slow corner with the kit's maximum RC rules and via
+resistances, and reads the arrival of every ``clk`` register and SRAM clock pin without derates, as
+the targets check (``make checks``) does. It then resizes one clock buffer or inverter at a time,
+among drives 4, 8 and 16, on the paths to the 40 earliest and 40 latest sinks, keeping the change
+that narrows the spread most, until the spread is within 0.18 ns or no change narrows it. Drive 4
+serves here because each change is timed on its routed wires. Shrunk cells keep their sites, grown
+ones are legalized among their near neighbours, and the touched nets are routed again. On a copy of
+run r026's layout it took the spread from 0.358 to 0.201 ns with 6 cells. Sign-off's
+``clock_skew_ns`` counts the registers alone, so it is lower where an SRAM clock pin is an extreme
+sink.
+
+.. list-table:: Clock arrival in the routed layout, slow corner, maximum RC, run r027
    :header-rows: 1
 
    * - sinks
-     - arrival after the clock pin
-     - spread
-   * - ``clk`` registers and SRAM clock pins, 15,748
-     - 4.133 ns to 4.432 ns
-     - 0.300 ns
+     - before the balance stage
+     - after it
+   * - ``clk`` registers and SRAM clock pins, 15,757
+     - 4.185 ns to 4.430 ns, spread 0.246 ns
+     - 4.235 ns to 4.431 ns, spread 0.196 ns (8 cells resized)
    * - SRAM clock pins, 16
-     - 4.195 ns to 4.432 ns
-     - 0.237 ns
-   * - ``pclk`` registers, 88
-     - 0.961 ns to 0.969 ns
-     - 0.008 ns
-
-Until run r019 the targets check extracted without the via resistances and read 0.237 ns on the
-same layout, and the hand-off SPEF came from the router's own extraction, whose arrivals were up to
-0.16 ns earlier. Both now follow sign-off's extraction.
-
-The spread of ``clk`` misses the specification's 0.25 ns by 50 ps. The sinks of the channel above
-the last macro row, SRAM clock pins among them, arrive 4.380 ns to 4.432 ns, and every other sink
-within 0.237 ns. On the previous netlist the flow's draw gave 0.246 ns (run r019), and before the
-channel roots 0.368 ns (run r012, without via resistances), with the column sinks 0.13 ns later
-than the rest. On two other placement draws of that netlist (seeds 2 and 3) the roots lowered the
-spread but left it at 0.430 ns and 0.347 ns (without via resistances). The figure therefore
-depends on the draw, and the targets check measures it on every layout. Run r018 splits the
-spread by clock gate and tried a sizing round on the routed tree.
+     -
+     - 4.236 ns to 4.370 ns
+   * - ``pclk`` registers, 91
+     -
+     - 0.925 ns to 0.932 ns, spread 0.007 ns
 
 Routing
 -------
