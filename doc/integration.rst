@@ -10,13 +10,16 @@ Two revisions are delivered. The base runs ``clk`` at 72 MHz and ships in the cu
 The ECO revision runs it at 75 MHz for the next stepping. It is the routed base after one timing
 ECO round, with the same netlist function, outline, pins, macro places, power grid and clock tree.
 
-Figures are those of run r026 (commit 308017f): the netlist with the loop rule of design review S4
-and the slot pairing and APB bridge of commits 1b375ed and 59856ac, and the clock tree with a root
-per macro channel (run r014), whose electrical repair keeps a margin of 20% under the load and slew
-limits (commit 308017f). The route stage and the ECO round run the same antenna check as sign-off
-and buffer each pin that it names (commit d8cfa07), and in run r026 it named none. The clock
-insertion delays, the reference registers' arrivals, the timing models' figures and the scan chains
-of both revisions are that run's.
+Figures are those of run r027 (commit 397eda0): the netlist with the loop rule of design review S4,
+the slot pairing and APB bridge of commits 1b375ed and 59856ac and the count of lost slots of commit
+b240fb1, and the clock tree with a root per macro channel (run r014), whose electrical repair keeps
+a margin of 20% under the load and slew limits (commit 308017f). A clock balance stage after routing
+(commit 8d07232) resizes clock buffers and inverters of the base to narrow the spread of the ``clk``
+arrivals at ss with maximum RC. In run r027 it resized 8 cells, which took the spread from 0.246 to
+0.196 ns. The route stage, the clock balance stage and the ECO round run the same antenna check as
+sign-off and buffer each pin that it names (commit d8cfa07), and in run r027 it named none. The
+clock insertion delays, the reference registers' arrivals, the timing models' figures and the scan
+chains of both revisions are that run's.
 Coordinates are in um from the lower left corner of the block.
 
 .. list-table:: Revisions
@@ -36,23 +39,23 @@ Coordinates are in um from the lower left corner of the block.
      - ``build/handoff/base``
      - ``build/handoff/eco``
    * - sign-off
-     - SIGNOFF PASS (r026)
-     - SIGNOFF PASS (r026)
+     - SIGNOFF PASS (r027)
+     - SIGNOFF PASS (r027)
    * - worst setup slack, ss
-     - +1.830 ns (r026)
-     - +1.276 ns (r026)
+     - +1.871 ns (r027)
+     - +1.316 ns (r027)
    * - worst hold slack, ff
-     - +0.095 ns (r026)
-     - +0.094 ns (r026)
+     - +0.077 ns (r027)
+     - +0.077 ns (r027)
    * - standard cells changed by the ECO round
      -
-     - none in r020, r022 and r026, where no path failed at 13.333 ns. In r010, on an
-       earlier netlist, 9 resized and 41 moved (0.066%, limit 3%)
+     - none in r020, r022, r026 and r027, where no path failed at 13.333 ns. In r010, on
+       an earlier netlist, 9 resized and 41 moved (0.066%, limit 3%)
 
-In run r026 no path failed at 13.333 ns (+1.153 ns at ss in the flow) and the round changed no
-cell. Its antenna repair after the incremental global route added 2 antenna diodes, sign-off counts
-643 nets rerouted, and the revision's cell area is 5 um2 larger than the base's, so its wires
-differ from the base's in places. In run r020, on an earlier netlist, the same repair added 9
+In run r027 no path failed at 13.333 ns (+1.124 ns at ss in the flow) and the round changed no
+cell. Its antenna repair after the incremental global route added no antenna diode, and the
+revision's cell area equals the base's. Sign-off counts 2 nets rerouted, so its wires differ from
+the base's on those two nets. In run r020, on an earlier netlist, the same repair added 9
 antenna diodes and sign-off counted 647 nets rerouted. Its pins,
 outline and clock tree do not (sign-off's ``frozen``), nor do its macro places and the supply nets'
 special wiring (the project's own ``frozen`` check). In run r010, on an earlier netlist,
@@ -64,7 +67,7 @@ goal ``eco_change_pct``.
 
 The ECO revision is proved equal to the frozen netlist by two checks of its own sign-off. The
 equivalence check compares the revision's netlist with the base's synthesized netlist.
-In run r026 it proved 70 of 70 outputs, the next states, clocks and resets of 15,829 of 15,829
+In run r027 it proved 70 of 70 outputs, the next states, clocks and resets of 15,832 of 15,832
 registers and 472 of 472 macro inputs equal, with ``scan_en`` at 0 and the scan outputs left out.
 The ``frozen`` check compares the revision's DEF with the base's final DEF and found no change to
 the logic (8 of 8 items passed).
@@ -170,8 +173,8 @@ The SoC must feed each strap at both ends, at the west and east core edges (x = 
 x = 3,024.42), which gives 170 feed points on each rail. The block's drop analysis, in the flow
 and at sign-off, takes its sources at these points. The block is held to a static drop of 3% per
 rail (54 mV), counted from those points, with 4 mW in each SRAM. The SoC's drop up to the feed
-points adds to it, so the 3% is shared out: the block takes at most 0.320% (5.76 mV, the ECO
-revision's worse rail in run r026), and the SoC's grid may drop at most 2.680% (48.2 mV) up to the
+points adds to it, so the 3% is shared out: the block takes at most 0.319% (5.74 mV, the ECO
+revision's worse rail in run r027), and the SoC's grid may drop at most 2.681% (48.3 mV) up to the
 feed points.
 
 .. list-table:: Static IR drop at sign-off, typical corner, workload activity
@@ -181,18 +184,18 @@ feed points.
      - power
      - ``VDD``
      - ``VSS``
-   * - base, r026
-     - 154.6 mW
-     - 0.305% (5.48 mV)
-     - 0.309% (5.56 mV), the worse rail
-   * - ECO revision, r026
-     - 159.7 mW
-     - 0.316% (5.68 mV)
-     - 0.320% (5.76 mV), the worse rail
+   * - base, r027
+     - 153.6 mW
+     - 0.304% (5.47 mV)
+     - 0.308% (5.54 mV), the worse rail
+   * - ECO revision, r027
+     - 158.7 mW
+     - 0.315% (5.67 mV)
+     - 0.319% (5.74 mV), the worse rail
 
 The drop analysis takes each SRAM at about 8.0 mW, the 4 mW that the sign-off limits set added to
 about 4.0 mW from the power tables of the typical-only view at the workload's activity. That is
-64.0 mW for the eight in the base and 65.4 mW in the ECO revision (run r026), twice the 32 mW that
+64.0 mW for the eight in the base and 65.4 mW in the ECO revision (run r027), twice the 32 mW that
 the specification assumes, so the drops above cover the assumed SRAM power. The SRAMs' own power
 rests on their typical-only view, so these drops are estimates.
 
@@ -225,16 +228,16 @@ Insertion delay
 
 The table gives the arrival of the rising edge at the clock pins of the rising-edge registers
 and of the SRAMs (``clk0`` and ``clk1``, 16 pins), after the edge at the block's clock pin. It
-was measured in run r026 by ``make clock-insertion`` (``scripts/clock_insertion.tcl``), one corner
+was measured in run r027 by ``make clock-insertion`` (``scripts/clock_insertion.tcl``), one corner
 to a session with only that corner's library loaded, on the routed DEF and the hand-off SPEF of
 that corner. The constraints of ``func`` are applied, with the clock pins driven by
 ``sky130_fd_sc_hd__buf_2``, but without their 5% derate, which raises every late arrival by 5%.
 The hand-off SPEF is OpenROAD's extraction with the kit's rules and via resistances, as sign-off
-extracts, and the mean arrivals equal sign-off's ``clock_arrival`` figures of run r026 at
+extracts, and the mean arrivals equal sign-off's ``clock_arrival`` figures of run r027 at
 every corner. The SoC balances its tree to these figures, and the timing models carry the same
 latency.
 
-.. list-table:: Clock insertion delay in ns, r026
+.. list-table:: Clock insertion delay in ns, r027
    :header-rows: 1
    :widths: 14 12 12 10 10 10 10 10 10
 
@@ -250,119 +253,117 @@ latency.
    * - base
      - ``clk``
      - ss
-     - 3.542
-     - 3.900
-     - 3.684
-     - 3.625
-     - 3.842
-     - 3.740
+     - 4.235
+     - 4.431
+     - 4.300
+     - 4.236
+     - 4.370
+     - 4.300
    * - base
      - ``clk``
      - tt
-     - 1.939
-     - 2.190
-     - 2.055
-     - 2.047
-     - 2.153
-     - 2.108
+     - 2.347
+     - 2.504
+     - 2.403
+     - 2.375
+     - 2.467
+     - 2.418
    * - base
      - ``clk``
      - ff
-     - 1.298
-     - 1.470
-     - 1.381
-     - 1.377
-     - 1.454
-     - 1.417
+     - 1.572
+     - 1.700
+     - 1.619
+     - 1.610
+     - 1.672
+     - 1.638
    * - base
      - ``pclk``
      - ss
-     - 0.960
-     - 0.967
-     - 0.962
+     - 0.925
+     - 0.932
+     - 0.929
      -
      -
      -
    * - base
      - ``pclk``
      - tt
-     - 0.547
-     - 0.553
-     - 0.549
+     - 0.526
+     - 0.530
+     - 0.528
      -
      -
      -
    * - base
      - ``pclk``
      - ff
-     - 0.383
-     - 0.388
-     - 0.385
+     - 0.356
+     - 0.359
+     - 0.358
      -
      -
      -
    * - ECO revision
      - ``clk``
      - ss
-     - 3.542
-     - 3.900
-     - 3.685
-     - 3.628
-     - 3.843
-     - 3.741
+     - 4.235
+     - 4.431
+     - 4.300
+     - 4.236
+     - 4.370
+     - 4.300
    * - ECO revision
      - ``clk``
      - tt
-     - 1.939
-     - 2.191
-     - 2.055
-     - 2.050
-     - 2.153
-     - 2.110
+     - 2.347
+     - 2.504
+     - 2.403
+     - 2.375
+     - 2.467
+     - 2.418
    * - ECO revision
      - ``clk``
      - ff
-     - 1.298
-     - 1.471
-     - 1.381
-     - 1.378
-     - 1.455
-     - 1.418
+     - 1.572
+     - 1.700
+     - 1.619
+     - 1.610
+     - 1.672
+     - 1.638
    * - ECO revision
      - ``pclk``
      - ss
-     - 0.960
-     - 0.967
-     - 0.962
+     - 0.925
+     - 0.932
+     - 0.929
      -
      -
      -
    * - ECO revision
      - ``pclk``
      - tt
-     - 0.547
-     - 0.553
-     - 0.549
+     - 0.526
+     - 0.530
+     - 0.528
      -
      -
      -
    * - ECO revision
      - ``pclk``
      - ff
-     - 0.383
-     - 0.388
-     - 0.385
+     - 0.356
+     - 0.359
+     - 0.358
      -
      -
      -
 
 All ``clk`` registers and SRAMs hang on one tree, and so do the ``pclk`` registers on theirs. The
 ECO round changes no cell of either tree, so the two revisions differ only by the cells that the
-round resized, moved or added for antennas and the nets that it routed again (in run r026 none
-resized or moved, 2 antenna diodes added, and sign-off counts 643 nets routed again). The SRAM
-clock pins' load comes from the SRAM's typical-only view, so their arrivals are estimates. The
-margin of the clock tree stage's electrical repair (commit 308017f) made the ``clk`` tree faster
-than in run r022, where the base's mean arrival at ss was 4.238 ns.
+round resized, moved or added for antennas and the nets that it routed again (in run r027 none
+resized, moved or added, and sign-off counts 2 nets routed again). The SRAM clock pins' load comes
+from the SRAM's typical-only view, so their arrivals are estimates.
 
 Resets
 ~~~~~~
@@ -388,13 +389,14 @@ flops, with no hold check, so a reset may come from any clock or from none. In `
 Port timing
 -----------
 
-Each budget is the time spent outside the block, between the clock edge at the block's registers
-and the pin. Inputs must be valid at the pin at most that long after the edge, and outputs are
-valid at the pin that long before the next edge. The budgets count from the rising edge at one
-reference register, the one nearest the mean arrival, which the hand-off SDC names with
+Each budget is the time spent outside the block, between the clock edge at the block's registers and
+the pin. Inputs must be valid at the pin at most that long after the edge, and outputs are valid at
+the pin that long before the next edge. The budgets count from the rising edge at one reference
+register, the one nearest the mean arrival on the flow's extraction (on the hand-off SPEF it lies
+0.034 ns after the mean at ss in the base of run r027), which the hand-off SDC names with
 ``-reference_pin`` and the table below locates. They do not count from the clock pin. The minimum
-delay is 0 ns on all ports. The block is timed with each input driven by
-``sky130_fd_sc_hd__buf_2`` and each output loaded with 20 fF.
+delay is 0 ns on all ports. The block is timed with each input driven by ``sky130_fd_sc_hd__buf_2``
+and each output loaded with 20 fF.
 
 .. list-table:: Port budgets in ns
    :header-rows: 1
@@ -441,7 +443,7 @@ The constraints round each share up to the picosecond. In ``shift`` every port h
 50 ns period. The budgets of an interface apply in both directions, its return signal included
 (``chip_ready``, ``chan_ready``, ``res_ready``).
 
-.. list-table:: Reference registers of the hand-off SDC, r026, arrival in ns
+.. list-table:: Reference registers of the hand-off SDC, r027, arrival in ns
    :header-rows: 1
    :widths: 12 10 38 10 10 10
 
@@ -453,32 +455,32 @@ The constraints round each share up to the picosecond. In ``shift`` every port h
      - ff
    * - base
      - ``clk``
-     - ``u_engine.u_decide.pass_q[5]$_DFFE_PN0P_/CLK``
-     - 3.687
-     - 2.065
-     - 1.391
+     - ``u_engine.u_ctrl.update_q[4][7]$_DFF_PN0_/CLK``
+     - 4.334
+     - 2.445
+     - 1.652
    * - base
      - ``pclk``
-     - ``u_bridge.u_up_sync.sync1_q$_DFF_P_/CLK``
-     - 0.963
-     - 0.551
-     - 0.386
+     - ``u_bridge.prdata_q[22]$_DFFE_PN0P_/CLK``
+     - 0.929
+     - 0.528
+     - 0.358
    * - ECO revision
      - ``clk``
-     - ``u_engine.u_builder.active_q[1]$_DFFE_PN0P_/CLK``
-     - 3.687
-     - 2.062
-     - 1.386
+     - ``u_engine.u_builder.c_sum_q[20]$_DFF_P_/CLK``
+     - 4.339
+     - 2.451
+     - 1.659
    * - ECO revision
      - ``pclk``
-     - ``u_bridge.u_up_sync.sync1_q$_DFF_P_/CLK``
-     - 0.963
-     - 0.551
-     - 0.386
+     - ``u_bridge.prdata_q[22]$_DFFE_PN0P_/CLK``
+     - 0.929
+     - 0.528
+     - 0.358
 
 To turn a budget into a time after the edge at the block's clock pin, add the reference
 register's arrival at the corner. For example, a chip stream input of the base must be valid at the
-pin by 9.243 ns (5.556 + 3.687 ns) after the ``clk`` pin's edge at ss. A chip-level run that
+pin by 9.890 ns (5.556 + 4.334 ns) after the ``clk`` pin's edge at ss. A chip-level run that
 reads the timing models has no such register to refer to, and applies each budget in this way
 from the block's clock pin.
 
@@ -486,7 +488,7 @@ Layout timing
 -------------
 
 Sign-off times each revision in ``func`` and ``shift`` at ss, tt and ff with its own extraction,
-5% OCV and 10% on the SRAMs. The worst slacks of r026 are in the table of revisions. Memory
+5% OCV and 10% on the SRAMs. The worst slacks of r027 are in the table of revisions. Memory
 paths are estimates, as the next section explains.
 
 Test
@@ -497,7 +499,7 @@ are stitched by location after the first placement. Chains 0 to 18 each hold the
 one stripe of the core, numbered from west to east, and chain 19 holds the ``pclk`` flops. The flow
 writes the order of each chain beside the layout.
 
-.. list-table:: Scan chains of the r026 layout
+.. list-table:: Scan chains of the r027 layout
    :header-rows: 1
 
    * - chains
@@ -506,7 +508,7 @@ writes the order of each chain beside the layout.
      - ports
    * - 0 to 18
      - clk
-     - 828, or 829 in chains 3, 6, 9, 12, 15 and 18
+     - 828, or 829 in chains 2, 4, 6, 8, 10, 12, 14, 16 and 18
      - ``scan_in[i]``, ``scan_out[i]``
    * - 19
      - pclk
@@ -533,8 +535,8 @@ In ``shift`` the scan flops take their scan inputs and the clock gates are open.
 passes ``rst_n`` and ``presetn`` straight to the flops past their synchronizers, so that the tester
 holds the resets. Only these two modes are constrained, and sign-off times these two. ``test_mode``
 is a constant of its mode there and must not change while ``clk`` runs in ``func``. In the final
-DEFs of run r026, ``scan_en`` reaches the scan enables of 15,829 flops and 141 clock gates (15,970
-pins) through a tree of 1,244 buffers and inverters, with no net driving more than 33 pins.
+DEFs of run r027, ``scan_en`` reaches the scan enables of 15,832 flops and 141 clock gates (15,973
+pins) through a tree of 1,101 buffers and inverters, with no net driving more than 50 pins.
 ``scan_out`` carries no function in ``func``.
 
 SRAM view and estimates
@@ -645,7 +647,7 @@ has 13.333 ns. It fails unless the check fails on each copy and names what was p
 The clock-to-output figures are each model's worst at its lightest load and sharpest clock, the
 clock tree included.
 
-.. list-table:: Clock-to-output of the models, r026, in ns
+.. list-table:: Clock-to-output of the models, r027, in ns
    :header-rows: 1
 
    * - revision
@@ -654,25 +656,25 @@ clock tree included.
      - ``res_valid``
    * - base
      - ss, 1.60 V, 100 C
-     - 7.099 (``scan_out[1]``)
-     - 4.672
+     - 7.973 (``scan_out[0]``)
+     - 5.380
    * - base
      - tt, 1.80 V, 25 C
-     - 3.793 (``scan_out[0]``)
-     - 2.546
+     - 4.349 (``scan_out[0]``)
+     - 2.931
    * - base
      - ff, 1.95 V, -40 C
-     - 2.473 (``scan_out[0]``)
-     - 1.671
+     - 2.838 (``scan_out[0]``)
+     - 1.927
    * - ECO revision
      - ss, 1.60 V, 100 C
-     - 7.101 (``scan_out[1]``)
-     - 4.672
+     - 7.973 (``scan_out[0]``)
+     - 5.380
    * - ECO revision
      - tt, 1.80 V, 25 C
-     - 3.791 (``scan_out[0]``)
-     - 2.547
+     - 4.349 (``scan_out[0]``)
+     - 2.931
    * - ECO revision
      - ff, 1.95 V, -40 C
-     - 2.472 (``scan_out[0]``)
-     - 1.671
+     - 2.838 (``scan_out[0]``)
+     - 1.927

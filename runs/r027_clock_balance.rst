@@ -259,9 +259,10 @@ The ECO revision's sign-off in the same run::
     figures: ... power_mw=158.66 period_ns=13.333 setup_slack_ns=1.3161 hold_slack_ns=0.077084 ... eco_change_pct=0
     SIGNOFF PASS bcd_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
-No path failed at 13.333 ns in the flow before the round, which changed no cell and routed no net
-again (``eco: 0 added, 0 resized, 0 moved of 77629 standard cells (0.00%, limit 3.0%), 0 nets
-rerouted``). The ECO revision's cell area equals the base's.
+No path failed at 13.333 ns in the flow before the round, which changed no cell (``eco: 0 added, 0
+resized, 0 moved of 77629 standard cells (0.00%, limit 3.0%), 0 nets rerouted``). Its antenna step
+then put 2 jumpers on the incremental global routes, and sign-off counts 2 nets rerouted. The ECO
+revision's cell area equals the base's.
 
 ``make checks`` of the run, on both layouts::
 

@@ -56,4 +56,4 @@ r027-margin-probe,308017f,final,13.888,,,,,,66262,,"r026's placed database throu
 r027-balance-r026,8d07232,final,13.888,1.830,,0.083,,,66262,,"the clock balance stage on a copy of r026's routed database: clk spread 0.358 to 0.201 ns at ss with maximum RC, 6 clock cells resized, 21 nets routed again; setup and hold in the stage's own timing on sign-off's extraction (clk setup unchanged, fast hold 0.086 to 0.083 ns)"
 r027-balance,397eda0,sign-off,13.888,1.871,,0.077,,,66743,,"working build of the new netlist with the clock balance stage: clk spread 0.246 to 0.196 ns with 8 cells resized; signoff --only parasitics,slack,clocks,electrical,antenna passed 5 of 5"
 r027-base-record,397eda0,sign-off,13.888,1.871,0.00,0.077,,0,66743,975979,"make signoff SIGNOFF_FLAGS=--record from a clean checkout of the mended lost-slot count and the clock balance stage: SIGNOFF PASS with 29 checks, record written; make checks 6 of 6, targets check clk spread 0.196 ns"
-r027-eco-record,397eda0,sign-off,13.333,1.316,0.00,0.077,,0,66743,975979,"the same make signoff: SIGNOFF PASS with 30 checks, record written, frozen 8 of 8; eco_change_pct 0, no cell changed and no net rerouted by the round"
+r027-eco-record,397eda0,sign-off,13.333,1.316,0.00,0.077,,0,66743,975979,"the same make signoff: SIGNOFF PASS with 30 checks, record written, frozen 8 of 8; eco_change_pct 0, no cell changed, 2 nets rerouted by the round's antenna step"
