@@ -57,3 +57,5 @@ r027-balance-r026,8d07232,final,13.888,1.830,,0.083,,,66262,,"the clock balance 
 r027-balance,397eda0,sign-off,13.888,1.871,,0.077,,,66743,,"working build of the new netlist with the clock balance stage: clk spread 0.246 to 0.196 ns with 8 cells resized; signoff --only parasitics,slack,clocks,electrical,antenna passed 5 of 5"
 r027-base-record,397eda0,sign-off,13.888,1.871,0.00,0.077,,0,66743,975979,"make signoff SIGNOFF_FLAGS=--record from a clean checkout of the mended lost-slot count and the clock balance stage: SIGNOFF PASS with 29 checks, record written; make checks 6 of 6, targets check clk spread 0.196 ns"
 r027-eco-record,397eda0,sign-off,13.333,1.316,0.00,0.077,,0,66743,975979,"the same make signoff: SIGNOFF PASS with 30 checks, record written, frozen 8 of 8; eco_change_pct 0, no cell changed, 2 nets rerouted by the round's antenna step"
+r028-base-release,a951d6f,sign-off,13.888,1.871,0.00,0.077,,0,66743,975979,"make signoff SIGNOFF_FLAGS=--release from a clean checkout: SIGNOFF PASS with 30 checks, record 16 of 16; netlist and final DEF byte for byte those of r027; make checks 6 of 6; make signoff exit 0"
+r028-eco-release,a951d6f,sign-off,13.333,1.316,0.00,0.077,,0,66743,975979,"the same make signoff: SIGNOFF PASS with 31 checks, record 17 of 17, frozen 8 of 8; eco_change_pct 0"
